@@ -1,0 +1,164 @@
+.. ============================================================================
+.. design_review.rst : review findings and their covers
+.. ============================================================================
+
+BREDA-RFC Design Review
+=======================
+
+1 Findings
+----------
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. Each finding below is kept with its failing case, its
+severity, the fix taken into the specification and the test or run that
+covers it. A bench run is named by its ``+test`` value in the top-level
+testbench (tb/breda_rfc_tb.sv). Rows R2-1 to R2-4 come from a second review
+of the plan, which also worked cases by reading alone.
+
+The findings and their covers are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-01
+     - Luma arrives, then 150 idle cycles before the chroma. The pass reads
+       chroma words that still hold an older block.
+     - serious
+     - A written-word count for each sample half. The pass stalls while its
+       next word is unwritten.
+     - bench ``stalls``; unit test of the lane front
+   * - DR-02
+     - Incompressible blocks need about 53 accesses of the single-port
+       candidate SRAM in 48 cycles.
+     - serious
+     - Read-out has priority. The packers share a write FIFO sized for the
+       worst case in the specification.
+     - bench ``stress`` and ``workload``
+   * - DR-03
+     - At SPC = 1 a block waits a whole pass inside its lane, and at SPC = 2
+       one idle cycle a pass gives 48.25 cycles a block.
+     - serious
+     - A block is admitted to a lane only when its pass can start at its
+       luma step. Passes run back to back.
+     - bench ``workload``; tests/spc at SPC 1 and 4
+   * - DR-04
+     - The handshakes stay active for several edges after rst_n falls, and
+       never fall with the clock stopped.
+     - serious
+     - Superseded by R2-4: the assertion of rst_n is synchronized, and the
+       ready outputs fall on a clock edge before any unit enters reset.
+     - bench ``reset``; four-state reset simulation
+   * - DR-05
+     - Reset after 5 of 15 W beats leaves the NoC expecting 10 more beats.
+     - serious
+     - The AXI channels drain before they are reset. Blocks in flight are
+       lost and STATUS.LOST reports it.
+     - bench ``reset``; unit test of the block writer
+   * - DR-06
+     - A map that was never written becomes the previous map, and reads
+       random or unknown values.
+     - serious
+     - Both maps are cleared after reset before smp_ready rises.
+     - bench ``pictures`` and ``reset``; four-state reset simulation
+   * - DR-07
+     - A map limit of l = 1 lets a region lose one bit in every picture.
+     - serious
+     - The limit is l = 0.
+     - model tests; bench ``pictures``
+   * - DR-08
+     - The maps and the burst SRAM take 217.4 um of a 218 um spine.
+     - serious
+     - Lanes about 67 x 109 um, die about 219 x 232 um, register port and
+       clock entry beside the map tops.
+     - floorplan run; floorplan check in CI
+   * - DR-09
+     - 195 sample-stream pins do not fit the west channel at two-track
+       spacing.
+     - serious
+     - M4 and M6 at one-track pitch (364 slots), input registers at the
+       channel entry.
+     - floorplan run; floorplan check in CI
+   * - DR-10
+     - Ratios and cases that the reference leaves open are filled
+       differently by the RTL, the model and a decoder.
+     - serious
+     - Every rule is stated bit-exactly in spec.rst section 3, with the
+       reference section it follows or departs from.
+     - model tests; every bench run decodes and compares each block
+   * - DR-11
+     - A 30 ps tree difference gives about -22 ps of hold at FF across a
+       lane boundary.
+     - minor
+     - A lane clock pin and its strip registers share a branch point. Hold
+       delay goes on the top side.
+     - flat timing at FF
+   * - DR-12
+     - The SRAMs' 50 ps hold against about 52 ps clock-to-output leaves
+       about -9 ps on about 1,030 SRAM pins.
+     - minor
+     - SRAM clock pins are clocked about 25 ps early.
+     - sign-off hold at FF; hold-buffer share script
+   * - DR-13
+     - Source 2, prediction 3 and l = 3 give a reconstruction of -5.
+     - minor
+     - One rounding rule and a clamp to 0 to 1023 (spec.rst 3.7).
+     - model tests; bench ``mixed``
+   * - DR-14
+     - The prediction mode is not in the stored data.
+     - minor
+     - The header records the prediction mode.
+     - bench header check in every run
+   * - DR-15
+     - The latency is about 204 to 209 cycles against 216.
+     - minor
+     - A cut-through from the burst stager to W, and every register listed
+       in the pipeline budget.
+     - bench ``workload`` and ``stress`` measure every block
+   * - DR-16
+     - The kit's SRAM models are single-port or OR a write into the old
+       word.
+     - minor
+     - Own models with the LEF pin names that overwrite on write.
+     - every bench run; gate-level simulation
+   * - DR-17
+     - An uncorrectable word met by a read-modify-write would be re-encoded
+       as valid data.
+     - minor
+     - Such a word is written back as all ones.
+     - model tests; bench ``ecc``
+   * - R2-1
+     - A warm reset must keep the AXI drain state, but with rst_n the only
+       reset that state wakes at random after power-up and can hang the
+       port.
+     - serious
+     - A power-on reset input por_n clears the drain state and
+       STATUS.LOST. rst_n only starts the drain.
+     - bench ``por`` and ``reset``
+   * - R2-2
+     - Base addresses written for the next picture redirect blocks of the
+       current picture that are still in flight.
+     - serious
+     - Configuration is loaded into active copies at a picture start, after
+       every earlier header is answered.
+     - bench ``registers`` and ``pictures``
+   * - R2-3
+     - The drain changes WSTRB of a waiting beat, or withdraws an AWVALID
+       whose first W beats were taken.
+     - serious
+     - Asserted AW and W transfers hold until their handshake. Every burst
+       whose AWVALID was asserted is completed, with WSTRB zero only on
+       beats not yet presented. W never leads its AW.
+     - bench ``reset``; unit test of the block writer
+   * - R2-4
+     - smp_ready and reg_ack fall asynchronously within the setup window
+       of the encoder's flops.
+     - serious
+     - The assertion of rst_n is synchronized. The ready outputs fall on a
+       clock edge, and the units enter reset one edge later.
+     - bench ``reset``; four-state reset simulation
