@@ -180,7 +180,7 @@ Bits      Field      Meaning
 11        lossy      1 where the lossy stream was stored
 13:12     step       bits dropped, l (0 for a lossless block)
 15:14     mode       prediction mode, 0, 1 or 2 for 1, 2 or 4 samples a cycle
-16        limited    the block's step was limited to 0 by the map
+16        limited    the previous map's bit for the block's region, as read
 30:17     --         zero
 31        written    always 1
 ========  =========  ======================================================

@@ -234,7 +234,7 @@ of each component. After each unit in which at least one sample was coded,
 with ``m`` the largest coded value of the unit:
 
 - where ``(m >> k) >= 2`` and ``k < K_MAX``, ``k`` rises by one;
-- else where ``2m < 2^k``, ``k`` falls by one.
+- else where ``k > 0`` and ``2m < 2^k``, ``k`` falls by one.
 
 A unit in which nothing was coded leaves ``k`` unchanged. The reference
 updates the order from the prediction direction for every sample (Section
@@ -291,7 +291,8 @@ take its place, so the mapping can be tuned in the system.
 The lossless stream is selected where its length is at most SLOT_BITS, and
 the lossy stream otherwise. The header (interface.rst 3.2) records the
 length, the choice, the step (0 for a lossless block), the prediction mode
-and whether the map limited the block.
+and the limit bit, which is the previous map's bit for the block's region as
+read (section 5), whatever the stream selected and the step from the energy.
 
 3.13 Stream layout
 ~~~~~~~~~~~~~~~~~~
@@ -322,7 +323,8 @@ at bit ``region & 31``. An 8192 x 4320 picture needs 34,560 bits, 1,080 of
 the 2,048 words.
 
 Each word holds 32 data bits and 7 check bits of a single-error-correcting,
-double-error-detecting code. A single-bit error is corrected on every read.
+double-error-detecting code. Bits 31:0 of a word are the data bits, bit ``i``
+for region ``32w + i`` of word ``w``, and bits 38:32 are the check bits. A single-bit error is corrected on every read.
 A double-bit error reads as a word of ones, so every region of that word
 limits its blocks. A read-modify-write that meets a double-bit error writes
 the word back as all ones.
@@ -332,8 +334,10 @@ sent to the block's lane. Where it is set, the block's step is 0, the
 smallest step, so a region stored lossy in one picture is stored with no
 dropped bits in the next. A block stored with ``l = 0`` can still be lossy
 where the cap leaves samples uncoded. When the block's header is taken, the
-current map's bit for the region is set where the block was stored lossy.
-Updates are applied one at a time in block order.
+word of the current map that holds the block's region is read, the region's
+bit is set where the block was stored lossy, and the word is written back.
+Every block makes this read-modify-write, lossless blocks included. Updates
+are applied one at a time in block order.
 
 At a picture start the maps swap roles, and the new current map is cleared.
 After a reset both maps are cleared in parallel before the first block is
