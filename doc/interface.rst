@@ -245,13 +245,21 @@ numbers invert one bit.
 ~~~~~~~~~~~~~~~~~
 
 A block with the tag's start bit, and the first block after a reset, starts
-a picture. Its first beat is not accepted until all of the following are
-done: every header of the earlier blocks is written and every response is
-received, every map update of the earlier blocks is applied, the map roles
-are swapped and the new current map is cleared. The active configuration is
-then loaded. Registers may be written for the next picture at any time after
-the current picture's first beat was accepted. A write that lands before
-that beat is accepted applies to the current picture.
+a picture. Its first beat is accepted into the input buffer, with at most
+one further beat, and ``smp_ready`` then stays low until all of the
+following are done: every header of the earlier blocks is written and every
+response is received, every map update of the earlier blocks is applied, the
+map roles are swapped and the new current map is cleared. The active
+configuration is then loaded, and the block goes on to its lane. The first
+picture after a reset needs no swap and no clear, since both maps were just
+cleared.
+
+A configuration write that arrives while a picture start waits is
+acknowledged only after the active copy is loaded, so it applies to the next
+picture, and its ``reg_ack`` can come about 2,400 cycles after the request.
+A configuration write acknowledged before the start beat was accepted
+applies to the new picture. Registers for the next picture may therefore be
+written at any time after the current picture's first beat was accepted.
 
 4.4 STATUS
 ~~~~~~~~~~

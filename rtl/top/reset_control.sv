@@ -1,0 +1,94 @@
+// ============================================================================
+// reset_control.sv : reset synchronizers, drain and reset pipeline
+// ============================================================================
+
+module reset_control (
+  input  logic clk,
+
+  // Reset pins, both asynchronous to clk
+  input  logic por_n,
+  input  logic rst_n,
+
+  // Block writer drain
+  output logic drain_req,
+  input  logic drain_done,
+
+  // Resets and enables
+  output logic por_rst_n,
+  output logic reset_stage_n,
+  output logic unit_rst_n,
+  output logic accept_en,
+  output logic reset_start
+);
+
+  logic por_sync_n;
+  logic por_stage_n;
+  logic warm_sync_n;
+  logic reset_hold;
+
+  // ==========================================================================
+  // Synchronizers
+  // ==========================================================================
+
+  sync_reset u_por_sync (
+    .clk        (clk),
+    .rst_n      (por_n),
+    .sync_rst_n (por_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    por_stage_n <= por_sync_n;
+    por_rst_n   <= por_stage_n;
+  end
+
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_warm_sync (
+    .clk      (clk),
+    .rst_n    (por_stage_n),
+    .data_in  (rst_n),
+    .data_out (warm_sync_n)
+  );
+
+  // ==========================================================================
+  // Drain and release
+  // ==========================================================================
+
+  // The writer is asked to drain from the first edge after the synchronized
+  // assertion. Release waits for the drain and for rst_n.
+  always_ff @(posedge clk) begin
+    if (!por_stage_n) begin
+      reset_hold  <= 1'b1;
+      reset_start <= 1'b0;
+    end else begin
+      reset_start <= !warm_sync_n && !reset_hold;
+      if (!warm_sync_n) begin
+        reset_hold <= 1'b1;
+      end else if (drain_done) begin
+        reset_hold <= 1'b0;
+      end
+    end
+  end
+
+  assign drain_req = reset_hold;
+  assign accept_en = warm_sync_n && !reset_hold;
+
+  // ==========================================================================
+  // Reset pipeline
+  // ==========================================================================
+
+  // Two stages to every unit: reset_stage_n here, then unit_rst_n for the
+  // top units and one register in each lane's port registers, so that all of
+  // them leave reset on the same edge.
+  always_ff @(posedge clk) begin
+    if (!por_stage_n) begin
+      reset_stage_n <= 1'b0;
+      unit_rst_n    <= 1'b0;
+    end else begin
+      reset_stage_n <= accept_en;
+      unit_rst_n    <= reset_stage_n;
+    end
+  end
+
+endmodule

@@ -1,0 +1,202 @@
+// ============================================================================
+// strip_registers.sv : top-side registers of one lane port
+// ============================================================================
+
+module strip_registers (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Lane reset, one stage of the reset pipeline
+  input  logic        reset_stage_n,
+  output logic        lane_rst_n,
+
+  // From the distributor, drift control and register port
+  input  logic        in_valid,
+  input  logic        in_first,
+  input  logic [79:0] in_data,
+  input  logic [23:0] in_mv,
+  output logic        in_ready,
+  input  logic        lim_valid,
+  input  logic        lim_zero,
+  input  logic [95:0] cfg_thresh,
+  input  logic        cfg_update,
+
+  // To the block writer
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [63:0] out_data,
+  output logic        out_last,
+  output logic        hdr_valid,
+  input  logic        hdr_ready,
+  output logic [31:0] hdr_data,
+
+  // Lane pins
+  output logic        lane_in_valid,
+  output logic        lane_in_first,
+  output logic [79:0] lane_in_data,
+  output logic [23:0] lane_in_mv,
+  input  logic        lane_in_ready,
+  output logic        lane_lim_valid,
+  output logic        lane_lim_zero,
+  output logic [95:0] lane_cfg_thresh,
+  input  logic        lane_out_valid,
+  output logic        lane_out_ready,
+  input  logic [63:0] lane_out_data,
+  input  logic        lane_out_last,
+  input  logic        lane_hdr_valid,
+  output logic        lane_hdr_ready,
+  input  logic [31:0] lane_hdr_data
+);
+
+  // ==========================================================================
+  // Toward the lane
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_in_valid  <= 1'b0;
+      lane_in_first  <= 1'b0;
+      lane_lim_valid <= 1'b0;
+      lane_lim_zero  <= 1'b0;
+      in_ready       <= 1'b0;
+    end else begin
+      lane_in_valid  <= in_valid;
+      lane_in_first  <= in_valid && in_first;
+      lane_lim_valid <= lim_valid;
+      in_ready       <= lane_in_ready;
+      if (lim_valid) begin
+        lane_lim_zero <= lim_zero;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      lane_in_data <= in_data;
+    end
+    if (in_valid && in_first) begin
+      lane_in_mv <= in_mv;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_rst_n <= reset_stage_n;
+  end
+
+  // Thresholds change only at a picture start.
+  logic cfg_clk;
+
+  clock_gate u_cfg_gate (
+    .clk       (clk),
+    .en        (cfg_update || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (!rst_n) begin
+      lane_cfg_thresh <= '0;
+    end else begin
+      lane_cfg_thresh <= cfg_thresh;
+    end
+  end
+
+  // ==========================================================================
+  // Payload words from the lane
+  // ==========================================================================
+
+  // Both sides of the pins are registers, so a word can arrive in the cycle
+  // after lane_out_ready falls. Ready is offered only while a second entry is
+  // free, which keeps one word a cycle flowing when the writer takes them.
+  logic [64:0] word_buffer [2];
+  logic        word_write_ptr;
+  logic        word_read_ptr;
+  logic [1:0]  word_count;
+  logic [1:0]  word_count_next;
+  logic        word_push;
+  logic        word_pop;
+
+  assign word_push       = lane_out_valid && lane_out_ready;
+  assign word_pop        = out_valid && out_ready;
+  assign word_count_next = word_count + 2'(word_push) - 2'(word_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_write_ptr <= 1'b0;
+      word_read_ptr  <= 1'b0;
+      word_count     <= '0;
+      lane_out_ready <= 1'b0;
+    end else begin
+      word_count     <= word_count_next;
+      lane_out_ready <= (word_count_next <= 2'd1);
+      if (word_push) begin
+        word_write_ptr <= !word_write_ptr;
+      end
+      if (word_pop) begin
+        word_read_ptr <= !word_read_ptr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_push) begin
+      word_buffer[word_write_ptr] <= {lane_out_last, lane_out_data};
+    end
+  end
+
+  assign out_valid = (word_count != 2'd0);
+  assign out_last  = word_buffer[word_read_ptr][64];
+  assign out_data  = word_buffer[word_read_ptr][63:0];
+
+  // ==========================================================================
+  // Headers from the lane
+  // ==========================================================================
+
+  // One header a block, so a single entry is enough. Ready is offered only
+  // while the entry is empty.
+  logic header_push;
+  logic header_valid_next;
+
+  assign header_push       = lane_hdr_valid && lane_hdr_ready;
+  assign header_valid_next = header_push || (hdr_valid && !hdr_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_valid      <= 1'b0;
+      lane_hdr_ready <= 1'b0;
+    end else begin
+      hdr_valid      <= header_valid_next;
+      lane_hdr_ready <= !header_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_push) begin
+      hdr_data <= lane_hdr_data;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  property word_buffer_bound;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      word_count <= 2'd2;
+  endproperty
+  assert property (word_buffer_bound);
+
+  property header_not_overwritten;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      header_push |-> !(hdr_valid && !hdr_ready);
+  endproperty
+  assert property (header_not_overwritten);
+
+  property limit_one_cycle;
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+      lim_valid |=> lane_lim_valid;
+  endproperty
+  assert property (limit_one_cycle);
+
+endmodule
