@@ -228,13 +228,14 @@ Offset   Name            Type  Reset         Fields
                                              11:8 CACHE, 14:12 PROT
 0x2C     STATUS          W1C   0x00000000    see 4.4
 0x30     BLOCKS_IN       RC    0x00000000    blocks received
-0x34     BLOCKS_LOSSLESS RC    0x00000000    headers written with lossy = 0
-0x38     BLOCKS_LOSSY    RC    0x00000000    headers written with lossy = 1
+0x34     BLOCKS_LOSSLESS RC    0x00000000    headers answered with lossy = 0
+0x38     BLOCKS_LOSSY    RC    0x00000000    headers answered with lossy = 1
 0x3C     ECC_INJECT      RW    0x00000000    5:0 first bit, 13:8 second bit, 31 arm
 =======  ==============  ====  ============  ==========================================
 
 Counters (RC) count up and wrap at 2^32. A write of any value clears a
-counter, and an event in the cycle of that write is not counted.
+counter, and an event in the cycle of that write is not counted. A header is
+counted when its response arrives, whatever the response.
 
 ECC_INJECT tests the map protection. While bit 31 is set, the next
 read-modify-write of the current map inverts bits ``first`` and ``second``

@@ -296,6 +296,10 @@ module input_distributor (
 
   assign pipeline_busy = (|stage_valid) || desc_valid || region_valid;
 
+  // A descriptor waiting for the writer must never be overwritten
+  descriptor_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(stage_valid[2] && desc_valid && !desc_ready));
+
   // ==========================================================================
   // Status
   // ==========================================================================

@@ -1,0 +1,32 @@
+// ============================================================================
+// fakeram7_256x32.sv : simulation model of the header SRAM
+// ============================================================================
+
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] mem [0:255];
+
+  // A write replaces the word. rd_out is unknown after any cycle that is not
+  // a read, so that logic which samples it at the wrong time shows up as X.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
