@@ -240,7 +240,8 @@ counted when its response arrives, whatever the response.
 ECC_INJECT tests the map protection. While bit 31 is set, the next
 read-modify-write of the current map inverts bits ``first`` and ``second``
 (0 to 38) of the word that it writes, and bit 31 then clears. Equal bit
-numbers invert one bit.
+numbers invert one bit, and a number above 38 inverts nothing. Bits 31:0 of
+a map word are its data bits and bits 38:32 its check bits.
 
 4.3 Picture start
 ~~~~~~~~~~~~~~~~~
