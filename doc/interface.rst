@@ -299,10 +299,11 @@ synchronized to ``clk``.
 
 ``rst_n`` resets the block while the NoC keeps running. Its assertion and
 its release are both synchronized to ``clk`` by two flops. On the first edge
-after the synchronized assertion, ``smp_ready`` and ``reg_ack`` are low, and
-the coder, the distributor, the maps' control and the registers are reset
-from the next edge on. A beat or a register request is therefore never
-accepted by logic that is in reset.
+after the synchronized assertion, ``smp_ready`` and ``reg_ack`` are low. The
+reset then reaches every unit of the top and of the lanes through registers
+of equal depth, so all of them enter reset on the same edge, four edges
+later, and leave it on the same edge. A beat or a register request is
+therefore never accepted by logic that is in reset.
 
 The AXI master drains before it is reset. An asserted ``axi_awvalid`` or
 ``axi_wvalid`` holds with its payload until its handshake. Every burst whose

@@ -2,9 +2,7 @@
 // breda_rfc.sv : reference-frame compressor top level
 // ============================================================================
 
-module breda_rfc #(
-  parameter int SAMPLES_PER_CYCLE = 2
-) (
+module breda_rfc (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         por_n,
@@ -55,6 +53,8 @@ module breda_rfc #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [19:0]  scan_out
 );
+
+  localparam int SAMPLES_PER_CYCLE = rfc_params_pkg::SAMPLES_PER_CYCLE;
 
   // ==========================================================================
   // Reset
@@ -374,9 +374,7 @@ module breda_rfc #(
   // Lanes
   // ==========================================================================
 
-  rfc_lane #(
-    .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
-  ) u_lane0 (
+  rfc_lane u_lane0 (
     .clk        (clk),
     .rst_n      (lane_rst_n[0]),
     .in_valid   (lane_in_valid[0]),
@@ -399,9 +397,7 @@ module breda_rfc #(
     .scan_out   (scan_out[3:0])
   );
 
-  rfc_lane #(
-    .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
-  ) u_lane1 (
+  rfc_lane u_lane1 (
     .clk        (clk),
     .rst_n      (lane_rst_n[1]),
     .in_valid   (lane_in_valid[1]),
@@ -424,9 +420,7 @@ module breda_rfc #(
     .scan_out   (scan_out[7:4])
   );
 
-  rfc_lane #(
-    .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
-  ) u_lane2 (
+  rfc_lane u_lane2 (
     .clk        (clk),
     .rst_n      (lane_rst_n[2]),
     .in_valid   (lane_in_valid[2]),
@@ -449,9 +443,7 @@ module breda_rfc #(
     .scan_out   (scan_out[11:8])
   );
 
-  rfc_lane #(
-    .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
-  ) u_lane3 (
+  rfc_lane u_lane3 (
     .clk        (clk),
     .rst_n      (lane_rst_n[3]),
     .in_valid   (lane_in_valid[3]),

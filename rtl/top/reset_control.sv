@@ -78,17 +78,21 @@ module reset_control (
   // Reset pipeline
   // ==========================================================================
 
-  // Two stages to every unit: reset_stage_n here, then unit_rst_n for the
-  // top units and one register in each lane's port registers, so that all of
-  // them leave reset on the same edge.
+  // Four stages to every unit: reset_stage_n here, then one register in each
+  // lane's strip and two inside the lane, against three more here for the top
+  // units, so that all of them leave reset on the same edge.
+  logic [2:0] unit_stage_n;
+
   always_ff @(posedge clk) begin
     if (!por_stage_n) begin
       reset_stage_n <= 1'b0;
-      unit_rst_n    <= 1'b0;
+      unit_stage_n  <= '0;
     end else begin
       reset_stage_n <= accept_en;
-      unit_rst_n    <= reset_stage_n;
+      unit_stage_n  <= {unit_stage_n[1:0], reset_stage_n};
     end
   end
+
+  assign unit_rst_n = unit_stage_n[2];
 
 endmodule

@@ -106,35 +106,39 @@ module strip_registers (
   // Payload words from the lane
   // ==========================================================================
 
-  // Both sides of the pins are registers, so a word can arrive in the cycle
-  // after lane_out_ready falls. Ready is offered only while a second entry is
-  // free, which keeps one word a cycle flowing when the writer takes them.
-  logic [64:0] word_buffer [2];
-  logic        word_write_ptr;
-  logic        word_read_ptr;
-  logic [1:0]  word_count;
-  logic [1:0]  word_count_next;
+  // Ready reaches the lane through a register on each side, so the lane
+  // treats it as a credit: a word leaves the lane two cycles after ready was
+  // seen high, and every valid cycle is a transfer. Up to three words can be
+  // on their way when ready falls, so ready is offered only while at most
+  // one entry of four is in use.
+  localparam int WORD_DEPTH = 4;
+
+  logic [64:0] word_buffer [WORD_DEPTH];
+  logic [1:0]  word_write_ptr;
+  logic [1:0]  word_read_ptr;
+  logic [2:0]  word_count;
+  logic [2:0]  word_count_next;
   logic        word_push;
   logic        word_pop;
 
-  assign word_push       = lane_out_valid && lane_out_ready;
+  assign word_push       = lane_out_valid;
   assign word_pop        = out_valid && out_ready;
-  assign word_count_next = word_count + 2'(word_push) - 2'(word_pop);
+  assign word_count_next = word_count + 3'(word_push) - 3'(word_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_write_ptr <= 1'b0;
-      word_read_ptr  <= 1'b0;
+      word_write_ptr <= '0;
+      word_read_ptr  <= '0;
       word_count     <= '0;
       lane_out_ready <= 1'b0;
     end else begin
       word_count     <= word_count_next;
-      lane_out_ready <= (word_count_next <= 2'd1);
+      lane_out_ready <= (word_count_next <= 3'd1);
       if (word_push) begin
-        word_write_ptr <= !word_write_ptr;
+        word_write_ptr <= word_write_ptr + 2'd1;
       end
       if (word_pop) begin
-        word_read_ptr <= !word_read_ptr;
+        word_read_ptr <= word_read_ptr + 2'd1;
       end
     end
   end
@@ -145,7 +149,7 @@ module strip_registers (
     end
   end
 
-  assign out_valid = (word_count != 2'd0);
+  assign out_valid = (word_count != 3'd0);
   assign out_last  = word_buffer[word_read_ptr][64];
   assign out_data  = word_buffer[word_read_ptr][63:0];
 
@@ -153,29 +157,46 @@ module strip_registers (
   // Headers from the lane
   // ==========================================================================
 
-  // One header a block, so a single entry is enough. Ready is offered only
-  // while the entry is empty.
-  logic header_push;
-  logic header_valid_next;
+  // Headers use the same credit. At least one payload word separates two
+  // headers of a lane, so two entries hold every header in flight.
+  logic [31:0] header_buffer [2];
+  logic        header_write_ptr;
+  logic        header_read_ptr;
+  logic [1:0]  header_count;
+  logic [1:0]  header_count_next;
+  logic        header_push;
+  logic        header_pop;
 
-  assign header_push       = lane_hdr_valid && lane_hdr_ready;
-  assign header_valid_next = header_push || (hdr_valid && !hdr_ready);
+  assign header_push       = lane_hdr_valid;
+  assign header_pop        = hdr_valid && hdr_ready;
+  assign header_count_next = header_count + 2'(header_push) - 2'(header_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hdr_valid      <= 1'b0;
-      lane_hdr_ready <= 1'b0;
+      header_write_ptr <= 1'b0;
+      header_read_ptr  <= 1'b0;
+      header_count     <= '0;
+      lane_hdr_ready   <= 1'b0;
     end else begin
-      hdr_valid      <= header_valid_next;
-      lane_hdr_ready <= !header_valid_next;
+      header_count   <= header_count_next;
+      lane_hdr_ready <= (header_count_next == 2'd0);
+      if (header_push) begin
+        header_write_ptr <= !header_write_ptr;
+      end
+      if (header_pop) begin
+        header_read_ptr <= !header_read_ptr;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (header_push) begin
-      hdr_data <= lane_hdr_data;
+      header_buffer[header_write_ptr] <= lane_hdr_data;
     end
   end
+
+  assign hdr_valid = (header_count != 2'd0);
+  assign hdr_data  = header_buffer[header_read_ptr];
 
   // ==========================================================================
   // Assertions
@@ -183,15 +204,15 @@ module strip_registers (
 
   property word_buffer_bound;
     @(posedge clk) disable iff (rst_n !== 1'b1)
-      word_count <= 2'd2;
+      word_count <= 3'(WORD_DEPTH);
   endproperty
   assert property (word_buffer_bound);
 
-  property header_not_overwritten;
+  property header_buffer_bound;
     @(posedge clk) disable iff (rst_n !== 1'b1)
-      header_push |-> !(hdr_valid && !hdr_ready);
+      header_count <= 2'd2;
   endproperty
-  assert property (header_not_overwritten);
+  assert property (header_buffer_bound);
 
   property limit_one_cycle;
     @(posedge clk) disable iff (rst_n !== 1'b1)
