@@ -1,0 +1,157 @@
+# ============================================================================
+# targets.mk : checks of the targets that sign-off does not measure
+# ============================================================================
+
+CHECKS                ?= $(BUILD)/checks
+CHECK_SIGNOFF         ?= $(BUILD)/signoff
+SIM_FOUR_STATE        ?= $(SIM_RUN)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Layouts, netlists and parasitics as sign-off last read and extracted them.
+# Every path can be given on the command line.
+CHECK_LANE_DEF        ?= $(CHECK_SIGNOFF)/rfc_lane/layout/final.def
+CHECK_TOP_DEF         ?= $(CHECK_SIGNOFF)/breda_rfc/layout/final.def
+CHECK_LANE_NETLIST    ?= $(CHECK_SIGNOFF)/rfc_lane/layout/final.v
+CHECK_TOP_NETLIST     ?= $(CHECK_SIGNOFF)/breda_rfc/layout/final.v
+CHECK_LANE_SPEF_SLOW  ?= $(CHECK_SIGNOFF)/rfc_lane/parasitics/SS.spef
+CHECK_LANE_SPEF_FAST  ?= $(CHECK_SIGNOFF)/rfc_lane/parasitics/FF.spef
+CHECK_TOP_SPEF_SLOW   ?= $(CHECK_SIGNOFF)/breda_rfc/parasitics/SS.spef
+CHECK_TOP_SPEF_FAST   ?= $(CHECK_SIGNOFF)/breda_rfc/parasitics/FF.spef
+CHECK_LANE_REPORT     ?= $(CHECK_SIGNOFF)/rfc_lane/report.json
+CHECK_TOP_REPORT      ?= $(CHECK_SIGNOFF)/breda_rfc/report.json
+CHECK_LANE_ABSTRACT   ?= $(BUILD)/flow/rfc_lane/rfc_lane.lef
+CHECK_FUNC_SDC        ?= constraints/breda_rfc.func.sdc
+CHECK_SHIFT_SDC       ?= constraints/breda_rfc.shift.sdc
+
+CHECK_LANE_LEFS       := $(foreach sram,$(LANE_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+CHECK_TOP_LEFS        := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(CHECK_LANE_ABSTRACT)
+CHECK_SRAM_LIBS       := $(foreach sram,$(LANE_SRAMS) $(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+FLAT_INPUTS            = TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+                         MACRO_LIBS="$(CHECK_SRAM_LIBS)"
+
+# Kit model of the clock gate, read in place with the latch primitive that
+# its file shares with the buffer models
+RESET_CELL_MODELS     := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                         $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+# ----------------------------------------------------------------------------
+# Runner
+# ----------------------------------------------------------------------------
+# $(1) check, $(2) command. The log keeps the tool's output, and the result
+# line is printed. A command that fails or prints no PASS line fails.
+define run_check
+	@mkdir -p $(CHECKS)
+	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	    grep -h '^CHECK ' $(CHECKS)/$(1).log || echo "CHECK $(1) FAIL none (see $(CHECKS)/$(1).log)"; \
+	    test $$status -eq 0 && ! grep -q '^CHECK [^ ]* FAIL' $(CHECKS)/$(1).log \
+	        && grep -q '^CHECK [^ ]* PASS' $(CHECKS)/$(1).log
+endef
+
+# ============================================================================
+# Checks
+# ============================================================================
+FLAT_TIMING_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-timing-$(mode)-$(corner)))
+RESET_CHECKS       := check-reset-running check-reset-stopped
+
+.PHONY: check-targets check-lane-utilization check-channel-width check-insertion-delay \
+        check-skew check-hold-buffer-share check-slvt-share check-ir-sum \
+        check-flat-timing $(FLAT_TIMING_CHECKS) check-reset $(RESET_CHECKS) check-targets-bad
+
+check-targets: check-lane-utilization check-channel-width check-insertion-delay check-skew \
+               check-hold-buffer-share check-slvt-share check-ir-sum check-flat-timing check-reset
+
+check-lane-utilization:
+	$(call run_check,lane_utilization,env MACRO_LEFS="$(CHECK_LANE_LEFS)" LANE_DEF=$(CHECK_LANE_DEF) \
+	    $(PNR_RUN) scripts/targets/lane_utilization.tcl)
+
+check-channel-width:
+	$(call run_check,channel_width,env MACRO_LEFS="$(CHECK_TOP_LEFS)" TOP_DEF=$(CHECK_TOP_DEF) \
+	    $(PNR_RUN) scripts/targets/channel_width.tcl)
+
+check-insertion-delay:
+	$(call run_check,insertion_delay,env $(FLAT_INPUTS) TOP_SPEF=$(CHECK_TOP_SPEF_SLOW) LANE_SPEF=$(CHECK_LANE_SPEF_SLOW) \
+	    SDC_FILE=$(CHECK_FUNC_SDC) $(PNR_RUN) scripts/targets/insertion_delay.tcl)
+
+check-skew:
+	$(call run_check,skew,env $(FLAT_INPUTS) TOP_SPEF=$(CHECK_TOP_SPEF_SLOW) LANE_SPEF=$(CHECK_LANE_SPEF_SLOW) \
+	    SDC_FILE=$(CHECK_FUNC_SDC) $(PNR_RUN) scripts/targets/skew.tcl)
+
+check-hold-buffer-share:
+	$(call run_check,hold_buffer_share,env $(FLAT_INPUTS) $(PNR_RUN) scripts/targets/hold_buffer_share.tcl)
+
+check-slvt-share:
+	$(call run_check,slvt_share,env $(FLAT_INPUTS) $(PNR_RUN) scripts/targets/slvt_share.tcl)
+
+check-ir-sum:
+	$(call run_check,ir_sum,scripts/targets/ir_sum.py --lane $(CHECK_LANE_REPORT) --top $(CHECK_TOP_REPORT))
+
+# ----------------------------------------------------------------------------
+# Flat timing, one session for each mode and corner
+# ----------------------------------------------------------------------------
+check-flat-timing: $(FLAT_TIMING_CHECKS)
+
+$(FLAT_TIMING_CHECKS): check-flat-timing-%:
+	$(call run_check,flat_timing_$(subst -,_,$*),env $(FLAT_INPUTS) \
+	    MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	    SDC_FILE=$(if $(filter func,$(word 1,$(subst -, ,$*))),$(CHECK_FUNC_SDC),$(CHECK_SHIFT_SDC)) \
+	    TOP_SPEF=$(if $(filter slow,$(word 2,$(subst -, ,$*))),$(CHECK_TOP_SPEF_SLOW),$(CHECK_TOP_SPEF_FAST)) \
+	    LANE_SPEF=$(if $(filter slow,$(word 2,$(subst -, ,$*))),$(CHECK_LANE_SPEF_SLOW),$(CHECK_LANE_SPEF_FAST)) \
+	    REPORT_DIR=$(CHECKS)/flat_timing $(PNR_RUN) scripts/flat_timing.tcl)
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+check-reset: $(RESET_CHECKS)
+
+$(RESET_CHECKS): check-reset-%:
+	$(call run_check,reset_$*,$(SIM_FOUR_STATE) -f tests/reset/reset_tb.f \
+	    $(addprefix -v ,$(RESET_CELL_MODELS)) --top reset_tb +case=$*)
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each check is run once on an input that misses its target, and must fail.
+# The reset test runs on a copy of the design in which the AXI master's
+# bready has lost its reset.
+BAD          := $(CHECKS)/bad
+RESET_FAULT  := $(BAD)/reset
+BAD_FLAT      = TOP_DESIGN=flat_top TOP_NETLIST=$(BAD)/flat_top.v LANE_NETLIST=$(BAD)/flat_lane.v \
+                TOP_SPEF=$(BAD)/flat_top.spef LANE_SPEF=$(BAD)/flat_lane.spef \
+                MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# $(1) check, $(2) command
+define expect_fail
+	@mkdir -p $(BAD)
+	@if $(2) > $(BAD)/$(1).log 2>&1; then \
+	    echo "$(1) passed a bad input"; exit 1; fi; \
+	    grep -h '^CHECK ' $(BAD)/$(1).log
+endef
+
+check-targets-bad:
+	@mkdir -p $(BAD)
+	tests/cases/targets/flat_case.py --out $(BAD)
+	$(call expect_fail,lane_utilization,env LANE_DEF=tests/cases/targets/lane_sparse.def \
+	    $(PNR_RUN) scripts/targets/lane_utilization.tcl)
+	$(call expect_fail,channel_width,env MACRO_LEFS=tests/cases/targets/lane_block.lef \
+	    TOP_DEF=tests/cases/targets/top_wide_channel.def $(PNR_RUN) scripts/targets/channel_width.tcl)
+	$(call expect_fail,insertion_delay,env $(BAD_FLAT) SDC_FILE=$(BAD)/flat_func.sdc \
+	    $(PNR_RUN) scripts/targets/insertion_delay.tcl)
+	$(call expect_fail,skew,env $(BAD_FLAT) SDC_FILE=$(BAD)/flat_func.sdc \
+	    $(PNR_RUN) scripts/targets/skew.tcl)
+	$(call expect_fail,hold_buffer_share,env $(BAD_FLAT) $(PNR_RUN) scripts/targets/hold_buffer_share.tcl)
+	$(call expect_fail,slvt_share,env $(BAD_FLAT) $(PNR_RUN) scripts/targets/slvt_share.tcl)
+	$(call expect_fail,ir_sum,scripts/targets/ir_sum.py --lane tests/cases/targets/ir_lane_report.json \
+	    --top tests/cases/targets/ir_top_report.json)
+	$(call expect_fail,flat_timing,env $(BAD_FLAT) SDC_FILE=$(BAD)/flat_func.sdc MODE=func CORNER=fast \
+	    REPORT_DIR=$(BAD) $(PNR_RUN) scripts/flat_timing.tcl)
+	rm -rf $(RESET_FAULT)
+	mkdir -p $(RESET_FAULT)/tests
+	cp -r rtl macros $(RESET_FAULT)/
+	cp -r tests/reset $(RESET_FAULT)/tests/
+	sed -i "/axi_bready *<= *1'b0;/d" $(RESET_FAULT)/rtl/top/axi_write_master.sv
+	! cmp -s rtl/top/axi_write_master.sv $(RESET_FAULT)/rtl/top/axi_write_master.sv
+	$(call expect_fail,reset_running,(cd $(RESET_FAULT) && $(SIM_FOUR_STATE) -f tests/reset/reset_tb.f \
+	    $(addprefix -v ,$(RESET_CELL_MODELS)) --top reset_tb +case=running))
