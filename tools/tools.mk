@@ -1,0 +1,34 @@
+# ============================================================================
+# tools.mk : commands of the installed EDA tools
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Programs
+# ----------------------------------------------------------------------------
+SYNTH_TOOL     := gatesyn
+PNR_TOOL       := laypnr
+SIM_TOOL       := poppy
+EQUIV_TOOL     := eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The script reads its inputs from the environment (SYNTH_*), see synth.tcl.
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_RUN       = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+# One batch session for each stage script. FLOW_HOOKS names the folder of
+# tool settings that the stage scripts source where they exist.
+FLOW_HOOKS     := tools/hooks
+PNR_RUN         = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------------
+SIM_RUN         = $(SIM_TOOL) sim
+EQUIV_RUN       = $(EQUIV_TOOL) --config
+
+export FLOW_HOOKS
