@@ -1,0 +1,254 @@
+# ============================================================================
+# scan.tcl : scan flop swap and stitching by location
+# ============================================================================
+# Scan replacement does not serve this kit, so both steps edit the database.
+# SDFH flops have only QN, so each chain inverts at every stage.
+
+# The scan twin of a rising-edge flop (DFFHQNxN to SDFHxN, same threshold),
+# or "" for any other master
+proc scan_twin {master} {
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$twin eq "NULL"} {
+        error "[$master getName] has no scan twin"
+    }
+    return $twin
+}
+
+proc port_net {name} {
+    set bterm [[block_of_design] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    return [$bterm getNet]
+}
+
+# The database swaps masters only between cells with the same pins, so the
+# flop is made anew under its name, with its connections.
+proc replace_master {inst twin} {
+    set block [block_of_design]
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+        [$scan findITerm $pin] connect $net
+    }
+    return $scan
+}
+
+# The net that drives this one through repair buffers, if any
+proc source_net {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# Flops whose D pin an input reaches through logic alone, within a few
+# gates
+proc flops_fed_by {net {depth 4}} {
+    set found {}
+    if {$net eq "NULL" || $depth == 0} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^(DFF|SDF)} [$master getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend found {*}[flops_fed_by [$output getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# The two stages of each synchronizer on an asynchronous input. A chain
+# through them would end on a synchronizer's first stage.
+proc synchronizer_flops {ports} {
+    set stages {}
+    foreach port $ports {
+        foreach first [flops_fed_by [port_net $port]] {
+            lappend stages $first
+            lappend stages {*}[flops_fed_by [[$first findITerm QN] getNet]]
+        }
+    }
+    return [lsort -unique $stages]
+}
+
+# Swaps every rising-edge flop for its scan twin and ties SE to scan_en.
+# Flops with an asynchronous reset (the reset synchronizer) have no twin,
+# and the excluded ones keep their master. Both stay off the chains.
+proc swap_scan_flops {enable_port {excluded {}}} {
+    set enable [port_net $enable_port]
+    set swapped 0
+    set kept {}
+    foreach inst [[block_of_design] getInsts] {
+        set master [$inst getMaster]
+        set twin [scan_twin $master]
+        if {$twin ne "" && $inst ni $excluded} {
+            set scan [replace_master $inst $twin]
+            [$scan findITerm SE] connect $enable
+            incr swapped
+        } elseif {[regexp {^(DFF|DHL|DLL)} [$master getName]]} {
+            lappend kept [list [$inst getName] [$master getName]]
+        }
+    }
+    return [list $swapped $kept]
+}
+
+proc scan_flops {} {
+    set found {}
+    foreach inst [[block_of_design] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Orders the scan flops along a serpentine of horizontal bands, then cuts
+# the order into chains of nearly equal length. Each chain is one stretch of
+# the serpentine, so its stages are neighbours.
+proc order_by_location {flops band_height} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set band [expr {int([microns $y] / $band_height)}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along [$inst getName] $inst]
+    }
+    set ordered {}
+    foreach entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
+        lappend ordered [lindex $entry 3]
+    }
+    return $ordered
+}
+
+proc split_chains {ordered count} {
+    set total [llength $ordered]
+    set chains {}
+    set start 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set length [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
+        lappend chains [lrange $ordered $start [expr {$start + $length - 1}]]
+        incr start $length
+    }
+    return $chains
+}
+
+# Removes a buffer or tie cell whose output drives nothing any more, and
+# then its own driver in turn.
+proc remove_dangling {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|TIE|INV)} $master]} return
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} return
+        } else {
+            lappend inputs $net
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            $iterm disconnect
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                remove_dangling [$iterm getInst]
+            }
+        }
+    }
+}
+
+# Moves an output port onto a net, and removes what drove it before (the RTL
+# ties scan outputs low).
+proc move_output_port {name net} {
+    set bterm [[block_of_design] findBTerm $name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    if {$old eq "NULL"} return
+    set drivers {}
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {![llength [$old getITerms]] || [llength $drivers] == [llength [$old getITerms]]} {
+        foreach driver $drivers {
+            remove_dangling $driver
+        }
+    }
+}
+
+# The net on an input port, made if the RTL left the port unread
+proc input_port_net {name} {
+    set bterm [[block_of_design] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block_of_design] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Connects one chain: port scan_in to SI of the first stage, the QN of each
+# stage to SI of the next, and the last QN to port scan_out.
+proc stitch_chain {flops in_port out_port} {
+    set block [block_of_design]
+    set previous [input_port_net $in_port]
+    foreach inst $flops {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $previous
+        set qn [$inst findITerm QN]
+        set previous [$qn getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            $qn connect $previous
+        }
+    }
+    move_output_port $out_port $previous
+    return [llength $flops]
+}
