@@ -1,0 +1,61 @@
+# ============================================================================
+# rfc_lane.toml : sign-off configuration of the lane partition
+# ============================================================================
+include  = "signoff/rfc_lane.limits.toml"
+design   = "designs/rfc_lane.json"
+patience = 3
+
+[files]
+synth = "build/flow/rfc_lane/1_synth.v"
+def   = "build/flow/rfc_lane/final.def"
+gds   = "build/flow/rfc_lane/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rfc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rfc_lane.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived from the top's (implementation.rst 6.2)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.05, 0.377]
+output_ns = [0.0, 0.377]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.05, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
