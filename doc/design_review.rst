@@ -38,7 +38,10 @@ The findings and their covers are listed in the table below.
        candidate SRAM in 48 cycles.
      - serious
      - Read-out has priority. The packers share a write FIFO sized for the
-       worst case in the specification.
+       worst case in the specification. Writes take the port only while
+       the FIFO holds 23 words or more, which the worst case at full
+       read-out rate (22) never reaches, so an output stall cannot
+       overflow it.
      - bench ``stress`` and ``workload``
    * - DR-03
      - At SPC = 1 a block waits a whole pass inside its lane, and at SPC = 2
