@@ -211,27 +211,27 @@ copies. The coder and the writer use active copies, which are loaded from
 the programmed copies at every picture start (4.3). A read returns the
 programmed copy.
 
-=======  ==============  ====  ============  ==========================================
-Offset   Name            Type  Reset         Fields
-=======  ==============  ====  ============  ==========================================
-0x00     ID              RO    0x42524643    constant
-0x04     PARAMS          RO    see fields    3:0 samples a lane cycle, 7:4 lanes (4)
-0x08     SLOT_BASE_LO    RW    0x00000000    31:4 slot base bits 31:4, 3:0 read 0
-0x0C     SLOT_BASE_HI    RW    0x00000000    7:0 slot base bits 39:32
-0x10     HEADER_BASE_LO  RW    0x00000000    31:4 header base bits 31:4, 3:0 read 0
-0x14     HEADER_BASE_HI  RW    0x00000000    7:0 header base bits 39:32
-0x18     ROW_BLOCKS      RW    0x000001E0    9:0 blocks a row (1 to 512)
-0x1C     THRESH1         RW    0x00100000    step threshold T1
-0x20     THRESH2         RW    0x00800000    step threshold T2
-0x24     THRESH3         RW    0x04000000    step threshold T3
-0x28     AXI_CTRL        RW    0x00000380    3:0 ID, 7:4 OUTSTANDING (1 to 15; 0 acts as 1),
-                                             11:8 CACHE, 14:12 PROT
-0x2C     STATUS          W1C   0x00000000    see 4.4
-0x30     BLOCKS_IN       RC    0x00000000    blocks received
-0x34     BLOCKS_LOSSLESS RC    0x00000000    headers answered with lossy = 0
-0x38     BLOCKS_LOSSY    RC    0x00000000    headers answered with lossy = 1
-0x3C     ECC_INJECT      RW    0x00000000    5:0 first bit, 13:8 second bit, 31 arm
-=======  ==============  ====  ============  ==========================================
+=======  ===============  ====  ============  ==========================================
+Offset   Name             Type  Reset         Fields
+=======  ===============  ====  ============  ==========================================
+0x00     ID               RO    0x42524643    constant
+0x04     PARAMS           RO    see fields    3:0 samples a lane cycle, 7:4 lanes (4)
+0x08     SLOT_BASE_LO     RW    0x00000000    31:4 slot base bits 31:4, 3:0 read 0
+0x0C     SLOT_BASE_HI     RW    0x00000000    7:0 slot base bits 39:32
+0x10     HEADER_BASE_LO   RW    0x00000000    31:4 header base bits 31:4, 3:0 read 0
+0x14     HEADER_BASE_HI   RW    0x00000000    7:0 header base bits 39:32
+0x18     ROW_BLOCKS       RW    0x000001E0    9:0 blocks a row (1 to 512)
+0x1C     THRESH1          RW    0x00100000    step threshold T1
+0x20     THRESH2          RW    0x00800000    step threshold T2
+0x24     THRESH3          RW    0x04000000    step threshold T3
+0x28     AXI_CTRL         RW    0x00000380    3:0 ID, 7:4 OUTSTANDING (1 to 15; 0 acts as 1),
+                                              11:8 CACHE, 14:12 PROT
+0x2C     STATUS           W1C   0x00000000    see 4.4
+0x30     BLOCKS_IN        RC    0x00000000    blocks received
+0x34     BLOCKS_LOSSLESS  RC    0x00000000    headers answered with lossy = 0
+0x38     BLOCKS_LOSSY     RC    0x00000000    headers answered with lossy = 1
+0x3C     ECC_INJECT       RW    0x00000000    5:0 first bit, 13:8 second bit, 31 arm
+=======  ===============  ====  ============  ==========================================
 
 Counters (RC) count up and wrap at 2^32. A write of any value clears a
 counter, and an event in the cycle of that write is not counted. A header is

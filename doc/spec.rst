@@ -39,16 +39,16 @@ different rule, this document departs from it and says so.
 
 The parameters used by the rules are given in the table below.
 
-======================  =======  ================================================
-Name                    Value    Meaning
-======================  =======  ================================================
-SAMPLES_PER_CYCLE (SPC) 2        samples coded a lane cycle (1, 2 or 4)
-SLOT_BITS               1,920    slot size in bits
-SUBBLOCK_BITS           80       lossy budget of a 4x4 sub-block (1,920 / 24)
-K_START                 2        code order at the start of each component
-K_MAX                   7        largest code order
-MID                     512      prediction of the first sample of a component
-======================  =======  ================================================
+=========================  =======  ================================================
+Name                       Value    Meaning
+=========================  =======  ================================================
+SAMPLES_PER_CYCLE (SPC)    2        samples coded a lane cycle (1, 2 or 4)
+SLOT_BITS                  1,920    slot size in bits
+SUBBLOCK_BITS              80       lossy budget of a 4x4 sub-block (1,920 / 24)
+K_START                    2        code order at the start of each component
+K_MAX                      7        largest code order
+MID                        512      prediction of the first sample of a component
+=========================  =======  ================================================
 
 The prediction mode recorded in the header is 0, 1 or 2 for SPC 1, 2 or 4.
 These are the reference's modes 0, 1 and 2, which predict one, two and four
@@ -268,8 +268,8 @@ of the 64 2x2 groups (rows ``2i`` and ``2i + 1``, columns ``2j`` and ``2j +
     EX = sum of gx^2 over the 64 groups
     EY = sum of gy^2 over the 64 groups
 
-With ``mx = |mv_x|`` and ``my = |mv_y|`` from the tag (|-2048| = 2048), the
-motion weights are ``WX = mx^2 * (mx > 8 ? 2 : 1)`` and ``WY = my^2 * (my >
+With ``mx = |mv_x|`` and ``my = |mv_y|`` from the tag (the magnitude of
+-2048 is 2048), the motion weights are ``WX = mx^2 * (mx > 8 ? 2 : 1)`` and ``WY = my^2 * (my >
 8 ? 2 : 1)``, and the edge energy is::
 
     E = min((EX * WX + EY * WY) >> 10, 2^32 - 1)
@@ -342,3 +342,322 @@ are applied one at a time in block order.
 At a picture start the maps swap roles, and the new current map is cleared.
 After a reset both maps are cleared in parallel before the first block is
 accepted.
+
+6 Lane front end
+----------------
+
+The front end of a lane takes a block as 48 beats, writes it into one half
+of the sample SRAM, forms the block's step from its luma beats as they
+arrive, and reads the block back in coding order for the coder at
+SAMPLES_PER_CYCLE (SPC) samples a cycle. Every lane port is registered
+inside the lane. Cycle numbers below count from the cycle in which the first
+beat of a block is at the lane pins (cycle 0), with beats at full rate.
+
+6.1 Pipeline to the pass start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers between the lane pins and the start of the pass are listed in
+the table below. The edge estimator works only on odd luma rows, each odd
+beat being paired with the even beat above it.
+
+==================  =====  ==========================================================
+Register            Cycle  Content
+==================  =====  ==========================================================
+beat port register  1      beat, first flag, motion vector, thresholds, map limit
+write FIFO          2      six-sample words, four from every three beats
+SRAM write pins     3      word and address, written into the macro at the end of 3
+even-row pair       2      the last even row, left half and right half
+stage A             2      gx and gy of four 2x2 groups (at beat 0: mv_x and mv_y)
+stage B             3      squares of stage A, summed in pairs
+motion weights      4      WX and WY from the stage B squares of beat 0
+stage C             35     EX and EY complete after beat 31
+products            36     one eight-bit digit of WX and WY times EX and EY
+accumulator         39     EX * WX + EY * WY after three digits
+pass start          40     pass_start, step, map limit and the first unit
+==================  =====  ==========================================================
+
+Beat 31, the last luma beat, is at the pins in cycle 31. The energy, the
+threshold comparison and the map limit are formed in cycle 39 from the
+accumulator, so the pass can start 9 cycles after the last luma beat at the
+pins and 40 cycles after the first beat. The energy product takes 4 cycles
+from the complete sums. With the two cycles of the top from its sample input
+to the lane pins, the pass starts 5 cycles before the block's last beat at
+the top input.
+
+A map limit at the pins (lim_valid, lim_zero) is in the port register one
+cycle later and is held for the next pass one cycle after that, so the step
+is limited to 0 two cycles after lim_valid. An assertion checks this share
+of the fixed timing from map read to step limit. A limit may arrive before
+the block's first beat, and it must arrive no later than the last luma beat.
+
+6.2 Sample SRAM
+~~~~~~~~~~~~~~~
+
+The sample SRAM (fakeregfile_128x64, one write and one read port on clk)
+holds two blocks. Block n after a reset is written into half n mod 2, since
+every block is exactly 64 words. The word layout is given in the table
+below, where sample s of a block is sample i of beat b with s = 8b + i, so
+that s counts the block in coding order.
+
+==============  ========================================================
+Field           Content
+==============  ========================================================
+address 6       half
+address 5:0     word w of the block
+bits 10k+9:10k  sample 6w + k, for k from 0 to 5
+bits 63:60      written as zero, never read
+==============  ========================================================
+
+The write port takes one word a cycle against four words every three beats,
+so a write FIFO holds the difference. After beat 3k + 2 at full rate it
+holds k + 2 words, 17 after the last beat, and it drains in 17 cycles. It
+is built as two banks of nine words, one for even and one for odd words, so
+that two words can enter in one cycle. Both ports of the macro are
+registered on both sides by the wrapper, so a read returns its word three
+cycles after the request.
+
+6.3 Reading a pass
+~~~~~~~~~~~~~~~~~~
+
+The pass reader requests words in order, ahead of the pass, into a word
+buffer of four words (six at SPC = 4), and cuts units of SPC samples from
+the two oldest words. Because it reads ahead, the first unit of a pass is
+at the coder with pass_start, and passes follow each other with no idle
+cycle. The reader never waits for the coder.
+
+The write pointer counts the words requested for writing, modulo 256. Its
+value within the half being written is that half's written-word count. The
+interlock rules of the design review finding DR-01 are implemented as
+follows:
+
+- A word is requested for reading only while the read pointer differs from
+  the write pointer, so only after its write was requested at least one
+  cycle earlier. The macro then writes it at least one edge before it is
+  read, and a read and a write never meet on one address at one edge. The
+  wrapper asserts this, because the macro defines no result for that case.
+- While a word is unwritten, as after a pause in the input before Cb or Cr,
+  the pass stalls with unit_valid low and resumes when the word arrives.
+- The writer never runs 128 words or more ahead of the read pointer, so it
+  never overwrites a word that a pass still needs. The pacing below keeps
+  this, and an assertion checks it.
+
+6.4 Pacing
+~~~~~~~~~~
+
+in_ready is registered and is high when all of the following hold: the
+coder shows can_start, no block of this lane is waiting for its pass, and
+no pass is open or the open pass has at most 42 units left. It falls when
+the next block's first beat reaches the port register, and otherwise stays
+high. The figure 42 is the sum of 4 cycles from the decision to the first
+beat in the port register when the top answers at once, 31 beats to the
+last luma beat, and 7 cycles from there to the pass start decision. The
+rules of the design review finding DR-03 follow from it:
+
+- A lane receives a block only when its pass can start at its luma step, so
+  blocks wait at the top input and not in a lane.
+- When the top places the first beat at the lane pins two cycles after it
+  sees in_ready high, the new pass follows the running one with no idle
+  cycle. Each further cycle of the top adds one idle cycle between the
+  passes.
+- A pass starts when its step is formed, the previous pass has issued its
+  last unit and can_start is high. can_start must stay high from the cycle
+  in which it is seen until pass_start, which the coder's rule for region
+  pairs gives.
+
+6.5 Payload and header ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+out_ready and hdr_ready are registered in the lane before they reach the
+coder, and the word taken from the coder is registered again at the pins.
+out_valid can therefore be high in cycle t only if out_ready was high in
+cycle t - 2, and a payload word is transferred in every cycle in which
+out_valid is high. The same rule holds for hdr_valid and hdr_ready. The top
+must take every word that it sees valid, so it offers out_ready only while
+it has room for two more words than it holds.
+
+6.6 Reset
+~~~~~~~~~
+
+The lane's rst_n is registered at the pin and once more for each group of
+units (port registers, front end, coder), so every unit of a lane leaves
+reset on the second edge after rst_n rises at the lane pins. in_ready is
+low while the lane is in reset.
+
+7 Lane coder
+------------
+
+The lane coder takes one unit of SPC samples a cycle in coding order and
+codes it in both paths at once. Each path ends in its own bit packer. The
+packers write 64-bit stream words through one shared write FIFO into the
+candidate SRAM. After the last unit of a pass the slot comparison selects
+one stream, the header is presented, and the selected words are read out one
+a cycle. The coder never stalls its input. A new pass can start in the cycle
+after the last unit of the previous one, so flush, selection and read-out of
+one block overlap the next pass.
+
+7.1 Pipeline
+~~~~~~~~~~~~
+
+Both paths have the same depth, so both packers close a pass in the same
+cycle. The register stages at SPC = 2 are listed in the table below, with the
+cycle in which each holds the last unit of a pass that entered in cycle 0.
+
+=====  ===============================  ==================================================
+Cycle  Registers                        Content
+=====  ===============================  ==================================================
+0      (input)                          ``unit_valid``, ``unit_samples``, pass start
+1      unit register                    samples, component, row, column, last unit, pair,
+                                        step, limit bit
+2      path stage 1                     lossless: neighbours and both edge vectors.
+                                        Lossy: ``T = S + h`` and the values derived from it,
+                                        position flags
+3      path stage 2                     lossless: direction and prediction. Lossy: the five
+                                        candidates that do not use A (prediction,
+                                        reconstruction, ``|q|`` and sign), top block
+                                        direction and strength, left block top row sums
+4      path stage 3                     lossless: residual and order. Lossy: the loop
+                                        (left block direction, the two candidates that use
+                                        A, order, cap, reconstruction into the history)
+5      packer stage 1                   code word and length of every sample
+6      packer stage 2                   the unit's code words joined, left-aligned. The
+                                        pending bits take them, and full words enter the
+                                        FIFO at the end of the cycle
+7      stream lengths                   both lengths registered. The last partial word
+                                        enters the FIFO at the end of the cycle. Slot
+                                        comparison
+8      selection                        stream choice and length held for the region pair
+9      header, SRAM request             ``hdr_valid``. The first read is requested once
+                                        the pass's last word has left the FIFO
+10     SRAM wrapper input               address and enable at the macro pins
+11     macro                            read data at ``rd_out``
+12     SRAM wrapper output              read data register
+13     output register                  ``out_valid`` with the first payload word
+=====  ===============================  ==================================================
+
+The first payload word is therefore presented 13 cycles after the last unit
+where at most two words of the pass are still in the FIFO at its end, and one
+cycle later for each further word. While no read-out runs, the FIFO writes a
+word every cycle, so at the end of a pass it holds no more than the growth
+bound of 6.4 and the flush word. The first word follows the last unit by at
+most 17 cycles at SPC = 2. The header is
+presented in cycle 9 and must be accepted before the first payload word can
+be. The depth from the last unit to the first payload word does not depend
+on SPC, except that at SPC = 4 a packer can write two words a cycle.
+
+7.2 Lossy loop
+~~~~~~~~~~~~~~
+
+The reconstruction of a unit feeds the next unit in the next cycle: the left
+neighbour A, the bottom row of the left 2x2 block, the order ``k`` and the
+sub-block's bit count. Path stage 3 therefore holds the whole loop, and
+everything that does not depend on the previous unit is moved to stage 2:
+
+- the candidates of the directions 45, 67.5, 90, 112.5 and 135, each as
+  prediction, reconstruction, ``|q|`` and sign;
+- the direction and strength of the top 2x2 block;
+- ``gx`` and ``gy`` of the left block's top row, as a difference and a sum.
+
+Stage 2 reads its neighbours from a history of the last 33 reconstructed
+samples. While the previous unit is still in stage 3, its samples are not
+yet in the history, so stage 2 reads every neighbour SPC places nearer. A
+row holds at least two units, so every sample of the row above that stage 2
+reads was reconstructed at least two units earlier.
+
+In stage 3 the reconstruction of a candidate needs only the low ``l`` bits of
+its prediction ``P``. With ``T = S + h`` prepared in stage 1,
+``R = T - ((T - P) mod 2^l)`` is the upper bits of ``T``, less one where the
+low bits of ``T`` are below those of ``P``, joined to the low bits of ``P``,
+then clamped. For the averaged predictions, ``q = (2T - X - Y) >> (l + 1)``
+gives the quotient without forming the average first. The order, the cap
+length and the sub-block count are taken from the registered ``|q|``, coded
+flags and order of the previous unit.
+
+7.3 Candidate SRAM
+~~~~~~~~~~~~~~~~~~
+
+The candidate SRAM holds two region pairs, one for the pass being coded and
+one for the block being read out. Its address is given in the table below.
+
+=====  ==================================================
+Bits   Field
+=====  ==================================================
+7      region pair, alternating from pass to pass
+6      candidate, 0 for the lossless and 1 for the lossy stream
+5:0    word of the stream, 0 to 29
+=====  ==================================================
+
+The lossless packer stores words 0 to 29 only, and counts the length of its
+whole stream. A lossy stream never exceeds 30 words. A word is stored with
+stream byte ``8w + i`` in bits ``8i + 7:8i``, as it leaves the lane.
+
+A region pair is busy from the start of its pass until the last word of its
+block has been accepted at ``out_data``. ``can_start`` is low while the pair
+of the next pass is busy, which is how a stall at the lane outputs holds the
+next pass off.
+
+7.4 Write FIFO
+~~~~~~~~~~~~~~
+
+The candidate SRAM has one port. In a cycle where the read-out requests a
+word, the read is served and the FIFO waits. A read-out at full rate takes
+one word a cycle, at most 30 cycles a block, and the next pass keeps
+producing words meanwhile. The FIFO is sized for the worst case of design
+review item DR-02. Its read-out runs at full rate from cycle 8 of the next
+pass, counted from that pass's first unit, while the next pass is as dense
+as the rules allow:
+
+- The lossless stream is front-loaded at the longest codes. The longest
+  code at order ``k`` is ``LEN(1023, k) = 23 - k`` bits, and a unit with
+  such values raises ``k``. From K_START the longest units are therefore 42,
+  40, 38, 36 and 34 bits, then 32 bits at K_MAX. The largest sums over the
+  first 8, 16 and 32 units are 286, 542 and 1,054 bits, and the 30 stored
+  words are complete after 60 units.
+- The lossy stream spends the 320 bits of each luma sub-block row as early
+  as the cap allows, at most 46 bits a unit.
+
+A word written by the packers at the end of cycle ``i + 6`` comes from unit
+``i``. Under these bounds the FIFO holds at most 22 words at SPC = 2. The
+table below gives the figures for each SPC, from a cycle-by-cycle count of
+the same bounds.
+
+===  ==========  ============  ===========  ===============  =====
+SPC  Worst case  Urgent level  Growth over  Pushes a cycle   Depth
+                               that level
+===  ==========  ============  ===========  ===============  =====
+1    13          14            1            2                18
+2    22          23            5            2                30
+4    40          41            13           4                60
+===  ==========  ============  ===========  ===============  =====
+
+A stall at ``out_ready`` can move the read-out later in the pass, where its
+reads can meet another burst. The FIFO therefore takes the SRAM port from
+the read-out whenever it holds the urgent level or more. The urgent level
+lies above the worst case of the full-rate read-out, so this rule never acts
+there, and the read-out keeps its priority. From the urgent level the FIFO
+gains at most the pushes of one cycle, and after that at most the growth
+over that level: the largest excess of words written over cycles in any
+window. The excess is counted with the lossless bound above from any order
+and with at most two sub-block rows of lossy bits. The depth is the sum of
+the three, rounded up to a multiple of the pushes a cycle.
+
+An entry holds the 64-bit word, its region pair and its candidate. The word
+address is counted at the SRAM side for each region, since the words of one
+region leave the FIFO in order. The entries are split into as many banks as
+pushes a cycle, and each entry has its own clock gate.
+
+7.5 Selection and read-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packers register both stream lengths in the cycle after the last unit's
+code words. In the next cycle the slot comparison (lossless length at most
+SLOT_BITS) and the choice of length are one registered stage. An assertion
+in the RTL checks that the selection of a pass is held exactly one cycle
+after its lengths are registered.
+
+Blocks leave in pass order. The header of a block is loaded once the block
+before it has left, and the first read is requested once no word of the
+block's region pair waits in the FIFO. At most four words are between a read
+request and the port, which covers the three cycles of the SRAM wrapper and
+the output register, so the read-out runs at one word a cycle while
+``out_ready`` is high. Words read before the header is accepted wait in a
+queue of four. ``out_last`` marks word ``ceil(length / 64) - 1``.
