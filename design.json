@@ -74,16 +74,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
       "+test=stress",
+      "+test=stalls",
+      "+test=stalls +seed=2",
+      "+test=mixed",
       "+test=pictures",
       "+test=registers",
       "+test=reset",
       "+test=por",
       "+test=axierr",
       "+test=slots4k",
-      "+test=ecc",
-      "+test=mixed"
+      "+test=ecc"
     ]
   },
   "spec": "doc/spec.rst",

@@ -298,12 +298,17 @@ synchronized to ``clk``.
 ~~~~~~~~~~~~~~
 
 ``rst_n`` resets the block while the NoC keeps running. Its assertion and
-its release are both synchronized to ``clk`` by two flops. On the first edge
-after the synchronized assertion, ``smp_ready`` and ``reg_ack`` are low. The
-reset then reaches every unit of the top and of the lanes through registers
-of equal depth, so all of them enter reset on the same edge, four edges
-later, and leave it on the same edge. A beat or a register request is
-therefore never accepted by logic that is in reset.
+its release are both synchronized to ``clk`` by two flops, so that the
+ready outputs never change between edges. ``smp_ready`` and ``reg_ack`` are
+registered and fall on the third rising edge after ``rst_n`` falls, or on
+the fourth where the fall meets the setup window of the first synchronizer
+flop. A beat or a register request can therefore still complete on the
+first three (or four) edges after the fall, and none completes after that
+until the reset has ended. Such a transfer is taken by logic that is not yet
+in reset, and it is lost with the blocks in flight. The reset then reaches
+every unit of the top and of the lanes through registers of equal depth, so
+all of them enter reset on the same edge, four edges after the ready
+outputs fell, and leave it on the same edge.
 
 The AXI master drains before it is reset. An asserted ``axi_awvalid`` or
 ``axi_wvalid`` holds with its payload until its handshake. Every burst whose
@@ -315,8 +320,10 @@ is set if there were any.
 
 When the drain has ended and ``rst_n`` is high again, the reset is released
 to every unit in the same cycle. Both maps are then cleared in 2,048 cycles,
-and ``smp_ready`` rises after that. The first register request can be
-acknowledged in the first cycle after the release.
+and ``smp_ready`` rises after that. A register request presented in the
+first cycle after the release is acknowledged. With the drain ended, the
+release follows the rise of ``rst_n`` by at most 12 cycles, and the rise of
+``por_n`` by at most 12 cycles.
 
 5.3 Requests that meet
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -115,7 +115,7 @@ module lane_coder
   end
 
   // No unit beyond the last of a pass
-  units_within_pass: assert property (@(posedge clk) disable iff (!rst_n)
+  units_within_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     unit_valid && !pass_start |-> component != 2'd3);
 
   // --------------------------------------------------------------------------
@@ -283,7 +283,7 @@ module lane_coder
   );
 
   // Both packers must close the same pass together
-  packers_agree: assert property (@(posedge clk) disable iff (!rst_n)
+  packers_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lossless_done |-> lossy_done && lossless_info == {done_pair, done_limited, done_step});
 
   // --------------------------------------------------------------------------

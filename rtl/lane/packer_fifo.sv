@@ -163,7 +163,7 @@ module packer_fifo #(
   assign pair_pending[1] = pair_count[1] != '0;
 
   // No push may find the FIFO full
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ({1'b0, count} + {1'b0, pushes} - {{COUNT_BITS{1'b0}}, popped}) <= (COUNT_BITS+1)'(DEPTH));
 
 endmodule

@@ -262,26 +262,26 @@ module select_header
   // --------------------------------------------------------------------------
 
   // The comparison and select take exactly one registered cycle
-  slot_comparison_one_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  slot_comparison_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lossless_done |=> ready[$past(done_pair)]
                       && lossy[$past(done_pair)] == ($past(lossless_length) > 14'(SLOT_BITS)));
 
-  packers_finish_together: assert property (@(posedge clk) disable iff (!rst_n)
+  packers_finish_together: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lossless_done == lossy_done);
 
-  start_only_when_free: assert property (@(posedge clk) disable iff (!rst_n)
+  start_only_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pass_start |-> can_start);
 
-  pair_free_at_close: assert property (@(posedge clk) disable iff (!rst_n)
+  pair_free_at_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lossless_done |-> !ready[done_pair]);
 
-  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_count <= 3'(OUTSTANDING));
 
-  header_before_words: assert property (@(posedge clk) disable iff (!rst_n)
+  header_before_words: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_valid |-> header_sent);
 
-  lossy_fits: assert property (@(posedge clk) disable iff (!rst_n)
+  lossy_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lossy_done |-> lossy_length <= 14'(SLOT_BITS));
 
 endmodule

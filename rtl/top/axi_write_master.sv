@@ -388,17 +388,17 @@ module axi_write_master (
   // Assertions
   // ==========================================================================
 
-  aw_hold : assert property (@(posedge clk) disable iff (!por_rst_n)
+  aw_hold : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1)
     axi_awvalid && !axi_awready |=> axi_awvalid && $stable(axi_awaddr) && $stable(axi_awlen));
 
-  w_hold : assert property (@(posedge clk) disable iff (!por_rst_n)
+  w_hold : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1)
     axi_wvalid && !axi_wready |=> axi_wvalid && $stable(axi_wdata) && $stable(axi_wstrb)
                                  && $stable(axi_wlast));
 
-  outstanding_bound : assert property (@(posedge clk) disable iff (!por_rst_n)
+  outstanding_bound : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1)
     outstanding <= outstanding_limit);
 
-  response_owed : assert property (@(posedge clk) disable iff (!por_rst_n)
+  response_owed : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1)
     axi_bvalid |-> (outstanding != 4'd0));
 
 endmodule

@@ -330,7 +330,7 @@ module block_writer (
   // Assertions
   // ==========================================================================
 
-  header_format : assert property (@(posedge clk) disable iff (!core_rst_n)
+  header_format : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     next_taken |-> header[31] && (header[30:17] == 14'd0)
                    && (length != 11'd0) && (length <= 11'd1920));
 

@@ -255,13 +255,13 @@ module burst_stager (
   // Assertions
   // ==========================================================================
 
-  word_framing : assert property (@(posedge clk) disable iff (!rst_n)
+  word_framing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take |-> (lane_out_last[lane] == word_is_last));
 
-  row_space : assert property (@(posedge clk) disable iff (!rst_n)
+  row_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     row_write |-> !rows_full);
 
-  start_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  start_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     block_start |-> !active);
 
 endmodule

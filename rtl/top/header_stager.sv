@@ -135,10 +135,10 @@ module header_stager (
   // Assertions
   // ==========================================================================
 
-  push_space : assert property (@(posedge clk) disable iff (!rst_n)
+  push_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> push_ready);
 
-  pop_valid : assert property (@(posedge clk) disable iff (!rst_n)
+  pop_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     head_pop |-> head_valid);
 
 endmodule

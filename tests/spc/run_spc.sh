@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_spc.sh : workload runs at one and four samples a cycle
+# ============================================================================
+set -u
+cd "$(dirname "$0")/../.."
+
+platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+sizing=rtl/common/rfc_params_pkg.sv
+bench_files=(
+    tb/rfc_bench_pkg.sv
+    tb/rfc_scoreboard_pkg.sv
+    tb/axi_memory.sv
+    tb/rfc_monitor.sv
+    tb/rfc_bench.sv
+    tb/breda_rfc_tb.sv
+)
+failed=0
+
+# File list with nested lists expanded and comments dropped
+expand_list() {
+    while read -r line; do
+        case "$line" in
+            ""|//*) ;;
+            "-f "*) expand_list < "${line#-f }" ;;
+            *) echo "$line" ;;
+        esac
+    done
+}
+
+for spc in 1 4; do
+    folder=build/tb/spc$spc
+    log=$folder/run.log
+    mkdir -p "$folder"
+
+    # The size is a package constant, so the design is built with a copy
+    # of the sizing package in place of its own
+    sed "s/SAMPLES_PER_CYCLE = [0-9]*;/SAMPLES_PER_CYCLE = $spc;/" $sizing > "$folder/rfc_params_pkg.sv"
+    expand_list < rtl/breda_rfc.f | sed "s#^$sizing\$#$folder/rfc_params_pkg.sv#" > "$folder/files.f"
+    if ! grep -q "SAMPLES_PER_CYCLE = $spc;" "$folder/rfc_params_pkg.sv" \
+            || ! grep -q "^$folder/rfc_params_pkg.sv\$" "$folder/files.f"; then
+        echo "SPC $spc: $sizing not found or not in the file list"
+        failed=1
+        continue
+    fi
+
+    # Build
+    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            -Wno-UNOPTFLAT -j 2 --Mdir "$folder/obj" -o bench --top-module breda_rfc_tb \
+            -f "$folder/files.f" macros/*.sv -v "$cells" "${bench_files[@]}" \
+            > "$folder/build.log" 2>&1; then
+        echo "SPC $spc: build failed, see $folder/build.log"
+        failed=1
+        continue
+    fi
+
+    # Run
+    "$folder/obj/bench" +test=workload +cases=tests/cases/spc$spc +period_ns=0.943 > "$log" 2>&1
+    grep -E "interval|FIGURE|BENCH" "$log" | sed "s/^/SPC $spc: /"
+    if [ "$(grep -v '^- ' "$log" | grep -v '^FIGURE' | tail -n 1)" != "BENCH PASS" ]; then
+        echo "SPC $spc: failed, see $log"
+        failed=1
+    fi
+done
+
+exit $failed
