@@ -137,7 +137,9 @@ as the count says, so a block always has 48 beats. The first block after a
 reset starts a picture whatever its start bit.
 
 Blocks are written to memory in the order that they were received. The
-maximum rate is one block every 48 cycles.
+maximum rate is one block every 384 / SPC / 4 cycles at SPC samples a lane
+cycle (PARAMS), 96 cycles at the design's SPC of 1, and never more than one
+block every 48 cycles, the rate of the sample stream.
 
 3 AXI4 write master
 -------------------

@@ -42,7 +42,7 @@ The parameters used by the rules are given in the table below.
 =========================  =======  ================================================
 Name                       Value    Meaning
 =========================  =======  ================================================
-SAMPLES_PER_CYCLE (SPC)    2        samples coded a lane cycle (1, 2 or 4)
+SAMPLES_PER_CYCLE (SPC)    1        samples coded a lane cycle (1, 2 or 4)
 SLOT_BITS                  1,920    slot size in bits
 SUBBLOCK_BITS              80       lossy budget of a 4x4 sub-block (1,920 / 24)
 K_START                    2        code order at the start of each component
@@ -53,6 +53,24 @@ MID                        512      prediction of the first sample of a componen
 The prediction mode recorded in the header is 0, 1 or 2 for SPC 1, 2 or 4.
 These are the reference's modes 0, 1 and 2, which predict one, two and four
 samples at a time (Section III).
+
+SPC was planned at 2 and is set to 1 from the first synthesis (run 03), which gave
+the cell counts in the table below (one lane, slow corner, clock gates
+inferred, scan flops not yet swapped). One is the setting nearest the
+estimate of 22,000 cells a lane. A lane then codes a block in 384 cycles,
+and the four lanes take one block every 96 cycles: 4.3 Gsample/s, enough
+for 8K at 60 frames a second. The latency bound from the last input sample
+to the first AXI write beat becomes 384 + 24 = 408 cycles.
+
+===  ===========  ==========  ==================
+SPC  Lane cells   Registers   Block interval
+===  ===========  ==========  ==================
+1    20,678       6,087       96 cycles
+2    24,349       7,410       48 cycles
+4    36,796 (a)   10,519      48 cycles (input)
+===  ===========  ==========  ==================
+
+(a) without inferred clock gates.
 
 3 Coding rules
 --------------

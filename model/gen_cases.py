@@ -141,6 +141,10 @@ class Case:
         self.reserved_random = reserved_random
 
 
+# Samples a lane cycle of the design, which the main cases are made for
+DESIGN_SPC = 1
+
+
 def workload_case(spc):
     rng = random.Random(1001)
     cols, rows = 12, 7
@@ -164,7 +168,7 @@ def workload_case(spc):
 
 
 def stress_case():
-    spc = 2
+    spc = DESIGN_SPC
     rng = random.Random(2002)
     blocks = []
 
@@ -193,7 +197,7 @@ def stress_case():
 
 
 def pictures_case():
-    spc = 2
+    spc = DESIGN_SPC
     rng = random.Random(3003)
     row_blocks = 6
     positions = [(0, 0), (1, 0), (2, 0), (3, 0), (4, 0), (5, 0), (0, 1), (1, 1)]
@@ -222,7 +226,7 @@ def pictures_case():
 
 
 def slots4k_case():
-    spc = 2
+    spc = DESIGN_SPC
     rng = random.Random(4004)
     row_blocks = 480
     slot_base = 0xF0_0000_0000
@@ -250,7 +254,7 @@ def slots4k_case():
 
 
 def ecc_case():
-    spc = 2
+    spc = DESIGN_SPC
     rng = random.Random(5005)
     row_blocks = 6
 
@@ -426,9 +430,9 @@ def summary(case, written):
 # ----------------------------------------------------------------------------
 
 def all_cases():
-    cases = [("", workload_case(2)), ("", stress_case()), ("", pictures_case()),
-             ("", slots4k_case()), ("", ecc_case()), ("", mixed_case(2))]
-    for spc in (1, 4):
+    cases = [("", workload_case(DESIGN_SPC)), ("", stress_case()), ("", pictures_case()),
+             ("", slots4k_case()), ("", ecc_case()), ("", mixed_case(DESIGN_SPC))]
+    for spc in (2, 4):
         cases.append(("spc%d" % spc, workload_case(spc)))
         cases.append(("spc%d" % spc, mixed_case(spc)))
     return cases
@@ -454,8 +458,8 @@ def main(argv=None):
     parser.add_argument("--trace-only", action="store_true")
     arguments = parser.parse_args(argv)
 
-    traces = [("workload", workload_case(2)), ("stress", stress_case()),
-              ("workload_spc1", workload_case(1)), ("workload_spc4", workload_case(4))]
+    traces = [("workload", workload_case(DESIGN_SPC)), ("stress", stress_case()),
+              ("workload_spc2", workload_case(2)), ("workload_spc4", workload_case(4))]
     for name, case in traces:
         write_trace(os.path.join(arguments.out, "trace", name + ".trace"), case,
                     pick_trace_blocks(case))

@@ -520,7 +520,7 @@ def read_hex(path):
 
 def case_names():
     names = []
-    for folder in ("", "spc1", "spc4"):
+    for folder in ("", "spc2", "spc4"):
         directory = os.path.join(CASE_DIR, folder)
         for entry in sorted(os.listdir(directory)):
             if entry.endswith(".cfg.hex"):
@@ -558,7 +558,7 @@ class CaseFileTest(unittest.TestCase):
             with contextlib.redirect_stdout(io.StringIO()):
                 gen_cases.main(["--out", directory])
             compared = 0
-            for folder in ("", "spc1", "spc4", "trace"):
+            for folder in ("", "spc2", "spc4", "trace"):
                 files = plain_files(os.path.join(directory, folder))
                 self.assertEqual(files, plain_files(os.path.join(CASE_DIR, folder)), folder)
                 match, mismatch, errors = filecmp.cmpfiles(
@@ -593,7 +593,7 @@ class CaseFileTest(unittest.TestCase):
             _, expect = read_hex(os.path.join(CASE_DIR, name + ".expect.hex"))
             return [model.header_fields(line >> 1920) for line in expect]
 
-        for name in ("workload", "spc1/workload", "spc4/workload"):
+        for name in ("workload", "spc2/workload", "spc4/workload"):
             fields = headers(name)
             self.assertGreaterEqual(len(fields), 80)
             self.assertTrue(any(not f["lossy"] for f in fields))
