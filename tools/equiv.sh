@@ -3,6 +3,8 @@
 # equiv.sh : eqcheck of a flow netlist against the RTL
 # ============================================================================
 # Usage: tools/equiv.sh TOP FILE_LIST NETLIST STAGES OUT "MACROS" [BLACKBOXES]
+# EQUIV_RESET names the reset and its active level (rst_n=0), held for
+# EQUIV_RESET_CYCLES ticks, so that both designs start from reset.
 # The netlist may carry stitched scan chains: scan_en is held at 0 and the
 # scan outputs are taken off both sides, since the RTL ties them low.
 set -euo pipefail
@@ -96,10 +98,20 @@ cp -r "$stages" "$out/in/stages"
     echo "verilog_design2_top: '$top'"
     printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libs[@]}" | sed 's/, $//')"
     echo "mode: replace"
-    echo "golden_x: free"
+    # The RTL reads past the end of a FIFO array in states it never reaches
+    # (an x there), so an x of the RTL may take any value.
+    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: ['clk']"
     echo "constants: {scan_en: 0}"
+    # Registers with no reset (datapath) may start at any value once reset
+    # has acted, and inferred clock gates stand for the enables they replace.
+    echo "unset_registers: chosen_after_reset"
+    echo "clock_gates: as_enables"
+    if [ -n "${EQUIV_RESET:-}" ]; then
+        echo "reset: {${EQUIV_RESET/=/: }}"
+        echo "reset_cycles: ${EQUIV_RESET_CYCLES:-8}"
+    fi
     echo "hints: ['in/stages']"
     echo "threads: $threads"
     echo "budget_wall_s: 1500"
