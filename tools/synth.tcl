@@ -61,6 +61,15 @@ foreach vt {R SL} {
 }
 set_dont_use $barred
 
+# Inferred clock gates take one named cell (SYNTH_CLOCK_GATE), and at most
+# SYNTH_GATE_BITS registers each. Synthesis ties their SE pins low, and the
+# scan swap moves them to scan_en.
+set clock_gate [expr {[info exists env(SYNTH_CLOCK_GATE)] ? $env(SYNTH_CLOCK_GATE) : ""}]
+set gate_bits  [expr {[info exists env(SYNTH_GATE_BITS)] ? $env(SYNTH_GATE_BITS) : 0}]
+if {$clock_gate ne ""} {
+    set_dont_use -unless_named $clock_gate
+}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -112,12 +121,18 @@ set_design_rules -same_polarity
 # Constraints and build
 # ----------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $sdc
+if {$clock_gate ne ""} {
+    set_clock_gating -cells $clock_gate -max_bits $gate_bits
+}
 synthesize -effort $effort -stages $reports/stages
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 write_netlist $netlist
+if {$clock_gate ne ""} {
+    write_hints $reports/hints
+}
 report_results               > $reports/synth_results.txt
 report_cell_usage            > $reports/synth_cells.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt

@@ -26,9 +26,19 @@ FLOW_HOOKS     := tools/hooks
 PNR_RUN         = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
 # ----------------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------------
+# Part of every build step's content stamp, so that a new tool rebuilds
+SYNTH_VERSION  := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
+PNR_VERSION    := $(shell $(PNR_TOOL) -version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
 SIM_RUN         = $(SIM_TOOL) sim
 EQUIV_RUN       = $(EQUIV_TOOL) --config
 
 export FLOW_HOOKS
+
+# Equivalence of a flow netlist with the RTL, scan held off
+EQUIV_SCRIPT   := tools/equiv.sh
