@@ -203,28 +203,68 @@ all. The pins take 98 M4 tracks (4.7 um) and 97 M6 tracks (6.2 um).
 
 The grid of each level is given in the table below. Pitches are whole
 multiples of the tracks of their layer (5.376 um is 112 M5 tracks and 84 M6
-tracks, 10.8 um is 135 M8 and M9 tracks).
+tracks, 2.688 um is 56 M5 tracks, 7.2 um is 90 M8 and M9 tracks).
 
 =====  =====  ======================  =====  ======  =========================
 Level  Layer  Role                    Width  Pitch   Joined to
 =====  =====  ======================  =====  ======  =========================
 lane   M1     rails                   0.018  0.54    M2
 lane   M2     rails                   0.018  0.54    M5
-lane   M5     straps, over the SRAMs  0.12   5.376   M2, M6, SRAM pins (M4)
+lane   M5     straps, over the SRAMs  0.216  2.688   M2, M6, SRAM pins (M4)
 lane   M6     straps, supply pins     0.288  5.376   M5
 top    M1     rails                   0.018  0.54    M2
 top    M2     rails                   0.018  0.54    M5
-top    M5     straps, spine           0.12   5.376   M2, M8, SRAM pins (M4)
-top    M8     straps, whole die       1.6    10.8    M5, M9
-top    M9     straps, supply pins     1.6    10.8    M8, lane pins (M6)
+top    M5     straps, spine           0.216  2.688   M2, M8, SRAM pins (M4)
+top    M8     straps, whole die       2.0    7.2     M5, M9
+top    M9     straps, supply pins     2.0    7.2     M8, lane pins (M6)
 =====  =====  ======================  =====  ======  =========================
 
 Each lane's M6 pins cross the top's M9 straps and join them through stacked
 vias, whose M7 and M8 parts are landing pads only. M7 thus carries no supply
 strap at the top and stays free for signals over the lanes. The static drop
 is shared as 1.0% of 0.63 V (6.3 mV) inside a lane, from its M6 pins, and
-2.0% (12.6 mV) at the top, from the bumps to the lane pins. Neither drop has
-been measured yet.
+2.0% (12.6 mV) at the top, from the bumps to the lane pins.
+
+The top's stacked vias are given a cut pitch of their own. The technology
+LEF lets V6 and V7 cuts stand 34 nm apart, while the DRC deck wants 45 nm,
+so the stacks from M5 to M8 take a pitch of 78 nm (32 nm cuts). The stacks
+that reach V8 (40 nm cuts, 57 nm apart) take 114 nm.
+
+4.1 Top grid and bumps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top is fed from a square array of bumps over the whole die, with a
+pitch of 28.8 um (four M9 strap pitches) in both directions and the two
+rails in a checkerboard, under 16 um pads: 63 bumps (31 VDD, 32 VSS) on the
+die of run 34.
+Each column of bumps stands midway between a VDD strap and the VSS strap
+beside it, so the pads of both rails cover their own M9 straps alike.
+Sign-off takes each pad as feed points 4 um apart on its rail's straps
+under the pad. ``flow/top/bumps.py`` writes these points from the routed
+DEF into the ``[power]`` table of the top's sign-off configuration.
+
+The grid and the pitch were set from the router's own drop analysis, at SS
+with 10% input activity and M8 and M9 given the extraction rules'
+resistance. The lanes' timing views carry no power, so each lane was given
+an assumed 30 mW for the estimate, which with the top's own 49 mW makes
+about 170 mW (3.0 W/mm2). The estimates on the routed top of run 34 are
+given in the table below. They are not sign-off figures, which take the
+workload's activity and the lanes' own power.
+
+=============  ==========  ===========
+Bump pitch     Lanes idle  Lanes 30 mW
+=============  ==========  ===========
+43.2 um        11.4 mV     22.9 mV
+36.0 um        10.6 mV     12.1 mV
+28.8 um        9.9 mV      9.9 mV
+every strap    n/a         8.5 mV
+=============  ==========  ===========
+
+The 28.8 um array keeps the worst drop at 9.9 mV (1.6%), in the spine, and
+fed over every strap the top would still drop 8.5 mV, so the spine's M5
+mesh sets most of the drop. With the first grid (M5 straps 0.12 um every
+5.376 um, M8 and M9 1.6 um every 10.8 um) the spine alone dropped 33.6 mV
+fed over every strap (run 32).
 
 5 Clock plan
 ------------
@@ -250,8 +290,110 @@ Skew over the flat design                                    100
 Each lane publishes its tree's latency in its timing view, and the top
 balances its own sinks to the trunk plus that latency. The SRAM clock pins
 are targeted early because the SRAMs' typical-only hold of 50 ps applies
-unchanged at FF. The tree is not built yet, and the placement stages time
-the clock as ideal.
+unchanged at FF. The placement stages time the clock as ideal.
+
+5.1 Top tree
+~~~~~~~~~~~~
+
+The top's trunk is placed by the clock stage, not by the tree builder,
+because the builder hangs the lanes' clock pins on a tree of their own: in
+a trial on the placed top, all four lane pins hung from two leaf buffers
+and shared only the first two buffers with their strip registers. The
+trunk's cells are given in the table below. All are LVT.
+
+================  ========  ==============================================  ===============================
+Cell              Master    Place                                           Drives
+================  ========  ==============================================  ===============================
+clock_root        BUFx16f   under the clk port, 1 um inside the core        clock_centre
+clock_centre      BUFx16f   centre channel, midway between the lane pins'   clock_west, clock_east, the
+                            heights                                         spine and SRAM branches
+clock_west, east  BUFx16f   strip centre, same height                       the branches of that side
+clock_branchN     BUFx12f   3 um into the strip beside lane N's clock pin   lane N's driver, the tree of
+                                                                            strip N, strip N's clock gate
+clock_laneN       BUFx16f   1.5 um from lane N's clock pin                  lane N's clock pin
+clock_spine       BUFx12f   beside clock_centre                             the spine's tree and its gates
+clock_sram        BUFx12f   beside clock_centre                             the four spine SRAMs
+================  ========  ==============================================  ===============================
+
+The tree builder then builds a tree below each branch and below each clock
+gate. It builds a gate's tree apart from the one that feeds the gate, so the
+gated registers would come 80 to 140 ps after their neighbours. The sinks
+are therefore balanced in 18 groups: each lane (its clock pin plus its
+latency), the strip registers of each lane, the spine's registers, the
+spine SRAMs, and the registers behind each of the eight clock gates. Every
+group is delayed by a chain of BUFx4 cells to the latest group, ending
+between 8 ps early and one cell's delay less 8 ps late. A group's time is
+its mean latency midway between early and late, taken at SS and at FF, the
+latter scaled by 1.7, and averaged, because the lane's tree slows by a
+larger share than the top's chains from FF to SS. The lanes' latency is the
+mean that each lane publishes for each corner beside its views, or the
+view's own clock tree latency where no such file exists. The SRAM group is
+compared 25 ps late, so its pins end up 25 ps early at SS. The clock gates
+are moved to the centre of their registers before the trees are built.
+
+The tree stage balances on placement estimates, which put the trunk about
+40 ps later than extraction does. The ECO stage therefore balances the
+groups again on extracted parasitics, adding or removing delay cells.
+
+The tree stage fails unless each lane's clock pin and each of the 539
+strip registers that face it are clocked through that lane's branch
+buffer, and the final stage checks the same again. After the tree, the top's own four
+scan chains are stitched again in order of their registers' clock groups,
+so that neighbours on a chain share a clock buffer. This cut the hold
+buffers on scan inputs from 1,216 to 160. The shift paths of the lanes'
+chains are not changed.
+
+5.2 Lane tree
+~~~~~~~~~~~~~
+
+The lane's tree is built by the tree builder from the lane's clock pin with
+LVT buffers from BUFx4 to BUFx24, the threshold of the flops, and a BUFx24
+root. Clock wires are routed on M4 to M6 and estimated as M5 while the tree
+is built, since the kit's default clock wire has more than twice M5's
+resistance. The builder aims at 45 ps of slew at the registers at SS.
+
+Synthesis turns register enables into ICGx1 clock gates of at most 64
+registers each, beside the gates that the RTL places, and the scan swap
+ties every gate's test enable to ``scan_en``. The lane holds 115 gates, 62
+of them inferred.
+
+Two groups of sinks are clocked ahead of the registers' mean latency, by
+targets that the builder builds as skew:
+
+- The SRAM clock pins are asked for 40 ps at SS and come 35 ps ahead, to
+  cover the SRAMs' 50 ps hold, which their typical-only views apply at
+  every corner. The lead shrinks with the tree's delay, to 24 ps at TT and
+  18 ps at FF.
+- The registers that capture an input port are asked for 10 ps at SS and
+  come 9 ps ahead. The top guarantees 50 ps of hold at the lane's inputs
+  from the mean arrival, and the derates alone take about 24 ps of it at
+  SS, so these registers need no hold buffer in the lane. Registers that
+  also launch an output port keep their place, because their output hold
+  would suffer.
+
+After the tree the four scan chains are stitched again in the order of
+their registers' clock groups (the leaf net, or the net ahead of a clock
+gate), so that neighbours on a chain share a clock buffer. The SDC is then
+read again with the tree built, so that the port budgets count from the
+mean arrival, and setup and hold are repaired at SS, TT and FF. Hold keeps
+5 ps in hand after the tree and 8 ps on the extracted routes, where only
+the ends that miss it are padded.
+
+The lane publishes its latency in ``clock_latency.txt`` beside its views.
+The abstract step measures it on the routed database with extracted wires
+and a sharp edge at the clock pin, and the top balances its sinks to the
+mean. The figures are given in the table below, in ps.
+
+======  =============  ==============  =============  ==================
+Corner  Register mean  First register  Last register  Earliest SRAM pin
+======  =============  ==============  =============  ==================
+SS      192.4          171.4           199.4          155.5
+TT      144.1          128.6           150.1          118.7
+FF      117.1          104.5           123.0          97.7
+======  =============  ==============  =============  ==================
+
+Sign-off times the lane alone with a BUFx2 driving its clock pin, which
+slows the root's edge, so it reads a mean latency of 230.6 ps at SS.
 
 6 Port budgets
 --------------
@@ -334,7 +476,7 @@ below.
 =====  ==========================  ================  ========================
 Level  Chains                      Ports             Flops off the chains
 =====  ==========================  ================  ========================
-lane   4, 1,949 flops each         scan_in[3:0],     none
+lane   4, 1,521 or 1,522 flops     scan_in[3:0],     none
                                    scan_out[3:0]
 top    4 own, about 1,375 flops    scan_in[19:16],   the rst_n and por_n
        each                        scan_out[19:16]   synchronizers (4 flops)
@@ -347,6 +489,12 @@ synchronizer stages are found from the asynchronous inputs: the flops whose
 D pin ``rst_n`` or ``por_n`` reaches through logic, and the flop after each.
 Flops with an asynchronous reset have no scan twin and stay off the chains
 too.
+
+Every scan port has a buffer of its own between the port and the chain,
+placed at the port, because each switches in the shift mode. The swap also
+ties the test enable of every clock gate to ``scan_en``, so the registers
+behind a gate shift. The clock tree stage stitches the lane's chains again
+by clock group (section 5.2).
 
 8 Routing layers
 ----------------
@@ -361,6 +509,68 @@ lane   M2 to M6        M1, M2, M5, M6                  signals M4, M6;
 top    M2 to M7        M1, M2, M5, M8, M9 (M7 and M8   signals M4 to M7;
                        as via landings over lanes)     supply M9
 =====  ==============  ==============================  ==================
+
+8.1 Top routing
+~~~~~~~~~~~~~~~
+
+The top is routed after the tree in four stages, each with a saved
+database: global route with repair on its estimates (``8_grt``), detailed
+route (``9_route``), the ECO stage (``10_eco``) and the final stage. Clock
+nets keep to M4 to M7. Global routing keeps a share of each layer's tracks
+for the detailed router, as given in the table below.
+
+======  =========  ==============================================================
+Layer   Kept back  Reason
+======  =========  ==============================================================
+M2-M5   25%        pin access in the strips and the spine
+M6      none       the only horizontal layer across the spine SRAMs, which block
+                   M1 to M4, and the landing layer of the M5 mesh's stacked vias
+M7      15%        the only layer over the lanes
+======  =========  ==============================================================
+
+With 30% kept back on every layer, 24 gcell edges beside the header SRAM
+overflowed on M6. The stage fails on overflow. Hold is repaired with 2 ps
+in hand after the tree and only where it misses at later stages, since
+the repair otherwise pads every end that meets hold narrowly.
+
+In the tree stage, once the scan chains are stitched again, every port
+that meets a logic cell with no buffer between is given a buffer of its own
+at the port, which the repairs keep, because sign-off wants a buffer at
+each port and repair had left 11 ports without one.
+
+The ECO stage times the routed top on extracted parasitics, its own or
+sign-off's (``ECO_PARASITICS`` names sign-off's folder of SPEF files), runs
+any edits written in ``flow/top/eco_edits.tcl``, and repairs setup and
+hold. If any cell changed, every signal wire is taken off and routed again
+along the global routes, which the incremental global route keeps: moved
+cells left wires behind that the router could not clear around them
+(4,200 markers in a trial), and the whole top routes in about 20 s. The
+final stage checks antennas (the kit states no antenna rules and has no
+diode), fills every row with filler cells of each threshold, and writes
+the database, DEF, netlist and extracted SPEF. The GDS is then streamed by
+KLayout from the DEF (``flow/top/merge_gds.py``). It takes the kit's cell
+layouts and the lane's own GDS, whose copies of the kit's cells are folded
+into the kit's, while its vias keep their own names. The spine SRAMs have no
+layout and stay empty cells.
+
+8.2 Lane routing
+~~~~~~~~~~~~~~~~
+
+The lane is routed after the tree in four stages, each with a saved
+database: global route with repair on its estimates (``8_grt``), detailed
+route (``9_route``), the ECO stage (``10_eco``) and the final stage. Signal
+nets use M2 to M6 and clock nets M4 to M6. Global routing keeps 25% of each
+layer's tracks for the detailed router, as the kit's own flow does, and the
+stage fails on overflow. The tightest place is beside the sample SRAM's
+pins, at 86% of what detailed routing can fill.
+
+The ECO stage extracts the routed lane and repairs setup and hold where
+they miss their margins (5 ps and 8 ps), routes the touched nets again and
+checks antennas, of which the kit states no rules. The final stage fills
+every row with decaps and fillers of each threshold and writes the
+database, the DEF and the netlist ahead of extraction. The GDS is streamed
+by KLayout from the DEF (``flow/common/merge_gds.py``) with the kit's layer
+map and cell layouts. The SRAMs have no layout and stay empty cells.
 
 9 Checks
 --------
@@ -393,3 +603,79 @@ chains          every chain runs from its scan_in to its scan_out, every
 Each run also breaks a copy of the design in five ways (a turned SRAM or
 lane, a pin moved to the west edge, a cut chain, a cell in a halo, a supply
 strap on M7) and fails unless each of those checks fails on it.
+
+10 Lane results
+---------------
+
+The routed lane at one sample a lane cycle gives the figures in the table
+below. Timing figures are sign-off's slack and clock checks on the final
+DEF with extracted wires, in the functional mode. Paths through the SRAMs
+rest on their typical-only views and are estimates. Cells and cell area
+leave out taps, fillers and decaps.
+
+==============================  ======================  ==================
+Figure                          Lane                    Limit
+==============================  ======================  ==================
+Cells                           21,928                  44,000
+Registers                       6,087
+Cell area                       3,913.7 um2
+Lane die                        80.68 x 109.08 um
+Utilization, final              58%
+Setup slack, SS                 +41.0 ps                0
+Hold slack, FF                  +6.9 ps                 0
+Hold slack, SS and TT           +22.2 ps, +12.6 ps      0
+Hold buffers                    273, 0.52% of area      8% (flat)
+SLVT share of cells             10.1%                   32%
+Mean latency, SS, TT, FF        230.6, 167.7, 132.4 ps
+Clock skew at registers         26.9 ps
+Port registers from the mean    13.6 ps                 47.2 ps
+Clock slew at TT                34.4 ps                 60 ps
+Global route overflow           0
+Router violations               0
+Antenna violations              0
+Static drop, estimate           1.38%                   1.0%
+==============================  ======================  ==================
+
+The drop is the router's own estimate at TT with 10% activity at the
+inputs and 2 mW for each SRAM, not sign-off's, which takes the workload's
+activity. Its worst place is a dense corner of adders above the sample SRAM
+(run 13 in ``runs/``).
+
+Not run on this lane: sign-off's placement, grid, routing, DRC, LVS,
+equivalence, power and static IR drop checks, and flat timing with the top.
+
+11 Top results
+--------------
+
+The routed top of run 34 (``runs/``) was built with the lane's routed views
+of one abstract run, copied aside so that the lane could not change during
+the run. Its figures are given in the table below. Top-level timing is the
+router's own extraction and sign-off's (``--only slack,electrical,clocks``);
+the flat figures are the project's scripts on both routed netlists with
+their extracted parasitics. Paths through the SRAMs rest on typical-only
+views, so every slack is an estimate.
+
+==========================================  ==============  ===============
+Figure                                      Limit           Run 34
+==========================================  ==============  ===============
+Die                                                         246.56 x 232.47
+Channel between lanes                       10 um           9.768 um
+Top cells (cell area)                                       32,727 (4,411)
+Setup slack at SS, top, own extraction      0               +6.7 ps
+Hold slack at FF, top, own extraction       0               +9.8 ps
+Setup slack at SS, flat (func)              0               +6.7 ps
+Hold slack at FF, flat (func)               0               +8.1 ps
+Hold slack at FF, flat (shift)              0               +8.1 ps
+Insertion delay, flat, any register         595 ps          410.6 ps
+Skew, flat                                  100 ps          72.3 ps
+Hold buffers, flat share of cell area       8%              1.25%
+SLVT share, flat                            32%             9.01%
+Global route overflow                       none            none
+Router markers after route and ECO          none            0 and 0
+Static drop, router's estimate              2.0%            1.6%
+==========================================  ==============  ===============
+
+The flat skew runs from a lane SRAM's clock pin, which the lane clocks
+early on purpose, to a top register. The drop estimate takes 30 mW for each
+lane, since the lanes' views carry no power. Not run yet: sign-off's power,
+drop, DRC and LVS on this layout.

@@ -11,7 +11,10 @@ stage it reached and its figures at that stage. Slack is setup slack at SS
 functional mode. Hold is not timed before the clock tree, and overflow and
 DRC count are not known before routing. Cell area counts standard cells
 without taps. The SRAM views are typical only, so every slack here is an
-estimate.
+estimate. From the clock tree on, clocks are propagated, hold is the worst
+hold slack at FF, and cell counts leave out fillers and decaps too. A final
+row comes from the flow's own extraction, or from sign-off's slack check
+where the stage says so.
 
 ====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
 Run   Level      Stage        WNS    TNS      Hold    Overflow  DRC    Cells      Cell area (um2)
@@ -19,6 +22,21 @@ Run   Level      Stage        WNS    TNS      Hold    Overflow  DRC    Cells    
 01    rfc_lane   6_stitch     0.0    0.0      n/a     n/a       n/a    34,509     5,576
 02    breda_rfc  5_place      -48.6  -522.0   n/a     n/a       n/a    24,296     3,705
 02    breda_rfc  6_stitch     0.0    0.0      n/a     n/a       n/a    23,835     3,676
+10    rfc_lane   7_cts        0.0    0.0      +5.8    n/a       n/a    29,637     5,123
+10    rfc_lane   7_cts        0.0    0.0      +6.2    n/a       n/a    26,971     4,870
+10    rfc_lane   final        0.0    0.0      +6.9    0         0      22,774     3,985
+11    rfc_lane   7_cts        0.0    0.0      +5.5    n/a       n/a    28,045     5,036
+11    rfc_lane   final        0.0    0.0      +5.3    0         0      21,785     3,903
+12    rfc_lane   sign-off     0.0    0.0      +4.4    0         0      26,848     4,843
+12    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,948     3,915
+13    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
+30    breda_rfc  final        0.0    0.0      +0.0    0         0      30,012     4,209
+31    breda_rfc  8_grt        0.0    0.0      +9.3    0         n/a    30,722     4,269
+32    breda_rfc  final        0.0    0.0      +2.3    0         0      31,852     4,358
+33    breda_rfc  final        0.0    0.0      +9.3    0         0      32,949     4,451
+33    breda_rfc  sign-off     0.0    0.0      +9.4    0         0      32,949     4,451
+34    breda_rfc  final        0.0    0.0      +10.6   0         0      32,272     4,390
+34    breda_rfc  sign-off     0.0    0.0      SO2HOLD 0         0      32,272     4,390
 ====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -28,3 +46,36 @@ The records below give what each run decided.
 
 ``02_top_setup_repair.rst``
     Setup repair after stitching, and the long paths at the top's ports.
+
+``10_lane_clock_gates.rst``
+    Clock gates inferred in lane synthesis, at most 64 registers a gate.
+
+``11_lane_clock_tree.rst``
+    The lane's tree, its early SRAM and input registers, scan chains by
+    clock group, and hold repair only where it misses.
+
+``12_lane_routed.rst``
+    The routed lane, port buffers, and sign-off's timing of each layout.
+
+``13_lane_grid_drop.rst``
+    An estimate of the lane's static drop, and M5 straps twice as dense.
+
+``30_top_clock_tree.rst``
+    The top's trunk and branch points by design, the balance of clock
+    groups at both corners, and the clock gates moved to their registers.
+
+``31_top_hold_repair.rst``
+    Hold buffers at the top, scan chains by clock group, and the repair
+    margins of each stage.
+
+``32_top_power_grid.rst``
+    The top's M5 mesh, stacked vias with three cuts, M8 and M9 straps, and
+    a bump pitch of 28.8 um from the router's drop estimates.
+
+``33_top_routed.rst``
+    The routed top on the lane's routed views, flat timing and sign-off's
+    timing, and the ports without a buffer.
+
+``34_top_port_buffers.rst``
+    A buffer at every bare port, and the top rebuilt on a copy of one lane
+    abstract.

@@ -51,7 +51,7 @@ $(CI)/equiv/rfc_lane.v: $(LANE)/6_stitch.odb
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) flow/common/write_netlist.tcl > $(@D)/netlist.log 2>&1
 
 ci-equiv: $(CI)/equiv/rfc_lane.v
-	$(EQUIV_SCRIPT) rfc_lane $(LANE_FILES) $< $(LANE)/reports/stages $(CI)/equiv/lane "$(LANE_SRAMS)"
+	EQUIV_RESET=rst_n=0 $(EQUIV_SCRIPT) rfc_lane $(LANE_FILES) $< $(LANE)/reports/hints $(CI)/equiv/lane "$(LANE_SRAMS)"
 
 # ----------------------------------------------------------------------------
 # Early sign-off of both levels

@@ -55,11 +55,15 @@ proc set_cell_choice {} {
                   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 }
 
-# Wire values of the kit, and the routing layers of the level
-proc set_wires {signal_layers} {
+# Wire values of the kit, and the routing layers of the level. Clock nets
+# take the signal layers unless given their own.
+proc set_wires {signal_layers {clock_layers ""}} {
     global platform
     source $platform/setRC.tcl
-    set_routing_layers -signal $signal_layers -clock $signal_layers
+    if {$clock_layers eq ""} {
+        set clock_layers $signal_layers
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
 # ----------------------------------------------------------------------------
@@ -194,8 +198,13 @@ proc check_pins_placed {} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# Cells that only fill rows or tie wells
+proc physical_only {master} {
+    return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+}
+
 # Setup slack, cells, area and threshold mix of a stage, in ps and um2.
-# Taps and macros are not counted as cells.
+# Macros, taps, fillers and decaps are not counted as cells.
 proc report_stage {name} {
     global reports
     set cells 0
@@ -203,7 +212,7 @@ proc report_stage {name} {
     set area 0.0
     foreach inst [[block_of_design] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [physical_only $master]} continue
         incr cells
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
             incr slvt
@@ -221,4 +230,33 @@ proc report_stage {name} {
     report_design_area > $reports/$name.area
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $reports/$name.paths
+}
+
+# Setup and hold at every corner of the session, and the hold buffers that
+# repair added, in ps and um2
+proc report_hold {name} {
+    global reports
+    set cell_area 0.0
+    set hold_area 0.0
+    set hold_cells 0
+    foreach inst [[block_of_design] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [physical_only $master]} continue
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match hold* [$inst getName]]} {
+            incr hold_cells
+            set hold_area [expr {$hold_area + $area}]
+        }
+    }
+    set handle [open $reports/$name.corners w]
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+        puts $handle [format "%-8s setup %8.1f  hold %8.1f  hold tns %10.1f" $corner \
+                          [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] \
+                          [total_negative_slack -min -corner $corner]]
+    }
+    puts $handle [format "%-14s %10d" hold_buffers $hold_cells]
+    puts $handle [format "%-14s %10.1f" hold_area_um2 $hold_area]
+    puts $handle [format "%-14s %10.2f" hold_area_pct [expr {100.0 * $hold_area / $cell_area}]]
+    close $handle
 }

@@ -123,6 +123,25 @@ proc swap_scan_flops {enable_port {excluded {}}} {
     return [list $swapped $kept]
 }
 
+# Ties the test enable of every clock gate to scan_en, so that the
+# registers behind it shift. Synthesis ties the SE pins of the gates that it
+# infers low.
+proc tie_gate_enables {enable_port} {
+    set enable [port_net $enable_port]
+    set tied 0
+    foreach inst [[block_of_design] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set se [$inst findITerm SE]
+        if {[$se getNet] eq $enable} continue
+        if {[$se getNet] ne "NULL"} {
+            $se disconnect
+        }
+        $se connect $enable
+        incr tied
+    }
+    return $tied
+}
+
 proc scan_flops {} {
     set found {}
     foreach inst [[block_of_design] getInsts] {
@@ -149,6 +168,94 @@ proc order_by_location {flops band_height} {
         lappend ordered [lindex $entry 3]
     }
     return $ordered
+}
+
+# The clock net that sets a register's arrival: its own, or the one ahead
+# of the clock gate (and of a buffer behind that gate) that drives it.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [[$driver findITerm CLK] getNet]
+        }
+        if {![string match BUF* $master]} break
+        set above [[$driver findITerm A] getNet]
+        set gate ""
+        foreach iterm [$above getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq ""} break
+        return [[$gate findITerm CLK] getNet]
+    }
+    return $net
+}
+
+# Orders the scan flops along a serpentine of their clock groups' centres,
+# and each group's flops along a serpentine of their own. Neighbours on a
+# chain then share a clock buffer, so few shift paths need hold buffers.
+proc order_by_clock_group {flops band_height} {
+    set members {}
+    foreach inst $flops {
+        dict lappend members [clock_group $inst] $inst
+    }
+    set keyed {}
+    dict for {net group} $members {
+        set x 0.0
+        set y 0.0
+        foreach inst $group {
+            lassign [$inst getLocation] ix iy
+            set x [expr {$x + $ix}]
+            set y [expr {$y + $iy}]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        set band [expr {int([microns $y] / $band_height)}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        set index 0
+        foreach inst [order_by_location $group $band_height] {
+            lappend keyed [list $band $along [$net getName] $index $inst]
+            incr index
+        }
+    }
+    set ordered {}
+    foreach entry [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 [lsort -index 3 -integer $keyed]]]] {
+        lappend ordered [lindex $entry 4]
+    }
+    return $ordered
+}
+
+# Buffers and inverters left with no load once their nets lost their
+# readers, removed with their own drivers in turn
+proc remove_unloaded {} {
+    set block [block_of_design]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    set removed 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        remove_dangling $inst
+        incr removed
+    }
+    return $removed
 }
 
 proc split_chains {ordered count} {
@@ -196,13 +303,58 @@ proc remove_dangling {inst} {
     }
 }
 
-# Moves an output port onto a net, and removes what drove it before (the RTL
-# ties scan outputs low).
+# Every scan port switches in the shift mode, so each gets a buffer of its
+# own (sign-off wants one between port and logic), placed at the port and
+# legalized later.
+set scan_port_buffer BUFx2_ASAP7_75t_L
+
+proc port_buffer_name {port} {
+    return "[regsub -all {[][]} $port _]buffer"
+}
+
+proc place_at_port {inst bterm} {
+    set box [$bterm getBBox]
+    set core [[block_of_design] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The buffer of a scan port, made the first time
+proc scan_port_buffer {port} {
+    global scan_port_buffer
+    set block [block_of_design]
+    set name [port_buffer_name $port]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        return $inst
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] $name]
+    place_at_port $inst [$block findBTerm $port]
+    global_connect
+    return $inst
+}
+
+# Drives an output port from a net through the port's buffer, and removes
+# what drove the port before (the RTL ties scan outputs low).
 proc move_output_port {name net} {
-    set bterm [[block_of_design] findBTerm $name]
+    set block [block_of_design]
+    set bterm [$block findBTerm $name]
+    set buffer [scan_port_buffer $name]
+    set output [$buffer findITerm Y]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
     set old [$bterm getNet]
+    if {$old ne "NULL" && $old eq [$output getNet]} return
     $bterm disconnect
-    $bterm connect $net
+    if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block [port_buffer_name $name]_net]
+    }
+    $bterm connect [$output getNet]
     if {$old eq "NULL"} return
     set drivers {}
     foreach iterm [$old getITerms] {
@@ -215,6 +367,20 @@ proc move_output_port {name net} {
             remove_dangling $driver
         }
     }
+}
+
+# The net behind an input port's buffer
+proc input_port_buffered {name} {
+    set buffer [scan_port_buffer $name]
+    set input [$buffer findITerm A]
+    if {[$input getNet] eq "NULL"} {
+        $input connect [input_port_net $name]
+    }
+    set output [$buffer findITerm Y]
+    if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create [block_of_design] [port_buffer_name $name]_net]
+    }
+    return [$output getNet]
 }
 
 # The net on an input port, made if the RTL left the port unread
@@ -235,7 +401,7 @@ proc input_port_net {name} {
 # stage to SI of the next, and the last QN to port scan_out.
 proc stitch_chain {flops in_port out_port} {
     set block [block_of_design]
-    set previous [input_port_net $in_port]
+    set previous [input_port_buffered $in_port]
     foreach inst $flops {
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} {
@@ -251,4 +417,24 @@ proc stitch_chain {flops in_port out_port} {
     }
     move_output_port $out_port $previous
     return [llength $flops]
+}
+
+# Band height of the serpentines, about three flop pitches
+proc scan_band {flops} {
+    set core [[block_of_design] getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    return [expr {3.0 * sqrt($core_area / [llength $flops])}]
+}
+
+# Cuts an order into chains scan_in[n] to scan_out[n] and lists them in a
+# report
+proc stitch_chains {ordered count report} {
+    set handle [open $report w]
+    set chain 0
+    foreach members [split_chains $ordered $count] {
+        stitch_chain $members scan_in\[$chain\] scan_out\[$chain\]
+        puts $handle [format "chain %d  %-12s %-12s %5d flops" $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members]]
+        incr chain
+    }
+    close $handle
 }

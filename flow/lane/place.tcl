@@ -25,7 +25,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own. The scan ports get
+# theirs when the chains are stitched.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 check_placement

@@ -13,20 +13,10 @@ open_stage 5_place
 # Chains
 # ----------------------------------------------------------------------------
 # Bands of about three flop pitches make each chain a compact serpentine.
+# The clock tree stage orders the chains again by clock group.
 set flops [scan_flops]
-set core [[block_of_design] getCoreArea]
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set band [expr {3.0 * sqrt($core_area / [llength $flops])}]
-set ordered [order_by_location $flops $band]
-
-set handle [open $reports/scan_chains.txt w]
-set chain 0
-foreach members [split_chains $ordered $scan_chains] {
-    stitch_chain $members scan_in\[$chain\] scan_out\[$chain\]
-    puts $handle [format "chain %d  %-12s %-12s %5d flops" $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members]]
-    incr chain
-}
-close $handle
+set ordered [order_by_location $flops [scan_band $flops]]
+stitch_chains $ordered $scan_chains $reports/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Repair and timing

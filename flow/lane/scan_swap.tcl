@@ -21,5 +21,8 @@ if {[llength $kept]} {
     error "lane flops without a scan twin: [llength $kept]"
 }
 
+set tied [tie_gate_enables scan_en]
+puts "clock gates tied to scan_en: $tied"
+
 global_connect
 save_stage 4_scan

@@ -1,0 +1,23 @@
+# ============================================================================
+# picture.tcl : PNG picture of a routed DEF
+# ============================================================================
+# Run by the open OpenROAD's GUI without a display (PICTURE_DEF, PICTURE_OUT,
+# PICTURE_MACROS), since the router's own sessions draw nothing.
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(PICTURE_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+# The window has no size without a display, so the die is given as the area.
+set die [[[[ord::get_db] getChip] getBlock] getDieArea]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -area $area -resolution 0.1 [file normalize $::env(PICTURE_OUT)]
