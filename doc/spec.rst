@@ -679,3 +679,34 @@ request and the port, which covers the three cycles of the SRAM wrapper and
 the output register, so the read-out runs at one word a cycle while
 ``out_ready`` is high. Words read before the header is accepted wait in a
 queue of four. ``out_last`` marks word ``ceil(length / 64) - 1``.
+
+8 Fixed timings
+---------------
+
+The three timings that the architecture fixes are met as given in the table
+below. Each bound is checked by the testbench or by an assertion in the RTL.
+
+==========================  ============  ===========  =================================
+Timing                      Bound         Design       Checked by
+==========================  ============  ===========  =================================
+Map read to step limit      7 cycles      7 cycles     assertions in drift_control and
+                                                       rfc_lane
+Last input sample to first  384 / SPC     397 cycles   testbench, every block of the
+AXI write beat              + 24 (408)    (worst)      ``workload`` and ``stress`` runs
+Slot comparison             1 cycle       1 cycle      assertion in select_header
+==========================  ============  ===========  =================================
+
+The map read is requested three cycles after a block's first beat is taken,
+since the region's address is a pipelined product. The read, the SECDED
+correction and the register at the top's lane port take six cycles to the
+lane's port register, and the lane holds the limit for the pass one cycle
+later.
+
+The latency path runs, at SPC = 1, from the last beat at the top's input
+through the distributor's skid buffer and the strip register (2 cycles) to
+the lane, whose pass started at its luma step (section 6.1), then through
+the end of the pass, the coder's pipeline to the first payload word
+(section 7.1, 13 to 17 cycles), the lane's and the strip's port registers
+(2 cycles), and the block writer's cut-through to W (3 cycles). At two
+samples a cycle the same path measured 205 cycles against a bound of 216
+(tests/spc).
