@@ -529,9 +529,10 @@ M7      15%        the only layer over the lanes
 ======  =========  ==============================================================
 
 With 30% kept back on every layer, 24 gcell edges beside the header SRAM
-overflowed on M6. The stage fails on overflow. Hold is repaired with 2 ps
-in hand after the tree and only where it misses at later stages, since
-the repair otherwise pads every end that meets hold narrowly.
+overflowed on M6. The stage fails on overflow. Setup is repaired to 10 ps
+and hold to 2 ps in hand after the tree and again in the ECO stage; at
+global route hold is only mended where it misses, since the repair
+otherwise pads every end that meets hold narrowly.
 
 In the tree stage, once the scan chains are stitched again, every port
 that meets a logic cell with no buffer between is given a buffer of its own
@@ -660,22 +661,28 @@ Figure                                      Limit           Run 34
 ==========================================  ==============  ===============
 Die                                                         246.56 x 232.47
 Channel between lanes                       10 um           9.768 um
-Top cells (cell area)                                       32,727 (4,411)
-Setup slack at SS, top, own extraction      0               +6.7 ps
-Hold slack at FF, top, own extraction       0               +9.8 ps
-Setup slack at SS, flat (func)              0               +6.7 ps
+Top cells (cell area)                                       32,725 (4,412)
+Setup slack at SS, top, sign-off            0               +4.1 ps
+Hold slack at FF, top, sign-off             0               +9.6 ps
+Top registers' skew, sign-off                               38.3 ps
+Port registers from the mean, sign-off      47.2 ps         22.4 ps
+Clock slew at TT, sign-off                  60 ps           24.2 ps
+Setup slack at SS, flat (func)              0               +7.7 ps
 Hold slack at FF, flat (func)               0               +8.1 ps
 Hold slack at FF, flat (shift)              0               +8.1 ps
-Insertion delay, flat, any register         595 ps          410.6 ps
-Skew, flat                                  100 ps          72.3 ps
+Insertion delay, flat, any register         595 ps          410.2 ps
+Skew, flat                                  100 ps          71.8 ps
 Hold buffers, flat share of cell area       8%              1.25%
-SLVT share, flat                            32%             9.01%
+SLVT share, flat                            32%             8.99%
 Global route overflow                       none            none
 Router markers after route and ECO          none            0 and 0
 Static drop, router's estimate              2.0%            1.6%
 ==========================================  ==============  ===============
 
-The flat skew runs from a lane SRAM's clock pin, which the lane clocks
-early on purpose, to a top register. The drop estimate takes 30 mW for each
-lane, since the lanes' views carry no power. Not run yet: sign-off's power,
-drop, DRC and LVS on this layout.
+Sign-off's slack, electrical and clock checks passed. The flat skew runs
+from a lane SRAM's clock pin, which the lane clocks early on purpose, to a
+top register. The setup margin at SS moved from +43.9 to +4.1 ps between
+two builds of the same netlist, on one path from the register port to the
+distributor. The drop estimate takes 30 mW for each lane, since the lanes'
+views carry no power. Not run yet: sign-off's power, drop, DRC and LVS on
+this layout, and a whole sign-off.

@@ -35,8 +35,8 @@ Run   Level      Stage        WNS    TNS      Hold    Overflow  DRC    Cells    
 32    breda_rfc  final        0.0    0.0      +2.3    0         0      31,852     4,358
 33    breda_rfc  final        0.0    0.0      +9.3    0         0      32,949     4,451
 33    breda_rfc  sign-off     0.0    0.0      +9.4    0         0      32,949     4,451
-34    breda_rfc  final        0.0    0.0      +10.6   0         0      32,272     4,390
-34    breda_rfc  sign-off     0.0    0.0      SO2HOLD 0         0      32,272     4,390
+34    breda_rfc  final        0.0    0.0      +9.8    0         0      32,725     4,412
+34    breda_rfc  sign-off     0.0    0.0      +9.6    0         0      32,725     4,412
 ====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.

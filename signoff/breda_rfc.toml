@@ -11,6 +11,18 @@ def   = "build/flow/breda_rfc/final.def"
 gds   = "build/flow/breda_rfc/final.gds"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The supply enters at the bumps alone, as derived in BREDA-RFC
+# Implementation, section 4.1.
+[power]
+# Written by flow/top/bumps.py from the routed DEF: a 28.8 um bump array,
+# rails in a checkerboard, 16 um pads, feed points 4 um apart
+# on the M9 straps under each pad. Bumps: 31 VDD, 32 VSS.
+sources.VDD = [["M9", 5.600, 52.635], ["M9", 5.600, 56.635], ["M9", 5.600, 60.635], ["M9", 5.600, 64.635], ["M9", 5.600, 110.235], ["M9", 5.600, 114.235], ["M9", 5.600, 118.235], ["M9", 5.600, 122.235], ["M9", 5.600, 167.835], ["M9", 5.600, 171.835], ["M9", 5.600, 175.835], ["M9", 5.600, 179.835], ["M9", 34.400, 23.835], ["M9", 34.400, 27.835], ["M9", 34.400, 31.835], ["M9", 34.400, 35.835], ["M9", 27.200, 23.835], ["M9", 27.200, 27.835], ["M9", 27.200, 31.835], ["M9", 27.200, 35.835], ["M9", 34.400, 81.435], ["M9", 34.400, 85.435], ["M9", 34.400, 89.435], ["M9", 34.400, 93.435], ["M9", 27.200, 81.435], ["M9", 27.200, 85.435], ["M9", 27.200, 89.435], ["M9", 27.200, 93.435], ["M9", 34.400, 139.035], ["M9", 34.400, 143.035], ["M9", 34.400, 147.035], ["M9", 34.400, 151.035], ["M9", 27.200, 139.035], ["M9", 27.200, 143.035], ["M9", 27.200, 147.035], ["M9", 27.200, 151.035], ["M9", 34.400, 196.635], ["M9", 34.400, 200.635], ["M9", 34.400, 204.635], ["M9", 34.400, 208.635], ["M9", 27.200, 196.635], ["M9", 27.200, 200.635], ["M9", 27.200, 204.635], ["M9", 27.200, 208.635], ["M9", 63.200, 52.635], ["M9", 63.200, 56.635], ["M9", 63.200, 60.635], ["M9", 63.200, 64.635], ["M9", 56.000, 52.635], ["M9", 56.000, 56.635], ["M9", 56.000, 60.635], ["M9", 56.000, 64.635], ["M9", 63.200, 110.235], ["M9", 63.200, 114.235], ["M9", 63.200, 118.235], ["M9", 63.200, 122.235], ["M9", 56.000, 110.235], ["M9", 56.000, 114.235], ["M9", 56.000, 118.235], ["M9", 56.000, 122.235], ["M9", 63.200, 167.835], ["M9", 63.200, 171.835], ["M9", 63.200, 175.835], ["M9", 63.200, 179.835], ["M9", 56.000, 167.835], ["M9", 56.000, 171.835], ["M9", 56.000, 175.835], ["M9", 56.000, 179.835], ["M9", 92.000, 23.835], ["M9", 92.000, 27.835], ["M9", 92.000, 31.835], ["M9", 92.000, 35.835], ["M9", 84.800, 23.835], ["M9", 84.800, 27.835], ["M9", 84.800, 31.835], ["M9", 84.800, 35.835], ["M9", 92.000, 81.435], ["M9", 92.000, 85.435], ["M9", 92.000, 89.435], ["M9", 92.000, 93.435], ["M9", 84.800, 81.435], ["M9", 84.800, 85.435], ["M9", 84.800, 89.435], ["M9", 84.800, 93.435], ["M9", 92.000, 139.035], ["M9", 92.000, 143.035], ["M9", 92.000, 147.035], ["M9", 92.000, 151.035], ["M9", 84.800, 139.035], ["M9", 84.800, 143.035], ["M9", 84.800, 147.035], ["M9", 84.800, 151.035], ["M9", 92.000, 196.635], ["M9", 92.000, 200.635], ["M9", 92.000, 204.635], ["M9", 92.000, 208.635], ["M9", 84.800, 196.635], ["M9", 84.800, 200.635], ["M9", 84.800, 204.635], ["M9", 84.800, 208.635], ["M9", 120.800, 52.635], ["M9", 120.800, 56.635], ["M9", 120.800, 60.635], ["M9", 120.800, 64.635], ["M9", 113.600, 52.635], ["M9", 113.600, 56.635], ["M9", 113.600, 60.635], ["M9", 113.600, 64.635], ["M9", 120.800, 110.235], ["M9", 120.800, 114.235], ["M9", 120.800, 118.235], ["M9", 120.800, 122.235], ["M9", 113.600, 110.235], ["M9", 113.600, 114.235], ["M9", 113.600, 118.235], ["M9", 113.600, 122.235], ["M9", 120.800, 167.835], ["M9", 120.800, 171.835], ["M9", 120.800, 175.835], ["M9", 120.800, 179.835], ["M9", 113.600, 167.835], ["M9", 113.600, 171.835], ["M9", 113.600, 175.835], ["M9", 113.600, 179.835], ["M9", 149.600, 23.835], ["M9", 149.600, 27.835], ["M9", 149.600, 31.835], ["M9", 149.600, 35.835], ["M9", 142.400, 23.835], ["M9", 142.400, 27.835], ["M9", 142.400, 31.835], ["M9", 142.400, 35.835], ["M9", 149.600, 81.435], ["M9", 149.600, 85.435], ["M9", 149.600, 89.435], ["M9", 149.600, 93.435], ["M9", 142.400, 81.435], ["M9", 142.400, 85.435], ["M9", 142.400, 89.435], ["M9", 142.400, 93.435], ["M9", 149.600, 139.035], ["M9", 149.600, 143.035], ["M9", 149.600, 147.035], ["M9", 149.600, 151.035], ["M9", 142.400, 139.035], ["M9", 142.400, 143.035], ["M9", 142.400, 147.035], ["M9", 142.400, 151.035], ["M9", 149.600, 196.635], ["M9", 149.600, 200.635], ["M9", 149.600, 204.635], ["M9", 149.600, 208.635], ["M9", 142.400, 196.635], ["M9", 142.400, 200.635], ["M9", 142.400, 204.635], ["M9", 142.400, 208.635], ["M9", 178.400, 52.635], ["M9", 178.400, 56.635], ["M9", 178.400, 60.635], ["M9", 178.400, 64.635], ["M9", 171.200, 52.635], ["M9", 171.200, 56.635], ["M9", 171.200, 60.635], ["M9", 171.200, 64.635], ["M9", 178.400, 110.235], ["M9", 178.400, 114.235], ["M9", 178.400, 118.235], ["M9", 178.400, 122.235], ["M9", 171.200, 110.235], ["M9", 171.200, 114.235], ["M9", 171.200, 118.235], ["M9", 171.200, 122.235], ["M9", 178.400, 167.835], ["M9", 178.400, 171.835], ["M9", 178.400, 175.835], ["M9", 178.400, 179.835], ["M9", 171.200, 167.835], ["M9", 171.200, 171.835], ["M9", 171.200, 175.835], ["M9", 171.200, 179.835], ["M9", 207.200, 23.835], ["M9", 207.200, 27.835], ["M9", 207.200, 31.835], ["M9", 207.200, 35.835], ["M9", 200.000, 23.835], ["M9", 200.000, 27.835], ["M9", 200.000, 31.835], ["M9", 200.000, 35.835], ["M9", 207.200, 81.435], ["M9", 207.200, 85.435], ["M9", 207.200, 89.435], ["M9", 207.200, 93.435], ["M9", 200.000, 81.435], ["M9", 200.000, 85.435], ["M9", 200.000, 89.435], ["M9", 200.000, 93.435], ["M9", 207.200, 139.035], ["M9", 207.200, 143.035], ["M9", 207.200, 147.035], ["M9", 207.200, 151.035], ["M9", 200.000, 139.035], ["M9", 200.000, 143.035], ["M9", 200.000, 147.035], ["M9", 200.000, 151.035], ["M9", 207.200, 196.635], ["M9", 207.200, 200.635], ["M9", 207.200, 204.635], ["M9", 207.200, 208.635], ["M9", 200.000, 196.635], ["M9", 200.000, 200.635], ["M9", 200.000, 204.635], ["M9", 200.000, 208.635], ["M9", 236.000, 52.635], ["M9", 236.000, 56.635], ["M9", 236.000, 60.635], ["M9", 236.000, 64.635], ["M9", 228.800, 52.635], ["M9", 228.800, 56.635], ["M9", 228.800, 60.635], ["M9", 228.800, 64.635], ["M9", 236.000, 110.235], ["M9", 236.000, 114.235], ["M9", 236.000, 118.235], ["M9", 236.000, 122.235], ["M9", 228.800, 110.235], ["M9", 228.800, 114.235], ["M9", 228.800, 118.235], ["M9", 228.800, 122.235], ["M9", 236.000, 167.835], ["M9", 236.000, 171.835], ["M9", 236.000, 175.835], ["M9", 236.000, 179.835], ["M9", 228.800, 167.835], ["M9", 228.800, 171.835], ["M9", 228.800, 175.835], ["M9", 228.800, 179.835]]
+sources.VSS = [["M9", 9.200, 23.835], ["M9", 9.200, 27.835], ["M9", 9.200, 31.835], ["M9", 9.200, 35.835], ["M9", 2.000, 23.835], ["M9", 2.000, 27.835], ["M9", 2.000, 31.835], ["M9", 2.000, 35.835], ["M9", 9.200, 81.435], ["M9", 9.200, 85.435], ["M9", 9.200, 89.435], ["M9", 9.200, 93.435], ["M9", 2.000, 81.435], ["M9", 2.000, 85.435], ["M9", 2.000, 89.435], ["M9", 2.000, 93.435], ["M9", 9.200, 139.035], ["M9", 9.200, 143.035], ["M9", 9.200, 147.035], ["M9", 9.200, 151.035], ["M9", 2.000, 139.035], ["M9", 2.000, 143.035], ["M9", 2.000, 147.035], ["M9", 2.000, 151.035], ["M9", 9.200, 196.635], ["M9", 9.200, 200.635], ["M9", 9.200, 204.635], ["M9", 9.200, 208.635], ["M9", 2.000, 196.635], ["M9", 2.000, 200.635], ["M9", 2.000, 204.635], ["M9", 2.000, 208.635], ["M9", 38.000, 52.635], ["M9", 38.000, 56.635], ["M9", 38.000, 60.635], ["M9", 38.000, 64.635], ["M9", 30.800, 52.635], ["M9", 30.800, 56.635], ["M9", 30.800, 60.635], ["M9", 30.800, 64.635], ["M9", 38.000, 110.235], ["M9", 38.000, 114.235], ["M9", 38.000, 118.235], ["M9", 38.000, 122.235], ["M9", 30.800, 110.235], ["M9", 30.800, 114.235], ["M9", 30.800, 118.235], ["M9", 30.800, 122.235], ["M9", 38.000, 167.835], ["M9", 38.000, 171.835], ["M9", 38.000, 175.835], ["M9", 38.000, 179.835], ["M9", 30.800, 167.835], ["M9", 30.800, 171.835], ["M9", 30.800, 175.835], ["M9", 30.800, 179.835], ["M9", 66.800, 23.835], ["M9", 66.800, 27.835], ["M9", 66.800, 31.835], ["M9", 66.800, 35.835], ["M9", 59.600, 23.835], ["M9", 59.600, 27.835], ["M9", 59.600, 31.835], ["M9", 59.600, 35.835], ["M9", 66.800, 81.435], ["M9", 66.800, 85.435], ["M9", 66.800, 89.435], ["M9", 66.800, 93.435], ["M9", 59.600, 81.435], ["M9", 59.600, 85.435], ["M9", 59.600, 89.435], ["M9", 59.600, 93.435], ["M9", 66.800, 139.035], ["M9", 66.800, 143.035], ["M9", 66.800, 147.035], ["M9", 66.800, 151.035], ["M9", 59.600, 139.035], ["M9", 59.600, 143.035], ["M9", 59.600, 147.035], ["M9", 59.600, 151.035], ["M9", 66.800, 196.635], ["M9", 66.800, 200.635], ["M9", 66.800, 204.635], ["M9", 66.800, 208.635], ["M9", 59.600, 196.635], ["M9", 59.600, 200.635], ["M9", 59.600, 204.635], ["M9", 59.600, 208.635], ["M9", 95.600, 52.635], ["M9", 95.600, 56.635], ["M9", 95.600, 60.635], ["M9", 95.600, 64.635], ["M9", 88.400, 52.635], ["M9", 88.400, 56.635], ["M9", 88.400, 60.635], ["M9", 88.400, 64.635], ["M9", 95.600, 110.235], ["M9", 95.600, 114.235], ["M9", 95.600, 118.235], ["M9", 95.600, 122.235], ["M9", 88.400, 110.235], ["M9", 88.400, 114.235], ["M9", 88.400, 118.235], ["M9", 88.400, 122.235], ["M9", 95.600, 167.835], ["M9", 95.600, 171.835], ["M9", 95.600, 175.835], ["M9", 95.600, 179.835], ["M9", 88.400, 167.835], ["M9", 88.400, 171.835], ["M9", 88.400, 175.835], ["M9", 88.400, 179.835], ["M9", 124.400, 23.835], ["M9", 124.400, 27.835], ["M9", 124.400, 31.835], ["M9", 124.400, 35.835], ["M9", 117.200, 23.835], ["M9", 117.200, 27.835], ["M9", 117.200, 31.835], ["M9", 117.200, 35.835], ["M9", 124.400, 81.435], ["M9", 124.400, 85.435], ["M9", 124.400, 89.435], ["M9", 124.400, 93.435], ["M9", 117.200, 81.435], ["M9", 117.200, 85.435], ["M9", 117.200, 89.435], ["M9", 117.200, 93.435], ["M9", 124.400, 139.035], ["M9", 124.400, 143.035], ["M9", 124.400, 147.035], ["M9", 124.400, 151.035], ["M9", 117.200, 139.035], ["M9", 117.200, 143.035], ["M9", 117.200, 147.035], ["M9", 117.200, 151.035], ["M9", 124.400, 196.635], ["M9", 124.400, 200.635], ["M9", 124.400, 204.635], ["M9", 124.400, 208.635], ["M9", 117.200, 196.635], ["M9", 117.200, 200.635], ["M9", 117.200, 204.635], ["M9", 117.200, 208.635], ["M9", 153.200, 52.635], ["M9", 153.200, 56.635], ["M9", 153.200, 60.635], ["M9", 153.200, 64.635], ["M9", 146.000, 52.635], ["M9", 146.000, 56.635], ["M9", 146.000, 60.635], ["M9", 146.000, 64.635], ["M9", 153.200, 110.235], ["M9", 153.200, 114.235], ["M9", 153.200, 118.235], ["M9", 153.200, 122.235], ["M9", 146.000, 110.235], ["M9", 146.000, 114.235], ["M9", 146.000, 118.235], ["M9", 146.000, 122.235], ["M9", 153.200, 167.835], ["M9", 153.200, 171.835], ["M9", 153.200, 175.835], ["M9", 153.200, 179.835], ["M9", 146.000, 167.835], ["M9", 146.000, 171.835], ["M9", 146.000, 175.835], ["M9", 146.000, 179.835], ["M9", 182.000, 23.835], ["M9", 182.000, 27.835], ["M9", 182.000, 31.835], ["M9", 182.000, 35.835], ["M9", 174.800, 23.835], ["M9", 174.800, 27.835], ["M9", 174.800, 31.835], ["M9", 174.800, 35.835], ["M9", 182.000, 81.435], ["M9", 182.000, 85.435], ["M9", 182.000, 89.435], ["M9", 182.000, 93.435], ["M9", 174.800, 81.435], ["M9", 174.800, 85.435], ["M9", 174.800, 89.435], ["M9", 174.800, 93.435], ["M9", 182.000, 139.035], ["M9", 182.000, 143.035], ["M9", 182.000, 147.035], ["M9", 182.000, 151.035], ["M9", 174.800, 139.035], ["M9", 174.800, 143.035], ["M9", 174.800, 147.035], ["M9", 174.800, 151.035], ["M9", 182.000, 196.635], ["M9", 182.000, 200.635], ["M9", 182.000, 204.635], ["M9", 182.000, 208.635], ["M9", 174.800, 196.635], ["M9", 174.800, 200.635], ["M9", 174.800, 204.635], ["M9", 174.800, 208.635], ["M9", 210.800, 52.635], ["M9", 210.800, 56.635], ["M9", 210.800, 60.635], ["M9", 210.800, 64.635], ["M9", 203.600, 52.635], ["M9", 203.600, 56.635], ["M9", 203.600, 60.635], ["M9", 203.600, 64.635], ["M9", 210.800, 110.235], ["M9", 210.800, 114.235], ["M9", 210.800, 118.235], ["M9", 210.800, 122.235], ["M9", 203.600, 110.235], ["M9", 203.600, 114.235], ["M9", 203.600, 118.235], ["M9", 203.600, 122.235], ["M9", 210.800, 167.835], ["M9", 210.800, 171.835], ["M9", 210.800, 175.835], ["M9", 210.800, 179.835], ["M9", 203.600, 167.835], ["M9", 203.600, 171.835], ["M9", 203.600, 175.835], ["M9", 203.600, 179.835], ["M9", 239.600, 23.835], ["M9", 239.600, 27.835], ["M9", 239.600, 31.835], ["M9", 239.600, 35.835], ["M9", 232.400, 23.835], ["M9", 232.400, 27.835], ["M9", 232.400, 31.835], ["M9", 232.400, 35.835], ["M9", 239.600, 81.435], ["M9", 239.600, 85.435], ["M9", 239.600, 89.435], ["M9", 239.600, 93.435], ["M9", 232.400, 81.435], ["M9", 232.400, 85.435], ["M9", 232.400, 89.435], ["M9", 232.400, 93.435], ["M9", 239.600, 139.035], ["M9", 239.600, 143.035], ["M9", 239.600, 147.035], ["M9", 239.600, 151.035], ["M9", 232.400, 139.035], ["M9", 232.400, 143.035], ["M9", 232.400, 147.035], ["M9", 232.400, 151.035], ["M9", 239.600, 196.635], ["M9", 239.600, 200.635], ["M9", 239.600, 204.635], ["M9", 239.600, 208.635], ["M9", 232.400, 196.635], ["M9", 232.400, 200.635], ["M9", 232.400, 204.635], ["M9", 232.400, 208.635]]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -51,6 +51,19 @@ model = ["macros/fakeregfile_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# The top's SRAMs, for the top-level bench that tests the lane in place
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

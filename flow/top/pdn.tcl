@@ -33,8 +33,8 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing \
     -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $v6_cut_pitch -max_rows $stack_cuts
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # ----------------------------------------------------------------------------
 # Lanes and SRAMs
@@ -42,7 +42,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Each lane's M6 supply pins cross the M9 straps, and join them through M7
 # and M8 landing pads only, so M7 stays free for signals over the lanes.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master
-add_pdn_connect -grid lanes -layers {M6 M9}
+add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch $v8_cut_pitch -max_columns $stack_cuts
 
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $top_srams \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]

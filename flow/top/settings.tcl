@@ -64,20 +64,35 @@ set pin_margin      1.0
 # Power grid
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2 and an M5 mesh in the spine and channels, M8 and M9
-# over the whole die. The lanes' M6 pins join M9 by stacked vias.
+# over the whole die. The lanes' M6 pins join M9 by stacked vias. M5 is
+# dense and wide because the thin rails carry the spine's current only a
+# short way, and M8 and M9 carry the lanes' current from the bumps as well
+# as the spine's.
 set rail_width      0.018
-set m5_width        0.12
+set m5_width        0.216
 set m5_spacing      0.072
-set m5_pitch        5.376
+set m5_pitch        2.688
 set m5_offset       1.2
-set m8_width        1.6
-set m8_spacing      2.0
-set m8_pitch        10.8
+set m8_width        2.0
+set m8_spacing      1.6
+set m8_pitch        7.2
 set m8_offset       2.0
-set m9_width        1.6
-set m9_spacing      2.0
-set m9_pitch        10.8
+set m9_width        2.0
+set m9_spacing      1.6
+set m9_pitch        7.2
 set m9_offset       2.0
+
+# Cut pitches of the stacked vias. The LEF lets V6 and V7 cuts stand 34 nm
+# apart, but the DRC deck wants 45 nm, so stacks through them take a pitch
+# of 78 nm (32 nm cuts). Stacks through V8 (40 nm cuts, 57 nm apart) take
+# 114 nm.
+set v6_cut_pitch    0.078
+set v8_cut_pitch    0.114
+
+# Stacks from M5 to M8 and from the lanes' M6 pins to M9 keep to three
+# cuts across the wide strap, since their landing pads on M6 and M7 would
+# otherwise close those layers for signals along the M8 and M9 straps.
+set stack_cuts      3
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -92,3 +107,76 @@ set async_inputs    {rst_n por_n}
 # ----------------------------------------------------------------------------
 set signal_layers   M2-M7
 set place_density   0.50
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Ports that meet logic directly get this buffer in the tree stage.
+set port_buffer_cell  BUFx2_ASAP7_75t_L
+
+# A hand-placed trunk of LVT buffers feeds one branch point a lane, in the
+# strip beside the lane's clock pin, and two at the centre for the spine
+# registers and SRAMs. The tree builder buffers below the branch points.
+set clock_port        clk
+set clock_estimate_layer M5
+set strip_pattern     {^g_lane_port\\?\[(\d+)}
+set trunk_cell        BUFx16f_ASAP7_75t_L
+set branch_cell       BUFx12f_ASAP7_75t_L
+set lane_driver_cell  BUFx16f_ASAP7_75t_L
+set tree_cells        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set branch_inset      3.0
+set cluster_size      20
+set cluster_diameter  25
+
+# Groups are balanced with chains of this cell to within the tolerance
+# (ps) on the mean of both corners, fast-corner times scaled by the weight
+# (about the kit's delay ratio of SS to FF), since the lane's tree and the
+# top's chains do not scale alike between corners. Latency is taken midway
+# between early and late, the derate (that of the constraints) taken off.
+# The spine SRAMs are clocked sram_lead (ps at SS) ahead of the registers.
+set delay_cell          BUFx4_ASAP7_75t_L
+set balance_tolerance   8.0
+set balance_fast_weight 1.7
+set clock_derate        0.05
+set sram_lead           25.0
+
+# Repair margins, ps, after the tree and again on the extracted routes (ECO
+# stage). Hold keeps a little in hand, since flat timing reads it against a
+# mean arrival that includes the lanes' registers. Global route only mends
+# hold ends that miss, since the repair otherwise pads every end that meets
+# hold narrowly.
+set setup_margin      10.0
+set hold_margin       2.0
+set late_hold_margin  -0.1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Clock nets keep to M4 and above, away from the crowded pin layers. The
+# spine SRAMs block M1 to M4, and the stacked vias of the M5 mesh land on
+# M6, so M6 is the only horizontal layer across the SRAMs and keeps all of
+# its tracks.
+set clock_layers      M4-M7
+set grt_adjustments {
+    M2-M5  0.25
+    M6     0.00
+    M7     0.15
+}
+set grt_iterations    100
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set route_bottom_layer M1
+set route_top_layer    M7
+set route_iterations   64
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+# Each threshold's implant needs fill of its own kind beside it.
+set fill_cells        {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set netlist_removed   [concat $fill_cells TAPCELL_ASAP7_75t_L]

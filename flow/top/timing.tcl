@@ -1,0 +1,111 @@
+# ============================================================================
+# timing.tcl : timed session of a stage after the clock tree
+# ============================================================================
+
+# Both corners, the constraints read as they are once the tree stands, and
+# the enable left free so that shift paths keep their hold repair
+proc open_timed_stage {name} {
+    global top_srams lane_views sdc_func signal_layers clock_estimate_layer
+    read_platform $top_srams {slow fast} $lane_views
+    open_stage $name
+    set ::clock_tree_built 1
+    read_sdc $sdc_func
+    unset_case_analysis [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    set_cell_choice
+    set_wires $signal_layers
+    set_wire_rc -clock -layer $clock_estimate_layer
+    run_hook place
+}
+
+# Slack at each corner with the hold buffers (report_hold), and the worst
+# hold paths at the fast corner
+proc report_corners {name} {
+    global reports
+    report_hold $name
+    report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $reports/$name.hold_paths
+}
+
+# Markers left in a router's report, by rule, for the run table
+proc report_markers {drc_report summary} {
+    set counts [dict create]
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report r]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> rule]} {
+                dict incr counts $rule
+            }
+        }
+        close $handle
+    }
+    set handle [open $summary w]
+    puts $handle [format "%-30s %6d" total [tcl::mathop::+ 0 {*}[dict values $counts]]]
+    dict for {rule count} $counts {
+        puts $handle [format "%-30s %6d" $rule $count]
+    }
+    close $handle
+}
+
+# Every instance with its master, sorted, to tell whether a step changed
+# cells
+proc cell_masters {} {
+    set found {}
+    foreach inst [[block_of_design] getInsts] {
+        lappend found "[$inst getName] [[$inst getMaster] getName]"
+    }
+    return [lsort $found]
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that reaches a logic cell with no buffer between gets one of
+# its own at the port, kept by dont_touch so that repair leaves it. Ports
+# that reach only buffers or a lane's pins are left as they are, and so is
+# the clock.
+proc buffer_bare_ports {cell skip} {
+    set block [block_of_design]
+    set master [[ord::get_db] findMaster $cell]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $skip || [$bterm getSigType] in {POWER GROUND}} continue
+        set direction [$bterm getIoType]
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock] && ![string match BUF* [[$inst getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare || $direction ni {INPUT OUTPUT}} continue
+
+        set name port_buffer_$added
+        set buffer [odb::dbInst_create $block $master $name]
+        set inner [odb::dbNet_create $block ${name}_net]
+        if {$direction eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            # The port keeps its own net, so that netlist and parasitics
+            # name it alike, and its driver moves behind the buffer.
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        incr added
+    }
+    return $added
+}
