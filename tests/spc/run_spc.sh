@@ -1,9 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_spc.sh : workload runs at one and four samples a cycle
+# run_spc.sh : bench runs at two and four samples a cycle
 # ============================================================================
 set -u
 cd "$(dirname "$0")/../.."
+
+# SPC_BUILD moves the build folders, SPC_TESTS the runs
+build=${SPC_BUILD:-build/spc}
+tests=${SPC_TESTS:-"workload stalls"}
 
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -29,9 +33,8 @@ expand_list() {
     done
 }
 
-for spc in 1 4; do
-    folder=build/tb/spc$spc
-    log=$folder/run.log
+for spc in 2 4; do
+    folder=$build/spc$spc
     mkdir -p "$folder"
 
     # The size is a package constant, so the design is built with a copy
@@ -55,13 +58,16 @@ for spc in 1 4; do
         continue
     fi
 
-    # Run
-    "$folder/obj/bench" +test=workload +cases=tests/cases/spc$spc +period_ns=0.943 > "$log" 2>&1
-    grep -E "interval|FIGURE|BENCH" "$log" | sed "s/^/SPC $spc: /"
-    if [ "$(grep -v '^- ' "$log" | grep -v '^FIGURE' | tail -n 1)" != "BENCH PASS" ]; then
-        echo "SPC $spc: failed, see $log"
-        failed=1
-    fi
+    # Runs
+    for test in $tests; do
+        log=$folder/$test.log
+        "$folder/obj/bench" +test=$test +cases=tests/cases/spc$spc +period_ns=0.943 > "$log" 2>&1
+        grep -E "interval|FIGURE|BENCH" "$log" | sed "s/^/SPC $spc $test: /"
+        if [ "$(grep -v '^- ' "$log" | grep -v '^FIGURE' | tail -n 1)" != "BENCH PASS" ]; then
+            echo "SPC $spc $test: failed, see $log"
+            failed=1
+        fi
+    done
 done
 
 exit $failed
