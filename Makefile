@@ -82,7 +82,34 @@ check-floorplan-top: $(TOP)/6_stitch.odb
 	CHECK_LEVEL=top CHECK_DB=$< CHECK_SELF_TEST=1 $(PNR_RUN) scripts/check_floorplan.tcl
 
 # ============================================================================
+# Layout picture of the README
+# ============================================================================
+# Drawn from the top's final DEF, with the lanes as their abstracts.
+.PHONY: picture
+picture: $(TOP)/final.def $(LANE)/rfc_lane.lef
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_OUT=doc/layout.png \
+	PICTURE_MACROS="$(TOP_SRAMS)" PICTURE_LEFS=$(LANE)/rfc_lane.lef PICTURE_RESOLUTION=0.5 \
+	    $(OPENROAD) -gui -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
+
+# ============================================================================
 # Own checks and continuous integration
 # ============================================================================
 include scripts/targets.mk
 include scripts/ci.mk
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+# Every level from its sources to GDS, the sign-off command on the lane and
+# then on the top, and the project's own checks of the targets that the
+# command does not measure. One whole sign-off at a time.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-lane signoff-top
+signoff: signoff-top check-targets check-reset check-bumps
+
+signoff-lane: flow-lane abstract-lane
+	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-lane flow-top
+	$(SIGNOFF) run signoff/breda_rfc.toml -j $(SIGNOFF_JOBS)

@@ -12,6 +12,11 @@ foreach vt {R L SL} {
 foreach macro $::env(PICTURE_MACROS) {
     read_lef $platform/lef/$macro.lef
 }
+if {[info exists ::env(PICTURE_LEFS)]} {
+    foreach lef $::env(PICTURE_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(PICTURE_DEF)
 
 gui::set_display_controls "Layers/*" visible true
@@ -20,4 +25,5 @@ gui::set_display_controls "Instances/Physical/*" visible false
 set die [[[[ord::get_db] getChip] getBlock] getDieArea]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-save_image -area $area -resolution 0.1 [file normalize $::env(PICTURE_OUT)]
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+save_image -area $area -resolution $resolution [file normalize $::env(PICTURE_OUT)]

@@ -95,8 +95,18 @@ module lane_control (
   // Assertions
   // ==========================================================================
 
+  // Assertions are judged once front_rst_n has been low, since a gate-level run
+  // starts from random register values, the reset's own included.
+  logic [7:0] front_rst_n_seen;
+
+  always_ff @(posedge clk) begin
+    if (!front_rst_n) begin
+      front_rst_n_seen <= 8'hA5;
+    end
+  end
+
   property pass_for_waiting_block;
-    @(posedge clk) disable iff (front_rst_n !== 1'b1)
+    @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 8'hA5)
       pass_go |-> block_waiting;
   endproperty
   assert property (pass_for_waiting_block);

@@ -125,14 +125,24 @@ module lane_port_registers (
   // Assertions
   // ==========================================================================
 
+  // Assertions are judged once rst_n has been low, since a gate-level run
+  // starts from random register values, the reset's own included.
+  logic [7:0] rst_n_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rst_n_seen <= 8'hA5;
+    end
+  end
+
   property word_on_ready;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
       out_valid |-> $past(out_ready, 2);
   endproperty
   assert property (word_on_ready);
 
   property header_on_ready;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
       hdr_valid |-> $past(hdr_ready, 2);
   endproperty
   assert property (header_on_ready);

@@ -330,7 +330,17 @@ module block_writer (
   // Assertions
   // ==========================================================================
 
-  header_format : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  // Assertions are judged once core_rst_n has been low, since a gate-level run
+  // starts from random register values, the reset's own included.
+  logic [7:0] core_rst_n_seen;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_rst_n_seen <= 8'hA5;
+    end
+  end
+
+  header_format : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || core_rst_n_seen != 8'hA5)
     next_taken |-> header[31] && (header[30:17] == 14'd0)
                    && (length != 11'd0) && (length <= 11'd1920));
 

@@ -255,13 +255,23 @@ module burst_stager (
   // Assertions
   // ==========================================================================
 
-  word_framing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions are judged once rst_n has been low, since a gate-level run
+  // starts from random register values, the reset's own included.
+  logic [7:0] rst_n_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rst_n_seen <= 8'hA5;
+    end
+  end
+
+  word_framing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
     take |-> (lane_out_last[lane] == word_is_last));
 
-  row_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  row_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
     row_write |-> !rows_full);
 
-  start_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  start_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
     block_start |-> !active);
 
 endmodule

@@ -135,10 +135,20 @@ module header_stager (
   // Assertions
   // ==========================================================================
 
-  push_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions are judged once rst_n has been low, since a gate-level run
+  // starts from random register values, the reset's own included.
+  logic [7:0] rst_n_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rst_n_seen <= 8'hA5;
+    end
+  end
+
+  push_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
     push |-> push_ready);
 
-  pop_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
     head_pop |-> head_valid);
 
 endmodule

@@ -337,14 +337,24 @@ module register_port #(
   // Assertions
   // ==========================================================================
 
+  // Assertions are judged once rst_n has been low, since a gate-level run
+  // starts from random register values, the reset's own included.
+  logic [7:0] rst_n_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rst_n_seen <= 8'hA5;
+    end
+  end
+
   property ack_one_cycle;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
       reg_ack |=> !reg_ack;
   endproperty
   assert property (ack_one_cycle);
 
   property ack_needs_request;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
       $rose(reg_ack) |-> $past(reg_req);
   endproperty
   assert property (ack_needs_request);
