@@ -293,8 +293,12 @@ Bit    Name         Type  Set when
 
 ``por_n`` must be low with the clock running for at least 8 cycles after
 power-up, at the same time as the NoC's reset. It resets every flop,
-including the AXI master's drain state and STATUS.LOST. Its release is
-synchronized to ``clk``.
+including the AXI master's drain state and STATUS.LOST. Its assertion takes
+effect at once in its synchronizer, and its release is synchronized to
+``clk``. When ``por_n`` falls during traffic, ``smp_ready`` and ``reg_ack``
+fall on the second rising edge after the fall, and the units enter reset
+on the third. A transfer can complete on the first two edges, and it is
+lost with the blocks in flight.
 
 5.2 Warm reset
 ~~~~~~~~~~~~~~
@@ -312,20 +316,23 @@ every unit of the top and of the lanes through registers of equal depth, so
 all of them enter reset on the same edge, four edges after the ready
 outputs fell, and leave it on the same edge.
 
-The AXI master drains before it is reset. An asserted ``axi_awvalid`` or
-``axi_wvalid`` holds with its payload until its handshake. Every burst whose
+The AXI master drains before it is reset, from the fourth rising edge
+after ``rst_n`` falls. An asserted ``axi_awvalid`` or ``axi_wvalid`` holds
+with its payload until its handshake. Every burst whose
 ``axi_awvalid`` has been asserted is completed: beats that were not yet
 presented are sent with ``axi_wstrb`` zero and their data unchanged. Every
 outstanding response is taken with ``axi_bready`` high. No new burst is
-started. The headers of blocks not yet written are dropped, and STATUS.LOST
-is set if there were any.
+started. A beat first presented on the first four edges after the fall can
+still carry its strobes. The headers of blocks not yet written are dropped,
+and STATUS.LOST is set if there were any.
 
 When the drain has ended and ``rst_n`` is high again, the reset is released
 to every unit in the same cycle. Both maps are then cleared in 2,048 cycles,
 and ``smp_ready`` rises after that. A register request presented in the
 first cycle after the release is acknowledged. With the drain ended, the
 release follows the rise of ``rst_n`` by at most 12 cycles, and the rise of
-``por_n`` by at most 12 cycles.
+``por_n`` by at most 12 cycles. Where the drain ends after the rise, the
+release follows the end of the drain by at most 12 cycles.
 
 5.3 Requests that meet
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -233,10 +233,7 @@ module axi_write_master (
 
   assign w_count_kept = w_count + 3'(aw_load);
 
-  always_comb begin
-    header_strobe = 16'd0;
-    header_strobe[4*header_lane +: 4] = 4'hF;
-  end
+  assign header_strobe = 16'h000F << {header_lane, 2'b00};
 
   always_ff @(posedge clk) begin
     if (aw_load) begin

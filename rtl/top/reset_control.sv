@@ -71,8 +71,10 @@ module reset_control (
     end
   end
 
+  // A power-on reset closes the ports one edge ahead of the units' reset, so
+  // that no transfer completes into a unit that is already in reset.
   assign drain_req = reset_hold;
-  assign accept_en = warm_sync_n && !reset_hold;
+  assign accept_en = warm_sync_n && !reset_hold && por_stage_n;
 
   // ==========================================================================
   // Reset pipeline
