@@ -49,14 +49,16 @@ The findings and their covers are listed in the table below.
      - serious
      - A block is admitted to a lane only when its pass can start at its
        luma step. Passes run back to back.
-     - bench ``workload``; tests/spc at SPC 1 and 4
+     - bench ``workload`` at one sample a cycle; tests/spc at two and
+       four
    * - DR-04
      - The handshakes stay active for several edges after rst_n falls, and
        never fall with the clock stopped.
      - serious
      - Superseded by R2-4: the assertion of rst_n is synchronized, and the
        ready outputs fall on a clock edge before any unit enters reset.
-     - bench ``reset``; four-state reset simulation
+     - bench ``reset`` and ``por``; four-state reset simulation
+       (tests/reset)
    * - DR-05
      - Reset after 5 of 15 W beats leaves the NoC expecting 10 more beats.
      - serious
@@ -100,7 +102,7 @@ The findings and their covers are listed in the table below.
      - minor
      - A lane clock pin and its strip registers share a branch point. Hold
        delay goes on the top side.
-     - flat timing at FF
+     - flat timing at FF (scripts/flat_timing.tcl, run 34)
    * - DR-12
      - The SRAMs' 50 ps hold against about 52 ps clock-to-output leaves
        about -9 ps on about 1,030 SRAM pins.

@@ -63,39 +63,15 @@ for path in words(cell_gds):
 # ----------------------------------------------------------------------------
 # Hardened blocks
 # ----------------------------------------------------------------------------
-# A block's GDS brings its own copies of the kit's cells and of its vias.
-# Names that clash are renamed on reading. Copies of kit cells are then
-# pointed back to the kit's cell and removed, and the block's vias keep
-# their new names, since a via of the same name may differ in the block.
+# A block's GDS brings its own top cell and its own copies of the kit's cells
+# and of the vias, which share their names and their drawing with those
+# already read. Each cell of the block therefore overwrites the cell of its
+# name, so that the design's master of the block takes the block's layout and
+# every instance inside it keeps its cell.
 for path in words(block_gds):
     gds_options = db.LoadLayoutOptions()
-    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.RenameCell
-    before = {cell.cell_index() for cell in layout.each_cell()}
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     layout.read(path, gds_options)
-    for cell in list(layout.each_cell()):
-        if cell.cell_index() in before:
-            continue
-        match = re.fullmatch(r"(.+)\$\d+", cell.name)
-        if not match:
-            continue
-        base = match.group(1)
-        if base == design_name:
-            fail(f"{path} holds a cell named like the design, {design_name}")
-        original = layout.cell(base)
-        if original is None:
-            continue
-        if base in kit_cells:
-            for parent in list(cell.each_parent_inst()):
-                instance = parent.inst()
-                instance.cell_index = original.cell_index()
-            layout.delete_cell(cell.cell_index())
-        elif original.is_ghost_cell() or original.is_empty():
-            # The block's own top cell fills the design's empty master.
-            for parent in list(original.each_parent_inst()):
-                instance = parent.inst()
-                instance.cell_index = cell.cell_index()
-            layout.delete_cell(original.cell_index())
-            cell.name = base
 
 # ----------------------------------------------------------------------------
 # Checks and output
