@@ -362,7 +362,7 @@ targets that the builder builds as skew:
 
 - The SRAM clock pins are asked for 40 ps at SS and come 35 ps ahead, to
   cover the SRAMs' 50 ps hold, which their typical-only views apply at
-  every corner. The lead shrinks with the tree's delay, to 24 ps at TT and
+  every corner. The advance shrinks with the tree's delay, to 24 ps at TT and
   18 ps at FF.
 - The registers that capture an input port are asked for 10 ps at SS and
   come 9 ps ahead. The top guarantees 50 ps of hold at the lane's inputs

@@ -710,3 +710,18 @@ the end of the pass, the coder's pipeline to the first payload word
 (2 cycles), and the block writer's cut-through to W (3 cycles). At two
 samples a cycle the same path measured 205 cycles against a bound of 216
 (tests/spc).
+
+9 Resets, clocking and physical plan
+------------------------------------
+
+The behaviour of ``rst_n`` and ``por_n`` at the ports, the drain of the AXI
+master and the reset of the maps are given in interface.rst section 5. Every
+flop but those of the two reset synchronizers has a synchronous reset or
+none, and every unit of both levels leaves reset on the same edge.
+
+The floorplan, the pin plan, the power grid and the clock plan are derived
+in implementation.rst. The spine height budget is its section 2.1 (the maps,
+the burst SRAM and the AXI band in 228.0 um of a 228.15 um core), the lane
+outline its section 2.2, and the insertion budget from the clock port to
+every flop and SRAM clock pin (at most 595 ps) its section 5, with the
+lane's published latency in section 5.2.
