@@ -3,9 +3,9 @@
 # ============================================================================
 # The gate of every landing, aimed at 20 minutes: the model's tests, the
 # design, bench, coverage and mutant checks of sign-off on both levels, the
-# lane's flow to
-# scan stitching with its placed-design checks, the equivalence of that
-# netlist with the RTL, and sign-off's early checks of both levels.
+# lane's flow to scan stitching with its placed-design checks, the
+# equivalence of that netlist with the RTL, and sign-off's early checks of
+# both levels.
 
 CI            := $(BUILD)/ci
 SIGNOFF       ?= signoff
