@@ -137,13 +137,13 @@ module lane_port_registers (
 
   property word_on_ready;
     @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
-      out_valid |-> $past(out_ready, 2);
+      ($past(rst_n_seen, 2) == 8'hA5) && out_valid |-> $past(out_ready, 2);
   endproperty
   assert property (word_on_ready);
 
   property header_on_ready;
     @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
-      hdr_valid |-> $past(hdr_ready, 2);
+      ($past(rst_n_seen, 2) == 8'hA5) && hdr_valid |-> $past(hdr_ready, 2);
   endproperty
   assert property (header_on_ready);
 

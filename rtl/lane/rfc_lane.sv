@@ -283,10 +283,12 @@ module rfc_lane (
   end
 
   // Map read to step limit is a fixed timing across both levels. The lane's
-  // share runs from lim_valid at the pin to the held limit.
+  // share runs from lim_valid at the pin to the held limit. A look into the
+  // past is judged only where the reset had been seen by then.
   property limit_in_two_cycles;
     @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 8'hA5)
-      $past(lim_valid && lim_zero, 2) |-> step_limited && (!step_valid || (step == 2'd0));
+      ($past(front_rst_n_seen, 2) == 8'hA5) && $past(lim_valid && lim_zero, 2)
+        |-> step_limited && (!step_valid || (step == 2'd0));
   endproperty
   assert property (limit_in_two_cycles);
 
@@ -306,13 +308,13 @@ module rfc_lane (
 
   property units_in_pass;
     @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 8'hA5)
-      unit_valid |-> (pass_start || $past(pass_open));
+      ($past(front_rst_n_seen) == 8'hA5) && unit_valid |-> (pass_start || $past(pass_open));
   endproperty
   assert property (units_in_pass);
 
   property first_beat_after_ready;
     @(posedge clk) disable iff (ports_rst_n !== 1'b1 || ports_rst_n_seen != 8'hA5)
-      (in_valid && in_first) |-> $past(in_ready, 2);
+      ($past(ports_rst_n_seen, 2) == 8'hA5) && in_valid && in_first |-> $past(in_ready, 2);
   endproperty
   assert property (first_beat_after_ready);
 

@@ -340,7 +340,7 @@ module drift_control (
   // the lane's input register six cycles after it.
   property previous_read_to_limit;
     @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
-      (lim_valid != 4'b0000) == $past(previous_req, 4);
+      ($past(rst_n_seen, 4) != 8'hA5) || ((lim_valid != 4'b0000) == $past(previous_req, 4));
   endproperty
   assert property (previous_read_to_limit);
 

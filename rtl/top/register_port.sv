@@ -355,7 +355,7 @@ module register_port #(
 
   property ack_needs_request;
     @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
-      $rose(reg_ack) |-> $past(reg_req);
+      ($past(rst_n_seen) == 8'hA5) && $rose(reg_ack) |-> $past(reg_req);
   endproperty
   assert property (ack_needs_request);
 
