@@ -30,6 +30,7 @@ Run   Level      Stage        WNS    TNS      Hold    Overflow  DRC    Cells    
 12    rfc_lane   sign-off     0.0    0.0      +4.4    0         0      26,848     4,843
 12    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,948     3,915
 13    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
+14    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
 30    breda_rfc  final        0.0    0.0      +0.0    0         0      30,012     4,209
 31    breda_rfc  8_grt        0.0    0.0      +9.3    0         n/a    30,722     4,269
 32    breda_rfc  final        0.0    0.0      +2.3    0         0      31,852     4,358
@@ -37,6 +38,7 @@ Run   Level      Stage        WNS    TNS      Hold    Overflow  DRC    Cells    
 33    breda_rfc  sign-off     0.0    0.0      +9.4    0         0      32,949     4,451
 34    breda_rfc  final        0.0    0.0      +9.8    0         0      32,725     4,412
 34    breda_rfc  sign-off     0.0    0.0      +9.6    0         0      32,725     4,412
+35    breda_rfc  sign-off     0.0    0.0      +9.1    0         0      32,532     4,404
 ====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -79,3 +81,9 @@ The records below give what each run decided.
 ``34_top_port_buffers.rst``
     A buffer at every bare port, and the top rebuilt on a copy of one lane
     abstract.
+
+``14_lane_signoff.rst``
+    Whole sign-off runs of the lane, the last one passing every check.
+
+``35_top_signoff.rst``
+    Whole sign-off run of the top, its three failing checks and their fixes.

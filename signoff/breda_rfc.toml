@@ -63,6 +63,32 @@ gds  = "build/flow/rfc_lane/final.gds"
 lib  = { slow = "build/flow/rfc_lane/rfc_lane_slow.lib", typical = "build/flow/rfc_lane/rfc_lane_typical.lib", fast = "build/flow/rfc_lane/rfc_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awburst", "axi_awlock", "axi_awqos", "axi_awsize"]
+reason = "AXI fields that the interface fixes: INCR bursts of 16-byte beats, no lock and no QoS"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid", "axi_bresp[0]", "reg_addr[0]", "reg_addr[1]",
+             "smp_data[10]", "smp_data[11]", "smp_data[12]", "smp_data[13]", "smp_data[14]", "smp_data[15]",
+             "smp_data[26]", "smp_data[27]", "smp_data[28]", "smp_data[29]", "smp_data[30]", "smp_data[31]",
+             "smp_data[42]", "smp_data[43]", "smp_data[44]", "smp_data[45]", "smp_data[46]", "smp_data[47]",
+             "smp_data[58]", "smp_data[59]", "smp_data[60]", "smp_data[61]", "smp_data[62]", "smp_data[63]",
+             "smp_data[74]", "smp_data[75]", "smp_data[76]", "smp_data[77]", "smp_data[78]", "smp_data[79]",
+             "smp_data[90]", "smp_data[91]", "smp_data[92]", "smp_data[93]", "smp_data[94]", "smp_data[95]",
+             "smp_data[106]", "smp_data[107]", "smp_data[108]", "smp_data[109]", "smp_data[110]", "smp_data[111]",
+             "smp_data[122]", "smp_data[123]", "smp_data[124]", "smp_data[125]", "smp_data[126]", "smp_data[127]",
+             "smp_tag[43]", "smp_tag[44]", "smp_tag[45]", "smp_tag[46]", "smp_tag[47]", "smp_tag[48]",
+             "smp_tag[49]", "smp_tag[50]", "smp_tag[51]", "smp_tag[52]", "smp_tag[53]", "smp_tag[54]",
+             "smp_tag[55]", "smp_tag[56]", "smp_tag[57]", "smp_tag[58]", "smp_tag[59]", "smp_tag[60]",
+             "smp_tag[61]", "smp_tag[62]", "smp_tag[63]",
+         ]
+reason = "ignored by the interface: the single write ID, OKAY against EXOKAY, the byte offset of a register, the six upper bits of each sample field and the tag's reserved bits"
+
+# ----------------------------------------------------------------------------
 # Resets and scan
 # ----------------------------------------------------------------------------
 [[crossing]]
