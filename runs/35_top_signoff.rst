@@ -42,5 +42,20 @@ random state before reset::
 Such assertions now also require the reset to have been seen at the cycle
 that they look back to.
 
-Not run: a second whole sign-off with these three fixes, which is the next
-run of the top.
+The run ended as::
+
+    SIGNOFF FAIL breda_rfc (not signed off): 23 passed; failed: gatesim,
+    structure, drc, lvs, levels; open: goals
+
+Mutants passed (the bars of both draws), as did coverage and the bench. DRC
+ran on the GDS that held the lanes' abstracts, so its markers along the
+lanes' pin edge (M3.A.1, M3.S.6, M5.S.2, M5.W.5 at x = 80 um) are suspect.
+Its markers in the top's grid at x = 167.6 um (V6.S.1-2-3, 572, and
+M7.W.2, 113) lie in the M6 to M7 via arrays, whose cut pitch must widen.
+The levels check failed because the lane's RTL changed, in assertions only,
+after its pass.
+
+After the fixes, structure and LVS were run again alone
+(``--only structure,lvs``) on the rebuilt GDS, and both passed. Not run: a
+second whole sign-off of both levels, gate-level simulation and DRC of the
+top on the new GDS.
