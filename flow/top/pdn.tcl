@@ -42,7 +42,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # Each lane's M6 supply pins cross the M9 straps, and join them through M7
 # and M8 landing pads only, so M7 stays free for signals over the lanes.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master
-add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch $v8_cut_pitch -max_columns $stack_cuts
+add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch $lane_cut_pitch \
+    -max_columns $lane_cut_columns -max_rows $stack_cuts
 
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $top_srams \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]

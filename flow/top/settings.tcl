@@ -89,6 +89,14 @@ set m9_offset       2.0
 set v6_cut_pitch    0.078
 set v8_cut_pitch    0.114
 
+# On the lanes' 288 nm M6 pins the via rule draws V6 as 288 nm bars. A
+# single pitch of 114 nm put them 34 nm apart side by side (run 35, 572
+# V6.S.1-2-3 markers), and three bars made the M7 pad 932 nm wide, over
+# M7's 640 nm limit (113 M7.W.2 markers). Two bars at 340 nm stand 52 nm
+# apart on a 628 nm pad.
+set lane_cut_pitch  {0.34 0.114}
+set lane_cut_columns 2
+
 # Stacks from M5 to M8 and from the lanes' M6 pins to M9 keep to three
 # cuts across the wide strap, since their landing pads on M6 and M7 would
 # otherwise close those layers for signals along the M8 and M9 straps.
