@@ -65,6 +65,7 @@ flow: flow-lane abstract-lane flow-top
 
 include flow/lane/lane.mk
 include flow/top/top.mk
+include flow/handoff.mk
 
 clean-flow:
 	rm -rf $(FLOW)
