@@ -228,7 +228,11 @@ is shared as 1.0% of 0.63 V (6.3 mV) inside a lane, from its M6 pins, and
 The top's stacked vias are given a cut pitch of their own. The technology
 LEF lets V6 and V7 cuts stand 34 nm apart, while the DRC deck wants 45 nm,
 so the stacks from M5 to M8 take a pitch of 78 nm (32 nm cuts). The stacks
-that reach V8 (40 nm cuts, 57 nm apart) take 114 nm.
+that reach V8 (40 nm cuts, 57 nm apart) take 114 nm. On the lanes' 288 nm
+M6 pins the via rule draws V6 as 288 nm bars, and M7 may be at most 640 nm
+wide. Those stacks therefore take two bars at a pitch of 340 nm (52 nm
+apart, on a 628 nm M7 pad) and three rows at 114 nm. Run 35 had three bars
+34 nm apart, which DRC found as 572 V6.S.1-2-3 and 113 M7.W.2 markers.
 
 4.1 Top grid and bumps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -686,3 +690,37 @@ two builds of the same netlist, on one path from the register port to the
 distributor. The drop estimate takes 30 mW for each lane, since the lanes'
 views carry no power. Not run yet: sign-off's power, drop, DRC and LVS on
 this layout, and a whole sign-off.
+
+12 Hand-off views
+-----------------
+
+``make handoff`` gathers each level's views into ``build/handoff/rfc_lane``
+and ``build/handoff/breda_rfc``. The files are given in the table below.
+Every Liberty view, parasitics file and budget table is written in a session
+that loads one corner, from the final database and the functional SDC
+without its port drivers, since a timing model would count the driver's
+delay into every arc. Each folder lists the hashes of its files in
+``SHA256SUMS``.
+
+=================================  ========================================
+File                               Content
+=================================  ========================================
+``NAME.gds``                       merged layout, as given to sign-off
+``NAME.lef``                       abstract, written with the slow view
+``NAME_CORNER.lib``                timing view at slow, typical and fast
+``NAME_CORNER.spef``               extracted parasitics of the final layout
+``NAME.v``                         routed netlist without physical cells
+``NAME.func.sdc``, ``.shift.sdc``  constraints of both modes
+``NAME_budgets_CORNER.txt``        worst slack inside the level of each
+                                   port, setup at slow and typical, hold at
+                                   fast, against the SDC's outside budget
+``rfc_lane_clock_latency.txt``     the lane's tree latency from its clock
+                                   pin at each corner (registers' mean,
+                                   first and last, earliest SRAM pin)
+=================================  ========================================
+
+The kit has one set of extraction rules, so the three parasitics files
+differ only in their headers. The lane's budgets are those of section 6.2
+(377 ps of each path outside the lane, 50 ps of hold guaranteed at its
+inputs), and every lane instance shares them.
+
