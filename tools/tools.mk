@@ -36,6 +36,8 @@ PNR_VERSION    := $(shell $(PNR_TOOL) -version 2>/dev/null)
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
 SIM_RUN         = $(SIM_TOOL) sim
+# Routed netlists run in zero delay with the kit's cell models
+SIM_NETLIST     = $(SIM_RUN) -nospecify --threads $(THREADS)
 EQUIV_RUN       = $(EQUIV_TOOL) --config
 
 export FLOW_HOOKS
