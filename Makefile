@@ -107,7 +107,7 @@ include scripts/ci.mk
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-lane signoff-top
-signoff: signoff-top check-targets check-reset check-bumps
+signoff: signoff-top check-targets check-reset check-scan check-bumps
 
 signoff-lane: flow-lane abstract-lane
 	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS)

@@ -58,7 +58,8 @@ RESET_CHECKS       := check-reset-running check-reset-stopped
 
 .PHONY: check-targets check-lane-utilization check-channel-width check-insertion-delay \
         check-skew check-hold-buffer-share check-slvt-share check-ir-sum \
-        check-flat-timing $(FLAT_TIMING_CHECKS) check-reset $(RESET_CHECKS) check-targets-bad
+        check-flat-timing $(FLAT_TIMING_CHECKS) check-reset $(RESET_CHECKS) check-targets-bad \
+        check-scan check-scan-lane check-scan-top
 
 check-targets: check-lane-utilization check-channel-width check-insertion-delay check-skew \
                check-hold-buffer-share check-slvt-share check-ir-sum check-flat-timing check-reset
@@ -110,12 +111,54 @@ $(RESET_CHECKS): check-reset-%:
 	$(call run_check,reset_$*,$(SIM_FOUR_STATE) -f tests/reset/reset_tb.f \
 	    $(addprefix -v ,$(RESET_CELL_MODELS)) --top reset_tb +case=$*)
 
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# A random pattern is flushed through every chain of the routed netlists,
+# the top together with the lane's netlist. Chain lengths come from the
+# stitch reports. The kit has cell models of the regular threshold only, so
+# the low and super-low threshold cells run on copies renamed for them.
+SCAN                   := $(BUILD)/scan
+SCAN_BAD               := $(SCAN)/bad
+CHECK_LANE_SCAN_REPORT ?= $(LANE)/reports/scan_chains.txt
+CHECK_TOP_SCAN_REPORT  ?= $(TOP)/reports/scan_chains.txt
+
+SCAN_CELL_DIR          := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_KIT_MODELS        := $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v)
+SCAN_MODELS            := $(SCAN_KIT_MODELS) \
+                          $(foreach vt,L SL,$(addprefix $(SCAN)/models/$(vt)_,$(notdir $(SCAN_KIT_MODELS))))
+SCAN_LANE_RUN           = $(SIM_NETLIST) -f tests/scan/scan_lane_tb.f $(addprefix -v ,$(SCAN_MODELS)) \
+                          --top scan_lane_tb +chains=$(CHECK_LANE_SCAN_REPORT)
+
+$(SCAN)/models/L_%.v: $(SCAN_CELL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed '/^module /s/_ASAP7_75t_R (/_ASAP7_75t_L (/' $< > $@
+
+$(SCAN)/models/SL_%.v: $(SCAN_CELL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed '/^module /s/_ASAP7_75t_R (/_ASAP7_75t_SL (/' $< > $@
+
+check-scan: check-scan-lane check-scan-top
+
+check-scan-lane check-scan-top: CHECKS := $(SCAN)
+
+check-scan-lane: $(SCAN_MODELS)
+	$(call run_check,scan_lane,$(SCAN_LANE_RUN) $(CHECK_LANE_NETLIST))
+
+check-scan-top: $(SCAN_MODELS)
+	$(call run_check,scan_top,$(SIM_NETLIST) -f tests/scan/scan_top_tb.f $(addprefix -v ,$(SCAN_MODELS)) \
+	    --top scan_top_tb +chains=$(CHECK_TOP_SCAN_REPORT) +lane_chains=$(CHECK_LANE_SCAN_REPORT) \
+	    $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST))
+
+check-targets-bad: $(SCAN_MODELS)
+
 # ============================================================================
 # Bad inputs
 # ============================================================================
 # Each check is run once on an input that misses its target, and must fail.
 # The reset test runs on a copy of the design in which the AXI master's
-# bready has lost its reset.
+# bready has lost its reset. The scan flush runs on a copy of the lane's
+# netlist in which chain 2 is cut in the middle and continues from chain 1.
 BAD          := $(CHECKS)/bad
 RESET_FAULT  := $(BAD)/reset
 BAD_FLAT      = TOP_DESIGN=flat_top TOP_NETLIST=$(BAD)/flat_top.v LANE_NETLIST=$(BAD)/flat_lane.v \
@@ -155,3 +198,7 @@ check-targets-bad:
 	! cmp -s rtl/top/axi_write_master.sv $(RESET_FAULT)/rtl/top/axi_write_master.sv
 	$(call expect_fail,reset_running,(cd $(RESET_FAULT) && $(SIM_FOUR_STATE) -f tests/reset/reset_tb.f \
 	    $(addprefix -v ,$(RESET_CELL_MODELS)) --top reset_tb +case=running))
+	mkdir -p $(SCAN_BAD)
+	tests/scan/break_chain.py $(CHECK_LANE_NETLIST) $(SCAN_BAD)/lane_final.v
+	! cmp -s $(CHECK_LANE_NETLIST) $(SCAN_BAD)/lane_final.v
+	$(call expect_fail,scan_lane,$(SCAN_LANE_RUN) $(SCAN_BAD)/lane_final.v)
