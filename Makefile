@@ -105,12 +105,22 @@ include scripts/ci.mk
 # then on the top, and the project's own checks of the targets that the
 # command does not measure. One whole sign-off at a time.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff signoff-lane signoff-top
-signoff: signoff-top check-targets check-reset check-scan check-bumps
+SIGNOFF_CHECKS := check-targets check-reset check-scan check-bumps
+
+# Every part runs even where an earlier one fails, and the target fails at
+# the end if any did.
+signoff: flow-lane abstract-lane flow-top
+	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); lane=$$?; \
+	$(SIGNOFF) run signoff/breda_rfc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); top=$$?; \
+	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
+	echo "sign-off: lane $$lane, top $$top, own checks $$checks (0 passes)"; \
+	test $$lane -eq 0 && test $$top -eq 0 && test $$checks -eq 0
 
 signoff-lane: flow-lane abstract-lane
-	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-lane flow-top
-	$(SIGNOFF) run signoff/breda_rfc.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/breda_rfc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

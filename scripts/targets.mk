@@ -59,10 +59,11 @@ RESET_CHECKS       := check-reset-running check-reset-stopped
 .PHONY: check-targets check-lane-utilization check-channel-width check-insertion-delay \
         check-skew check-hold-buffer-share check-slvt-share check-ir-sum \
         check-flat-timing $(FLAT_TIMING_CHECKS) check-reset $(RESET_CHECKS) check-targets-bad \
-        check-scan check-scan-lane check-scan-top
+        check-scan check-scan-lane check-scan-top check-sram-pin-vias
 
 check-targets: check-lane-utilization check-channel-width check-insertion-delay check-skew \
-               check-hold-buffer-share check-slvt-share check-ir-sum check-flat-timing check-reset
+               check-hold-buffer-share check-slvt-share check-ir-sum check-flat-timing check-reset \
+               check-sram-pin-vias
 
 check-lane-utilization:
 	$(call run_check,lane_utilization,env MACRO_LEFS="$(CHECK_LANE_LEFS)" LANE_DEF=$(CHECK_LANE_DEF) \
@@ -110,6 +111,19 @@ check-reset: $(RESET_CHECKS)
 $(RESET_CHECKS): check-reset-%:
 	$(call run_check,reset_$*,$(SIM_FOUR_STATE) -f tests/reset/reset_tb.f \
 	    $(addprefix -v ,$(RESET_CELL_MODELS)) --top reset_tb +case=$*)
+
+# ----------------------------------------------------------------------------
+# Lane grid vias on the SRAM pins
+# ----------------------------------------------------------------------------
+# The top's DRC reads the lane's SRAMs as empty cells, not as their pins, so
+# the lane grid's vias onto them stand alone there. This check holds every
+# M4 shape inside a lane SRAM to that SRAM's own M4 pins.
+CHECK_LANE_GDS        ?= $(LANE)/final.gds
+SRAM_PIN_VIAS          = scripts/targets/sram_pin_vias.py --def $(CHECK_LANE_DEF) \
+                         --lef $(foreach sram,$(LANE_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+
+check-sram-pin-vias:
+	$(call run_check,sram_pin_vias,$(SRAM_PIN_VIAS) --gds $(CHECK_LANE_GDS))
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -202,3 +216,5 @@ check-targets-bad:
 	tests/scan/break_chain.py $(CHECK_LANE_NETLIST) $(SCAN_BAD)/lane_final.v
 	! cmp -s $(CHECK_LANE_NETLIST) $(SCAN_BAD)/lane_final.v
 	$(call expect_fail,scan_lane,$(SCAN_LANE_RUN) $(SCAN_BAD)/lane_final.v)
+	tests/cases/targets/shifted_vias.py $(CHECK_LANE_GDS) $(BAD)/lane_shifted_vias.gds
+	$(call expect_fail,sram_pin_vias,$(SRAM_PIN_VIAS) --gds $(BAD)/lane_shifted_vias.gds)
