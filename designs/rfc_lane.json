@@ -67,7 +67,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stress",
+      "+test=stalls",
+      "+test=stalls +seed=2",
+      "+test=mixed",
+      "+test=pictures",
+      "+test=registers",
+      "+test=reset",
+      "+test=por",
+      "+test=axierr",
+      "+test=slots4k",
+      "+test=ecc"
     ]
   },
   "spec": "doc/spec.rst",

@@ -68,6 +68,40 @@ def front_loaded_components(spc, rows, flat=300):
     return [luma, plane(8, 8, lambda y, x: flat), plane(8, 8, lambda y, x: flat)]
 
 
+def striped_components(noise, amplitude, vertical):
+    # Rows (or columns) alternate about mid-range, so the stripes feed one
+    # edge sum alone, and the noise keeps the lossless stream out of the slot
+    def luma(y, x):
+        side = (x if vertical else y) & 1
+        return 512 + (amplitude if side else -amplitude) + noise[0][y][x]
+    return [plane(16, 16, luma), plane(8, 8, lambda y, x: 512 + noise[1][y][x]),
+            plane(8, 8, lambda y, x: 512 + noise[2][y][x])]
+
+
+def doubling_decides(block, thresholds):
+    # True where the step changes when the motion weight of the nonzero
+    # component is doubled (at most 8) or not doubled (above 8)
+    sum_x, sum_y, energy = model.edge_energy(block.components[0], block.mv_x, block.mv_y)
+    weight = [model.motion_weight(block.mv_x), model.motion_weight(block.mv_y)]
+    for index, component in enumerate((block.mv_x, block.mv_y)):
+        if component != 0:
+            weight[index] = component * component * (1 if abs(component) > 8 else 2)
+    other = min((sum_x * weight[0] + sum_y * weight[1]) >> 10, (1 << 32) - 1)
+    return model.step_of(energy, thresholds) != model.step_of(other, thresholds)
+
+
+def near_doubling_components(rng, mv_x, mv_y, thresholds, spc):
+    noise = [[[rng.gauss(0, 24) for _ in range(width)] for _ in range(height)]
+             for _, width, height in model.COMPONENTS]
+    for amplitude in range(512):
+        components = striped_components(noise, amplitude, mv_x != 0)
+        block = model.Block(components, 0, 0, mv_x, mv_y)
+        if (doubling_decides(block, thresholds)
+                and model.code_path(block, spc, 0, False).length > model.SLOT_BITS):
+            return components
+    raise SystemExit("no stripe amplitude puts motion %d %d at a threshold" % (mv_x, mv_y))
+
+
 def cut_block(planes, col, row):
     luma, cb, cr = planes
     return [[line[16 * col:16 * col + 16] for line in luma[16 * row:16 * row + 16]],
@@ -191,9 +225,15 @@ def stress_case():
     add(uniform_block(512, 0, 1023))
     add(textured_components(rng, 200, 150, 20), 8, 9)
     add(noise_components(rng, 1000, 1023), 30, 0)
+
+    # Motion components of 8 and 9 of either sign, each on a block whose step
+    # turns on the doubling above 8. Four blocks in a row reach every lane.
+    for value in (8, -8, 9, -9):
+        for mv_x, mv_y in [(0, value)] * 4 + [(value, 0)] * 4:
+            add(near_doubling_components(rng, mv_x, mv_y, DEFAULT_THRESHOLDS, spc), mv_x, mv_y)
     config = model.Config(8, 0x0040_0000, 0x0001_0000, DEFAULT_THRESHOLDS, spc)
     return Case("stress", config, blocks, "incompressible, front-loaded, flat, "
-                "maximum residual and maximum motion")
+                "maximum residual, maximum motion and motion at the doubling limit")
 
 
 def pictures_case():

@@ -656,5 +656,47 @@ class CaseFileTest(unittest.TestCase):
         self.assertEqual(picture, 4)
 
 
+class CaseReachTest(unittest.TestCase):
+
+    def test_motion_at_doubling_limit(self):
+        _, config = read_hex(os.path.join(CASE_DIR, "stress.cfg.hex"))
+        _, beats = read_hex(os.path.join(CASE_DIR, "stress.beats.hex"))
+        _, expect = read_hex(os.path.join(CASE_DIR, "stress.expect.hex"))
+        thresholds = tuple(config[4:7])
+        reached = set()
+        for number, (block, line) in enumerate(zip(blocks_from_beats(beats), expect)):
+            components = (block.mv_x, block.mv_y)
+            if 0 in components and 1 <= max(abs(block.mv_x), abs(block.mv_y)) <= 9:
+                self.assertTrue(gen_cases.doubling_decides(block, thresholds), number)
+                self.assertEqual(model.header_fields(line >> 1920)["lossy"], 1, number)
+                value = block.mv_x + block.mv_y
+                reached.add(("x" if block.mv_x else "y", value, number % 4))
+        for axis in ("x", "y"):
+            for value in (8, -8, 9, -9):
+                self.assertEqual({lane for a, v, lane in reached if (a, v) == (axis, value)},
+                                 {0, 1, 2, 3}, (axis, value))
+
+    def test_ecc_injection_before_last_block_of_first_picture(self):
+        # The testbench also sends the ecc case with the injection armed only
+        # before the last block of the first picture, and expects the same
+        # blocks, with the double-bit error met in the previous map instead.
+        case = gen_cases.ecc_case()
+        early, _ = gen_cases.run_case(case)
+        last = next(n for n, block in enumerate(case.blocks) if n > 0 and block.start) - 1
+        compressor = model.Compressor(model.Config(case.config.row_blocks, case.config.slot_base,
+                                                   case.config.header_base, case.config.thresholds,
+                                                   case.config.spc))
+        late = []
+        for number, block in enumerate(case.blocks):
+            if number == last:
+                compressor.inject = case.config.ecc_inject
+            late.append(compressor.process(block))
+        self.assertEqual([(r.coded.header, r.coded.slot) for r in late],
+                         [(r.coded.header, r.coded.slot) for r in early])
+        states = {(source, state) for source, _, state in compressor.maps.events}
+        self.assertEqual(states, {("previous", "fatal")})
+        self.assertTrue(any(model.header_fields(r.coded.header)["limited"] for r in late))
+
+
 if __name__ == "__main__":
     unittest.main()
