@@ -167,3 +167,75 @@ The findings and their covers are listed in the table below.
      - The assertion of rst_n is synchronized. The ready outputs fall on a
        clock edge, and the units enter reset one edge later.
      - bench ``reset``; four-state reset simulation
+
+2 Mutants that no input reaches
+-------------------------------
+
+The mutants check of sign-off changes one bit of the RTL at a time and
+expects a testbench run to fail. The changes listed here leave every port of
+the block unchanged under every input that the interface allows, so no test
+can catch them. A lane change holds for every lane, since the lanes are
+identical. A change that a run does catch is not listed.
+
+Each change is given in the table below with the reason why no input
+reaches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Place
+     - Change
+     - Reason
+   * - rtl/top/strip_registers.sv:76
+     - ``in_valid`` held high as the enable of ``lane_in_data <= in_data``
+     - lane_in_data then also changes in cycles in which lane_in_valid is
+       low. The lane registers it beside beat_valid, and the sample buffer
+       and the edge estimator read beat_data only while beat_valid is set.
+       The enable saves power alone.
+   * - rtl/top/block_writer.sv:66
+     - ``por_rst_n`` held high in ``rst_n && por_rst_n``
+     - rst_n is unit_rst_n here, which the reset pipeline clears on every
+       edge at which por_stage_n is low. por_rst_n is por_stage_n one edge
+       later, so unit_rst_n is low whenever por_rst_n is low, and the
+       product equals unit_rst_n.
+   * - rtl/lane/pass_reader.sv:158
+     - ``pass_go`` held low as the condition of ``units_left <= 9'(UNITS)``
+     - The load matters only where no unit is loaded in the cycle of
+       pass_go, because unit_load writes units_left in the same cycle. At one
+       sample a cycle a unit needs one buffered word. A pass starts only when
+       its step is known, at least 31 cycles after the first word of its
+       block was written, and the reader buffers that word as soon as the
+       previous pass has freed a place, so a word is buffered whenever
+       pass_go is high.
+   * - rtl/lane/select_header.sv:192
+     - ``queue_count == 3'd0`` held true in ``load_from_ram``
+     - A word that returns while the queue holds words and the output is
+       free would be lost. Words enter the queue only while out_ready is
+       low. The strip raises the lane's ready only with room for three
+       words, and the queue of at most three words empties in the cycles of
+       ready that follow, before a read requested in them returns.
+   * - rtl/lane/lossy_path.sv:206
+     - reset of ``s2_valid`` lost
+     - s2_valid then follows s1_valid in reset too. s1_valid is reset, and a
+       lane reset lasts at least two cycles, because reset_hold outlasts the
+       synchronized rst_n by one cycle, so s2_valid is low when the reset
+       ends. In reset it can only update the reconstruction history, which
+       every pass writes before it reads it.
+   * - rtl/lane/bit_packer.sv:53
+     - reset of ``c1_valid`` lost
+     - c1_valid then follows in_valid in reset too. in_valid is reset, and
+       c1_valid drives only c2_valid, which is reset as well. After a reset
+       of at least two cycles both are low.
+   * - rtl/lane/edge_estimator.sv:385
+     - ``step_take`` held low as the condition that clears ``limit_seen``
+     - limit_seen then stays set after a step is taken. The limit of every
+       block arrives no later than its last luma beat (assertion
+       limit_before_last_luma), and its step is known only after that beat,
+       so limit_seen is set again before it is read.
+
+The conditions that the reasons for pass_reader.sv, block_writer.sv,
+select_header.sv and the lane reset rely on were checked in simulation on
+every run of the testbench and held there. That shows them for these runs
+and does not prove them. The reason for select_header.sv rests on the
+timing of the strip's ready and is the least certain.
