@@ -500,6 +500,17 @@ ties the test enable of every clock gate to ``scan_en``, so the registers
 behind a gate shift. The clock tree stage stitches the lane's chains again
 by clock group (section 5.2).
 
+``make check-scan`` flushes a random pattern through every chain of the
+routed netlists in the simulator, in zero delay with the kit's cell models,
+the top together with four copies of the lane's netlist. Each ``scan_out``
+must repeat its ``scan_in`` exactly a chain length later, with one polarity
+for the whole chain, and show no unknown value once the chain is full. The
+lengths come from the stitch reports, not from the netlist under test. A
+copy of the lane's netlist in which chain 2 continues from the middle of
+chain 1 must fail it (``make check-targets-bad``). The kit has simulation
+models of the regular-threshold cells only, so the low and super-low
+threshold cells run on copies of them with the names changed.
+
 8 Routing layers
 ----------------
 
