@@ -39,6 +39,7 @@ Run   Level      Stage        WNS    TNS      Hold    Overflow  DRC    Cells    
 34    breda_rfc  final        0.0    0.0      +9.8    0         0      32,725     4,412
 34    breda_rfc  sign-off     0.0    0.0      +9.6    0         0      32,725     4,412
 35    breda_rfc  sign-off     0.0    0.0      +9.1    0         0      32,532     4,404
+36    breda_rfc  final        0.0    0.0      +9.5    0         0      32,532     4,404
 ====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -87,3 +88,7 @@ The records below give what each run decided.
 
 ``35_top_signoff.rst``
     Whole sign-off run of the top, its three failing checks and their fixes.
+
+``36_top_grid_vias.rst``
+    The top grid's stacks on the lanes' pins, and the lane SRAMs' vias that
+    the top's DRC reads without their pins.
