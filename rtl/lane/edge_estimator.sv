@@ -398,37 +398,40 @@ module edge_estimator (
   // Assertions
   // ==========================================================================
 
-  // Assertions are judged once rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] rst_n_seen;
+  // Assertions are judged once rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rst_n_seen <= 8'hA5;
+      rst_n_seen <= {rst_n_seen[23:0], 8'hA5};
+    end else if (rst_n_seen != 32'hA5A5A5A5) begin
+      rst_n_seen <= '0;
     end
   end
 
   // The map limit arrives no later than the last luma beat.
   property limit_before_last_luma;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       (luma_beat && last_luma) |-> (limit_seen || lim_valid);
   endproperty
   assert property (limit_before_last_luma);
 
   property one_limit_a_pass;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       lim_valid |-> (!limit_seen || step_take);
   endproperty
   assert property (one_limit_a_pass);
 
   property step_taken_before_next_block;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       block_start |-> !level_valid && ((engine_state == ENGINE_IDLE) || step_take);
   endproperty
   assert property (step_taken_before_next_block);
 
   property take_only_valid_step;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       step_take |-> step_valid;
   endproperty
   assert property (take_only_valid_step);

@@ -114,18 +114,21 @@ module lane_coder
     end
   end
 
-  // Assertions are judged once rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] rst_n_seen;
+  // Assertions are judged once rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rst_n_seen <= 8'hA5;
+      rst_n_seen <= {rst_n_seen[23:0], 8'hA5};
+    end else if (rst_n_seen != 32'hA5A5A5A5) begin
+      rst_n_seen <= '0;
     end
   end
 
   // No unit beyond the last of a pass
-  units_within_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  units_within_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     unit_valid && !pass_start |-> component != 2'd3);
 
   // --------------------------------------------------------------------------
@@ -293,7 +296,7 @@ module lane_coder
   );
 
   // Both packers must close the same pass together
-  packers_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  packers_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     lossless_done |-> lossy_done && lossless_info == {done_pair, done_limited, done_step});
 
   // --------------------------------------------------------------------------

@@ -95,18 +95,21 @@ module lane_control (
   // Assertions
   // ==========================================================================
 
-  // Assertions are judged once front_rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] front_rst_n_seen;
+  // Assertions are judged once front_rst_n has been low on four edges in a row.
+  // A gate-level run starts from random register values, the reset's own
+  // included, and the other units must have been in reset with this one.
+  logic [31:0] front_rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!front_rst_n) begin
-      front_rst_n_seen <= 8'hA5;
+      front_rst_n_seen <= {front_rst_n_seen[23:0], 8'hA5};
+    end else if (front_rst_n_seen != 32'hA5A5A5A5) begin
+      front_rst_n_seen <= '0;
     end
   end
 
   property pass_for_waiting_block;
-    @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 32'hA5A5A5A5)
       pass_go |-> block_waiting;
   endproperty
   assert property (pass_for_waiting_block);

@@ -125,25 +125,28 @@ module lane_port_registers (
   // Assertions
   // ==========================================================================
 
-  // Assertions are judged once rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] rst_n_seen;
+  // Assertions are judged once rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rst_n_seen <= 8'hA5;
+      rst_n_seen <= {rst_n_seen[23:0], 8'hA5};
+    end else if (rst_n_seen != 32'hA5A5A5A5) begin
+      rst_n_seen <= '0;
     end
   end
 
   property word_on_ready;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
-      ($past(rst_n_seen, 2) == 8'hA5) && out_valid |-> $past(out_ready, 2);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
+      ($past(rst_n_seen, 2) == 32'hA5A5A5A5) && out_valid |-> $past(out_ready, 2);
   endproperty
   assert property (word_on_ready);
 
   property header_on_ready;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
-      ($past(rst_n_seen, 2) == 8'hA5) && hdr_valid |-> $past(hdr_ready, 2);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
+      ($past(rst_n_seen, 2) == 32'hA5A5A5A5) && hdr_valid |-> $past(hdr_ready, 2);
   endproperty
   assert property (header_on_ready);
 

@@ -162,18 +162,21 @@ module packer_fifo #(
   assign pair_pending[0] = pair_count[0] != '0;
   assign pair_pending[1] = pair_count[1] != '0;
 
-  // Assertions are judged once rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] rst_n_seen;
+  // Assertions are judged once rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rst_n_seen <= 8'hA5;
+      rst_n_seen <= {rst_n_seen[23:0], 8'hA5};
+    end else if (rst_n_seen != 32'hA5A5A5A5) begin
+      rst_n_seen <= '0;
     end
   end
 
   // No push may find the FIFO full
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     ({1'b0, count} <= (COUNT_BITS+1)'(DEPTH))
       |-> ({1'b0, count} + {1'b0, pushes} - {{COUNT_BITS{1'b0}}, popped}) <= (COUNT_BITS+1)'(DEPTH));
 

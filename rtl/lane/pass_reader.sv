@@ -181,24 +181,27 @@ module pass_reader #(
   // Assertions
   // ==========================================================================
 
-  // Assertions are judged once rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] rst_n_seen;
+  // Assertions are judged once rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rst_n_seen <= 8'hA5;
+      rst_n_seen <= {rst_n_seen[23:0], 8'hA5};
+    end else if (rst_n_seen != 32'hA5A5A5A5) begin
+      rst_n_seen <= '0;
     end
   end
 
   property start_between_passes;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       pass_go |-> !pass_open;
   endproperty
   assert property (start_between_passes);
 
   property word_buffer_room;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       read_valid |-> (word_count < COUNT'(DEPTH)) || word_pop;
   endproperty
   assert property (word_buffer_room);

@@ -252,33 +252,42 @@ module rfc_lane (
   // Assertions
   // ==========================================================================
 
-  // Assertions are judged once coder_rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] coder_rst_n_seen;
+  // Assertions are judged once coder_rst_n has been low on four edges in a row.
+  // A gate-level run starts from random register values, the reset's own
+  // included, and the other units must have been in reset with this one.
+  logic [31:0] coder_rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!coder_rst_n) begin
-      coder_rst_n_seen <= 8'hA5;
+      coder_rst_n_seen <= {coder_rst_n_seen[23:0], 8'hA5};
+    end else if (coder_rst_n_seen != 32'hA5A5A5A5) begin
+      coder_rst_n_seen <= '0;
     end
   end
 
-  // Assertions are judged once front_rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] front_rst_n_seen;
+  // Assertions are judged once front_rst_n has been low on four edges in a row.
+  // A gate-level run starts from random register values, the reset's own
+  // included, and the other units must have been in reset with this one.
+  logic [31:0] front_rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!front_rst_n) begin
-      front_rst_n_seen <= 8'hA5;
+      front_rst_n_seen <= {front_rst_n_seen[23:0], 8'hA5};
+    end else if (front_rst_n_seen != 32'hA5A5A5A5) begin
+      front_rst_n_seen <= '0;
     end
   end
 
-  // Assertions are judged once ports_rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] ports_rst_n_seen;
+  // Assertions are judged once ports_rst_n has been low on four edges in a row.
+  // A gate-level run starts from random register values, the reset's own
+  // included, and the other units must have been in reset with this one.
+  logic [31:0] ports_rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!ports_rst_n) begin
-      ports_rst_n_seen <= 8'hA5;
+      ports_rst_n_seen <= {ports_rst_n_seen[23:0], 8'hA5};
+    end else if (ports_rst_n_seen != 32'hA5A5A5A5) begin
+      ports_rst_n_seen <= '0;
     end
   end
 
@@ -286,35 +295,35 @@ module rfc_lane (
   // share runs from lim_valid at the pin to the held limit. A look into the
   // past is judged only where the reset had been seen by then.
   property limit_in_two_cycles;
-    @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 8'hA5)
-      ($past(front_rst_n_seen, 2) == 8'hA5) && $past(lim_valid && lim_zero, 2)
+    @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 32'hA5A5A5A5)
+      ($past(front_rst_n_seen, 2) == 32'hA5A5A5A5) && $past(lim_valid && lim_zero, 2)
         |-> step_limited && (!step_valid || (step == 2'd0));
   endproperty
   assert property (limit_in_two_cycles);
 
   // pass_start is registered, so can_start must hold from the decision on.
   property start_allowed;
-    @(posedge clk) disable iff (coder_rst_n !== 1'b1 || coder_rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (coder_rst_n !== 1'b1 || coder_rst_n_seen != 32'hA5A5A5A5)
       pass_start |-> can_start;
   endproperty
   assert property (start_allowed);
 
   // The writer never laps a word that the pass has not read.
   property writer_behind_reader;
-    @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 32'hA5A5A5A5)
       write_en |-> ((write_pointer - read_pointer) < 8'd128);
   endproperty
   assert property (writer_behind_reader);
 
   property units_in_pass;
-    @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 8'hA5)
-      ($past(front_rst_n_seen) == 8'hA5) && unit_valid |-> (pass_start || $past(pass_open));
+    @(posedge clk) disable iff (front_rst_n !== 1'b1 || front_rst_n_seen != 32'hA5A5A5A5)
+      ($past(front_rst_n_seen) == 32'hA5A5A5A5) && unit_valid |-> (pass_start || $past(pass_open));
   endproperty
   assert property (units_in_pass);
 
   property first_beat_after_ready;
-    @(posedge clk) disable iff (ports_rst_n !== 1'b1 || ports_rst_n_seen != 8'hA5)
-      ($past(ports_rst_n_seen, 2) == 8'hA5) && in_valid && in_first |-> $past(in_ready, 2);
+    @(posedge clk) disable iff (ports_rst_n !== 1'b1 || ports_rst_n_seen != 32'hA5A5A5A5)
+      ($past(ports_rst_n_seen, 2) == 32'hA5A5A5A5) && in_valid && in_first |-> $past(in_ready, 2);
   endproperty
   assert property (first_beat_after_ready);
 

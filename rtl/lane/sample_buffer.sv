@@ -191,30 +191,33 @@ module sample_buffer (
   // Assertions
   // ==========================================================================
 
-  // Assertions are judged once rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] rst_n_seen;
+  // Assertions are judged once rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rst_n_seen <= 8'hA5;
+      rst_n_seen <= {rst_n_seen[23:0], 8'hA5};
+    end else if (rst_n_seen != 32'hA5A5A5A5) begin
+      rst_n_seen <= '0;
     end
   end
 
   property even_bank_room;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       even_push |-> (even_count < BANK_COUNT'(BANK_DEPTH)) || even_pop;
   endproperty
   assert property (even_bank_room);
 
   property odd_bank_room;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       odd_push |-> (odd_count < BANK_COUNT'(BANK_DEPTH)) || odd_pop;
   endproperty
   assert property (odd_bank_room);
 
   property block_starts_aligned;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       (beat_valid && beat_first) |-> (beat_count == 6'd0);
   endproperty
   assert property (block_starts_aligned);

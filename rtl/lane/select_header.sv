@@ -261,37 +261,40 @@ module select_header
   // Interface rules
   // --------------------------------------------------------------------------
 
-  // Assertions are judged once rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] rst_n_seen;
+  // Assertions are judged once rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rst_n_seen <= 8'hA5;
+      rst_n_seen <= {rst_n_seen[23:0], 8'hA5};
+    end else if (rst_n_seen != 32'hA5A5A5A5) begin
+      rst_n_seen <= '0;
     end
   end
 
   // The comparison and select take exactly one registered cycle
-  slot_comparison_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  slot_comparison_one_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     lossless_done |=> ready[$past(done_pair)]
                       && lossy[$past(done_pair)] == ($past(lossless_length) > 14'(SLOT_BITS)));
 
-  packers_finish_together: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  packers_finish_together: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     lossless_done == lossy_done);
 
-  start_only_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  start_only_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     pass_start |-> can_start);
 
-  pair_free_at_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  pair_free_at_close: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     lossless_done |-> !ready[done_pair]);
 
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     queue_count <= 3'(OUTSTANDING) |=> queue_count <= 3'(OUTSTANDING));
 
-  header_before_words: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  header_before_words: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     out_valid |-> header_sent);
 
-  lossy_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  lossy_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     lossy_done |-> lossy_length <= 14'(SLOT_BITS));
 
 endmodule

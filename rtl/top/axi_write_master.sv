@@ -385,27 +385,30 @@ module axi_write_master (
   // Assertions
   // ==========================================================================
 
-  // Assertions are judged once por_rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] por_rst_n_seen;
+  // Assertions are judged once por_rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] por_rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!por_rst_n) begin
-      por_rst_n_seen <= 8'hA5;
+      por_rst_n_seen <= {por_rst_n_seen[23:0], 8'hA5};
+    end else if (por_rst_n_seen != 32'hA5A5A5A5) begin
+      por_rst_n_seen <= '0;
     end
   end
 
-  aw_hold : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1 || por_rst_n_seen != 8'hA5)
+  aw_hold : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1 || por_rst_n_seen != 32'hA5A5A5A5)
     axi_awvalid && !axi_awready |=> axi_awvalid && $stable(axi_awaddr) && $stable(axi_awlen));
 
-  w_hold : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1 || por_rst_n_seen != 8'hA5)
+  w_hold : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1 || por_rst_n_seen != 32'hA5A5A5A5)
     axi_wvalid && !axi_wready |=> axi_wvalid && $stable(axi_wdata) && $stable(axi_wstrb)
                                  && $stable(axi_wlast));
 
-  outstanding_bound : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1 || por_rst_n_seen != 8'hA5)
+  outstanding_bound : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1 || por_rst_n_seen != 32'hA5A5A5A5)
     outstanding <= outstanding_limit |=> outstanding <= outstanding_limit);
 
-  response_owed : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1 || por_rst_n_seen != 8'hA5)
+  response_owed : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1 || por_rst_n_seen != 32'hA5A5A5A5)
     axi_bvalid |-> (outstanding != 4'd0));
 
 endmodule

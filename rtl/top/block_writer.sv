@@ -330,17 +330,20 @@ module block_writer (
   // Assertions
   // ==========================================================================
 
-  // Assertions are judged once core_rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] core_rst_n_seen;
+  // Assertions are judged once core_rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] core_rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      core_rst_n_seen <= 8'hA5;
+      core_rst_n_seen <= {core_rst_n_seen[23:0], 8'hA5};
+    end else if (core_rst_n_seen != 32'hA5A5A5A5) begin
+      core_rst_n_seen <= '0;
     end
   end
 
-  header_format : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || core_rst_n_seen != 8'hA5)
+  header_format : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || core_rst_n_seen != 32'hA5A5A5A5)
     next_taken |-> header[31] && (header[30:17] == 14'd0)
                    && (length != 11'd0) && (length <= 11'd1920));
 

@@ -326,38 +326,41 @@ module drift_control (
   // Assertions
   // ==========================================================================
 
-  // Assertions are judged once rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] rst_n_seen;
+  // Assertions are judged once rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rst_n_seen <= 8'hA5;
+      rst_n_seen <= {rst_n_seen[23:0], 8'hA5};
+    end else if (rst_n_seen != 32'hA5A5A5A5) begin
+      rst_n_seen <= '0;
     end
   end
 
   // The limit leaves four cycles after the read request, so that it reaches
   // the lane's input register six cycles after it.
   property previous_read_to_limit;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
-      ($past(rst_n_seen, 4) != 8'hA5) || ((lim_valid != 4'b0000) == $past(previous_req, 4));
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
+      ($past(rst_n_seen, 4) != 32'hA5A5A5A5) || ((lim_valid != 4'b0000) == $past(previous_req, 4));
   endproperty
   assert property (previous_read_to_limit);
 
   property no_block_while_clearing;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       clearing |-> !region_valid;
   endproperty
   assert property (no_block_while_clearing);
 
   property swap_only_when_idle;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       swap_start |-> (updates_idle && !clearing);
   endproperty
   assert property (swap_only_when_idle);
 
   property done_follows_region;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       done_valid |-> (done_ptr != write_ptr);
   endproperty
   assert property (done_follows_region);

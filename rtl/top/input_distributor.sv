@@ -296,18 +296,21 @@ module input_distributor (
 
   assign pipeline_busy = (|stage_valid) || desc_valid || region_valid;
 
-  // Assertions are judged once rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] rst_n_seen;
+  // Assertions are judged once rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rst_n_seen <= 8'hA5;
+      rst_n_seen <= {rst_n_seen[23:0], 8'hA5};
+    end else if (rst_n_seen != 32'hA5A5A5A5) begin
+      rst_n_seen <= '0;
     end
   end
 
   // A descriptor waiting for the writer must never be overwritten
-  descriptor_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+  descriptor_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
     !(stage_valid[2] && desc_valid && !desc_ready));
 
   // ==========================================================================

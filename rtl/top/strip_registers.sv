@@ -202,13 +202,16 @@ module strip_registers (
   // Assertions
   // ==========================================================================
 
-  // Assertions are judged once rst_n has been low, since a gate-level run
-  // starts from random register values, the reset's own included.
-  logic [7:0] rst_n_seen;
+  // Assertions are judged once rst_n has been low on four edges in a row. A
+  // gate-level run starts from random register values, the reset's own included,
+  // and the other units must have been in reset with this one.
+  logic [31:0] rst_n_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rst_n_seen <= 8'hA5;
+      rst_n_seen <= {rst_n_seen[23:0], 8'hA5};
+    end else if (rst_n_seen != 32'hA5A5A5A5) begin
+      rst_n_seen <= '0;
     end
   end
 
@@ -216,19 +219,19 @@ module strip_registers (
   // that starts from random register values is judged only once reset has
   // brought the counts into range.
   property word_buffer_bound;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       word_count <= 3'(WORD_DEPTH) |=> word_count <= 3'(WORD_DEPTH);
   endproperty
   assert property (word_buffer_bound);
 
   property header_buffer_bound;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       header_count <= 2'd2 |=> header_count <= 2'd2;
   endproperty
   assert property (header_buffer_bound);
 
   property limit_one_cycle;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 8'hA5)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
       lim_valid |=> lane_lim_valid;
   endproperty
   assert property (limit_one_cycle);
