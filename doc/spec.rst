@@ -725,3 +725,11 @@ the burst SRAM and the AXI band in 228.0 um of a 228.15 um core), the lane
 outline its section 2.2, and the insertion budget from the clock port to
 every flop and SRAM clock pin (at most 595 ps) its section 5, with the
 lane's published latency in section 5.2.
+
+10 RTL freeze
+-------------
+
+The RTL of both levels is frozen at commit 79b9268. The last changes before
+it were to assertions only, and left the synthesized netlists of both levels
+unchanged. A later change to rtl/ or macros/ needs a reason from a sign-off
+report, a design review finding or a failing test, named in its commit.
