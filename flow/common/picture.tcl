@@ -20,6 +20,11 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 read_def $::env(PICTURE_DEF)
 
 gui::set_display_controls "Layers/*" visible true
+# The supply straps on M8 and M9 cover the whole die, so they are left out
+# to show the lanes, SRAMs and signal routing beneath.
+foreach layer {M8 V8 M9 V9 Pad} {
+    gui::set_display_controls "Layers/$layer" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 # The window has no size without a display, so the die is given as the area.
 set die [[[[ord::get_db] getChip] getBlock] getDieArea]
