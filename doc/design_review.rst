@@ -81,14 +81,15 @@ The findings and their covers are listed in the table below.
      - serious
      - Lanes about 67 x 109 um, die about 219 x 232 um, register port and
        clock entry beside the map tops.
-     - floorplan run; floorplan check in CI
+     - floorplan check in CI; channel width script (run 38)
    * - DR-09
      - 195 sample-stream pins do not fit the west channel at two-track
        spacing.
      - serious
      - M4 and M6 at one-track pitch (364 slots), input registers at the
        channel entry.
-     - floorplan run; floorplan check in CI
+     - floorplan check in CI (pins on their own M4 or M6 track in the
+       west channel)
    * - DR-10
      - Ratios and cases that the reference leaves open are filled
        differently by the RTL, the model and a decoder.
@@ -102,13 +103,13 @@ The findings and their covers are listed in the table below.
      - minor
      - A lane clock pin and its strip registers share a branch point. Hold
        delay goes on the top side.
-     - flat timing at FF (scripts/flat_timing.tcl, run 34)
+     - flat timing at FF (scripts/flat_timing.tcl, runs 34 and 38)
    * - DR-12
      - The SRAMs' 50 ps hold against about 52 ps clock-to-output leaves
        about -9 ps on about 1,030 SRAM pins.
      - minor
      - SRAM clock pins are clocked about 25 ps early.
-     - sign-off hold at FF; hold-buffer share script
+     - sign-off hold at FF (run 38); hold-buffer share script
    * - DR-13
      - Source 2, prediction 3 and l = 3 give a reconstruction of -5.
      - minor
@@ -130,7 +131,7 @@ The findings and their covers are listed in the table below.
        word.
      - minor
      - Own models with the LEF pin names that overwrite on write.
-     - every bench run; gate-level simulation
+     - every bench run; gate-level simulation (run 38)
    * - DR-17
      - An uncorrectable word met by a read-modify-write would be re-encoded
        as valid data.

@@ -657,8 +657,10 @@ inputs and 2 mW for each SRAM, not sign-off's, which takes the workload's
 activity. Its worst place is a dense corner of adders above the sample SRAM
 (run 13 in ``runs/``).
 
-Not run on this lane: sign-off's placement, grid, routing, DRC, LVS,
-equivalence, power and static IR drop checks, and flat timing with the top.
+The table comes from the lane's layout of run 13, which runs 14 to 38 kept
+unchanged. In the whole sign-off of run 38 every check of the lane passed,
+with 0.26% of static drop on VDD and 0.19% on VSS from the lane's M6 pins
+at the workload's activity, and 19.0 mW.
 
 11 Top results
 --------------
@@ -699,8 +701,31 @@ from a lane SRAM's clock pin, which the lane clocks early on purpose, to a
 top register. The setup margin at SS moved from +43.9 to +4.1 ps between
 two builds of the same netlist, on one path from the register port to the
 distributor. The drop estimate takes 30 mW for each lane, since the lanes'
-views carry no power. Not run yet: sign-off's power, drop, DRC and LVS on
-this layout, and a whole sign-off.
+views carry no power.
+
+The top was rebuilt twice after run 34 (runs 35 and 36), and run 38 signed
+off the last layout whole. Its figures are given in the table below, with
+the flat figures of the project's scripts on the same run.
+
+==========================================  ==============  ===============
+Figure                                      Limit           Run 38
+==========================================  ==============  ===============
+Top cells (cell area)                                       32,532 (4,404)
+Setup slack at SS, top, sign-off            0               +43.7 ps
+Hold slack at FF, top, sign-off             0               +9.1 ps
+Top registers' skew, sign-off                               27.9 ps
+Clock slew at TT, sign-off                  60 ps           24.8 ps
+Setup slack at SS, flat (func and shift)    0               +22.2 ps
+Hold slack at FF, flat (func and shift)     0               +6.9 ps
+Insertion delay, flat, any register         595 ps          420.0 ps
+Skew, flat                                  100 ps          75.3 ps
+Static drop, sign-off, VDD and VSS          2.0%            1.64%, 1.44%
+Power at TT, workload, whole design                         111.2 mW
+DRC markers judged                          none            216 (open)
+==========================================  ==============  ===============
+
+The DRC markers lie inside the lanes' SRAMs and stand as a tool row in the
+pending list (run 36). Every other check of the top passed.
 
 12 Hand-off views
 -----------------

@@ -40,6 +40,10 @@ Run   Level      Stage        WNS    TNS      Hold    Overflow  DRC    Cells    
 34    breda_rfc  sign-off     0.0    0.0      +9.6    0         0      32,725     4,412
 35    breda_rfc  sign-off     0.0    0.0      +9.1    0         0      32,532     4,404
 36    breda_rfc  final        0.0    0.0      +9.5    0         0      32,532     4,404
+37    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
+37    breda_rfc  sign-off     0.0    0.0      +9.1    0         0      32,532     4,404
+38    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
+38    breda_rfc  sign-off     0.0    0.0      +9.1    0         0      32,532     4,404
 ====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -92,3 +96,10 @@ The records below give what each run decided.
 ``36_top_grid_vias.rst``
     The top grid's stacks on the lanes' pins, and the lane SRAMs' vias that
     the top's DRC reads without their pins.
+
+``37_signoff_clean.rst``
+    Whole sign-off of both levels from a clean checkout, and the assertion
+    guards that gate-level simulation of the top needed.
+
+``38_signoff_final.rst``
+    Whole sign-off of the frozen RTL, the figures of the README.
