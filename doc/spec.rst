@@ -72,6 +72,21 @@ SPC  Lane cells   Registers   Block interval
 
 (a) without inferred clock gates.
 
+The specification's goal for the block interval (bench_cycles_per_block) is
+96 cycles, the interval of this setting.
+
+The planned size of each level is the size that synthesis and layout gave
+at SPC 1 (the implementation, section 2.6). A lane is about 20,100 cells at
+synthesis and 22,000 as placed, with 3,900 um2 of cells, as estimated. The
+top is about 20,300 cells at synthesis and 33,000 as placed, with 4,450 um2
+of cells, against an estimate of 14,000. Its 5,501 registers each come with
+a hold multiplexer and an output inverter, and layout adds about 12,000
+buffers for the long nets over the spine SRAMs and the lanes and for hold.
+The four lanes and the top are about 121,000 cells as placed, against the
+102,000 of the requirements. The lane outline of 80.68 x 109.08 um and the
+die of 246.56 x 232.47 um stay within the specification's area goals of
+8,810 um2 and 57,400 um2.
+
 3 Coding rules
 --------------
 
@@ -733,3 +748,15 @@ The RTL of both levels is frozen at commit 79b9268. The last changes before
 it were to assertions only, and left the synthesized netlists of both levels
 unchanged. A later change to rtl/ or macros/ needs a reason from a sign-off
 report, a design review finding or a failing test, named in its commit.
+
+One change followed the freeze. Run 34 found the top's worst setup path
+from the register port's active ROW_BLOCKS through the distributor's row
+product (``index_low``), at +4.1 ps in one build and +43.9 ps in another, so
+its slack rested on placement. The distributor now keeps its own copy of the
+active row count (``block_rows``), loaded with each block's row from the
+active value or, on a picture's first block, from the programmed value that
+config_load activates on the same edge. The products start from registers
+beside them, and the path from the register port holds one multiplexer. An
+assertion (``rows_copy_active``) holds the copy equal to the active value
+wherever the products use it. The bench and the equivalence check ran again
+on the changed RTL (run 40).

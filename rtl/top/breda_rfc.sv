@@ -99,6 +99,7 @@ module breda_rfc (
   logic [1:0]  region_lane;
   logic        region_ready;
   logic [9:0]  row_blocks;
+  logic [9:0]  row_blocks_next;
   logic        writer_idle;
   logic        updates_idle;
   logic        swap_start;
@@ -111,38 +112,39 @@ module breda_rfc (
   logic        input_busy;
 
   input_distributor u_input_distributor (
-    .clk            (clk),
-    .rst_n          (unit_rst_n),
-    .accept_en      (accept_en),
-    .clearing       (clearing),
-    .smp_valid      (smp_valid),
-    .smp_ready      (smp_ready),
-    .smp_first      (smp_first),
-    .smp_data       (smp_data),
-    .smp_tag        (smp_tag),
-    .lane_in_valid  (beat_valid),
-    .lane_in_first  (beat_first),
-    .lane_in_data   (beat_data),
-    .lane_in_mv     (beat_mv),
-    .lane_in_ready  (lane_ready),
-    .desc_valid     (desc_valid),
-    .desc_ready     (desc_ready),
-    .desc_index     (desc_index),
-    .region_valid   (region_valid),
-    .region_word    (region_word),
-    .region_bit     (region_bit),
-    .region_lane    (region_lane),
-    .region_ready   (region_ready),
-    .row_blocks     (row_blocks),
-    .writer_idle    (writer_idle),
-    .updates_idle   (updates_idle),
-    .swap_start     (swap_start),
-    .swap_done      (swap_done),
-    .config_hold    (config_hold),
-    .config_load    (config_load),
-    .event_block_in (event_block_in),
-    .event_framing  (event_framing),
-    .busy           (input_busy)
+    .clk             (clk),
+    .rst_n           (unit_rst_n),
+    .accept_en       (accept_en),
+    .clearing        (clearing),
+    .smp_valid       (smp_valid),
+    .smp_ready       (smp_ready),
+    .smp_first       (smp_first),
+    .smp_data        (smp_data),
+    .smp_tag         (smp_tag),
+    .lane_in_valid   (beat_valid),
+    .lane_in_first   (beat_first),
+    .lane_in_data    (beat_data),
+    .lane_in_mv      (beat_mv),
+    .lane_in_ready   (lane_ready),
+    .desc_valid      (desc_valid),
+    .desc_ready      (desc_ready),
+    .desc_index      (desc_index),
+    .region_valid    (region_valid),
+    .region_word     (region_word),
+    .region_bit      (region_bit),
+    .region_lane     (region_lane),
+    .region_ready    (region_ready),
+    .row_blocks      (row_blocks),
+    .row_blocks_next (row_blocks_next),
+    .writer_idle     (writer_idle),
+    .updates_idle    (updates_idle),
+    .swap_start      (swap_start),
+    .swap_done       (swap_done),
+    .config_hold     (config_hold),
+    .config_load     (config_load),
+    .event_block_in  (event_block_in),
+    .event_framing   (event_framing),
+    .busy            (input_busy)
   );
 
   // ==========================================================================
@@ -222,6 +224,7 @@ module breda_rfc (
     .slot_base       (slot_base),
     .header_base     (header_base),
     .row_blocks      (row_blocks),
+    .row_blocks_next (row_blocks_next),
     .thresh          (thresh),
     .cfg_id          (cfg_id),
     .cfg_outstanding (cfg_outstanding),

@@ -37,6 +37,7 @@ module input_distributor (
 
   // Picture start
   input  logic [9:0]   row_blocks,
+  input  logic [9:0]   row_blocks_next,
   input  logic         writer_idle,
   input  logic         updates_idle,
   output logic         swap_start,
@@ -234,10 +235,15 @@ module input_distributor (
   // index = row * ROW_BLOCKS + col and
   // region = (row / 2) * ceil(ROW_BLOCKS / 2) + col / 2,
   // each as two partial products in one stage and their sum in the next.
+  // block_rows is the active ROW_BLOCKS, copied here with the block's row so
+  // that the products start from registers beside them, not from the register
+  // port. On a picture's first block it takes the value that config_load
+  // activates on the same edge.
   logic [2:1]  stage_valid;
   logic [8:0]  block_col;
   logic [8:0]  block_row;
   logic [1:0]  block_lane;
+  logic [9:0]  block_rows;
   logic [13:0] index_low;
   logic [13:0] index_high;
   logic [8:0]  half_blocks;
@@ -271,11 +277,12 @@ module input_distributor (
       block_col  <= head.col;
       block_row  <= head.row;
       block_lane <= lane_turn;
+      block_rows <= config_load ? row_blocks_next : row_blocks;
     end
     if (stage_valid[1]) begin
-      index_low       <= block_row * row_blocks[4:0];
-      index_high      <= block_row * row_blocks[9:5];
-      half_blocks     <= 9'((11'(row_blocks) + 11'd1) >> 1);
+      index_low       <= block_row * block_rows[4:0];
+      index_high      <= block_row * block_rows[9:5];
+      half_blocks     <= 9'((11'(block_rows) + 11'd1) >> 1);
       stage1_col      <= block_col;
       stage1_row_half <= block_row[8:1];
       stage1_lane     <= block_lane;
@@ -308,6 +315,10 @@ module input_distributor (
       rst_n_seen <= '0;
     end
   end
+
+  // The copy equals the active configuration whenever the products use it
+  rows_copy_active: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
+    stage_valid[1] |-> (block_rows == row_blocks));
 
   // A descriptor waiting for the writer must never be overwritten
   descriptor_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)

@@ -29,6 +29,7 @@ module register_port #(
   output logic [39:4] slot_base,
   output logic [39:4] header_base,
   output logic [9:0]  row_blocks,
+  output logic [9:0]  row_blocks_next,
   output logic [95:0] thresh,
   output logic [3:0]  cfg_id,
   output logic [3:0]  cfg_outstanding,
@@ -177,6 +178,9 @@ module register_port #(
   // ==========================================================================
   // Active copies
   // ==========================================================================
+
+  // Programmed row count, for the distributor's own copy
+  assign row_blocks_next = rows;
 
   logic active_clk;
 
