@@ -63,7 +63,26 @@ proc cell_masters {} {
 # Every port that reaches a logic cell with no buffer between gets one of
 # its own at the port, kept by dont_touch so that repair leaves it. Ports
 # that reach only buffers or a lane's pins are left as they are, and so is
-# the clock.
+# the clock. The nets of ports that meet only buffers are dont_touch too:
+# later setup repair restructures logic onto any net that it may change,
+# and in one build it hung two logic cells on a port net beside its buffer.
+
+# Kind of each cell on a net: block, buffer or logic
+proc net_cell_kinds {net} {
+    set kinds {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            lappend kinds block
+        } elseif {[string match BUF* [$master getName]]} {
+            lappend kinds buffer
+        } else {
+            lappend kinds logic
+        }
+    }
+    return $kinds
+}
+
 proc buffer_bare_ports {cell skip} {
     set block [block_of_design]
     set master [[ord::get_db] findMaster $cell]
@@ -72,14 +91,14 @@ proc buffer_bare_ports {cell skip} {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$bterm getName] in $skip || [$bterm getSigType] in {POWER GROUND}} continue
         set direction [$bterm getIoType]
-        set bare 0
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![[$inst getMaster] isBlock] && ![string match BUF* [[$inst getMaster] getName]]} {
-                set bare 1
+        if {$direction ni {INPUT OUTPUT}} continue
+        set kinds [lsort -unique [net_cell_kinds $net]]
+        if {"logic" ni $kinds} {
+            if {$kinds eq "buffer"} {
+                $net setDoNotTouch 1
             }
+            continue
         }
-        if {!$bare || $direction ni {INPUT OUTPUT}} continue
 
         set name port_buffer_$added
         set buffer [odb::dbInst_create $block $master $name]
@@ -105,6 +124,7 @@ proc buffer_bare_ports {cell skip} {
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
         $buffer setDoNotTouch 1
+        $net setDoNotTouch 1
         incr added
     }
     return $added
