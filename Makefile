@@ -85,12 +85,18 @@ check-floorplan-top: $(TOP)/6_stitch.odb
 # ============================================================================
 # Layout picture of the README
 # ============================================================================
-# Drawn from the top's final DEF, with the lanes as their abstracts.
+# Drawn from the top's merged GDS, so each lane shows its own cells and
+# routes. The target reads a finished build and never starts the flow, so a
+# picture can be drawn from any build folder (BUILD=...).
+PICTURE       ?= doc/layout.png
+PICTURE_WIDTH ?= 1200
+
 .PHONY: picture
-picture: $(TOP)/final.def $(LANE)/rfc_lane.lef
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_OUT=doc/layout.png \
-	PICTURE_MACROS="$(TOP_SRAMS)" PICTURE_LEFS=$(LANE)/rfc_lane.lef PICTURE_RESOLUTION=0.5 \
-	    $(OPENROAD) -gui -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
+picture:
+	@test -f $(TOP)/final.gds || (echo "no $(TOP)/final.gds, run make flow first"; false)
+	$(KLAYOUT) -zz -r flow/common/picture.py -rd gds_file=$(TOP)/final.gds -rd out_file=$(PICTURE) \
+	    -rd lef_files="$(foreach sram,$(TOP_SRAMS) $(LANE_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)" \
+	    -rd pixels=$(PICTURE_WIDTH)
 
 # ============================================================================
 # Own checks and continuous integration
