@@ -114,7 +114,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff signoff-lane signoff-top
-SIGNOFF_CHECKS := check-targets check-reset check-scan check-bumps
+SIGNOFF_CHECKS := check-targets check-reset check-scan check-bumps flat-paths
 
 # Every part runs even where an earlier one fails, and the target fails at
 # the end if any did.

@@ -56,7 +56,9 @@ DRC markers judged                  0                216 (tool row)
 
 The own checks all passed: lane utilization 58.18%, channel 9.768 um,
 insertion 420.0 ps, skew 75.3 ps, hold buffers 1.16%, SLVT 9.06%, drop sum
-1.897%, flat slack +22.2 ps setup at SS and +6.9 ps hold at FF in both
-modes, both four-state reset runs, the scan flush of all chains at both
+1.897%, flat slack at SS of +40.9 ps setup and +22.2 ps hold, and +6.9 ps
+hold at FF in both modes (this record first gave +22.2 ps as the setup
+figure, which is the hold figure that the check prints; corrected in run
+39), both four-state reset runs, the scan flush of all chains at both
 levels, and the lane SRAM vias. The top's drop rose from 1.54% (run 35) to
 1.64% with two V6 bars in place of three on each lane pin (run 36).

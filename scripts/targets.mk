@@ -58,7 +58,7 @@ RESET_CHECKS       := check-reset-running check-reset-stopped
 
 .PHONY: check-targets check-lane-utilization check-channel-width check-insertion-delay \
         check-skew check-hold-buffer-share check-slvt-share check-ir-sum \
-        check-flat-timing $(FLAT_TIMING_CHECKS) check-reset $(RESET_CHECKS) check-targets-bad \
+        check-flat-timing $(FLAT_TIMING_CHECKS) flat-paths check-reset $(RESET_CHECKS) check-targets-bad \
         check-scan check-scan-lane check-scan-top check-sram-pin-vias
 
 check-targets: check-lane-utilization check-channel-width check-insertion-delay check-skew \
@@ -102,6 +102,23 @@ $(FLAT_TIMING_CHECKS): check-flat-timing-%:
 	    TOP_SPEF=$(if $(filter slow,$(word 2,$(subst -, ,$*))),$(CHECK_TOP_SPEF_SLOW),$(CHECK_TOP_SPEF_FAST)) \
 	    LANE_SPEF=$(if $(filter slow,$(word 2,$(subst -, ,$*))),$(CHECK_LANE_SPEF_SLOW),$(CHECK_LANE_SPEF_FAST)) \
 	    REPORT_DIR=$(CHECKS)/flat_timing $(PNR_RUN) scripts/flat_timing.tcl)
+
+# Worst flat paths by class, a report for each mode and corner. It fails
+# only when a session cannot run or finds no path.
+flat-paths:
+	@mkdir -p $(CHECKS)/flat_paths
+	@for mode in func shift; do for corner in slow fast; do \
+	    case $$mode in func) sdc=$(CHECK_FUNC_SDC);; *) sdc=$(CHECK_SHIFT_SDC);; esac; \
+	    case $$corner in \
+	        slow) top=$(CHECK_TOP_SPEF_SLOW); lane=$(CHECK_LANE_SPEF_SLOW);; \
+	        *)    top=$(CHECK_TOP_SPEF_FAST); lane=$(CHECK_LANE_SPEF_FAST);; \
+	    esac; \
+	    log=$(CHECKS)/flat_paths/$${mode}_$$corner.log; \
+	    env $(FLAT_INPUTS) MODE=$$mode CORNER=$$corner SDC_FILE=$$sdc TOP_SPEF=$$top LANE_SPEF=$$lane \
+	        REPORT_DIR=$(CHECKS)/flat_paths $(PNR_RUN) scripts/flat_paths.tcl > $$log 2>&1 \
+	        || { tail -n 3 $$log; echo "flat-paths $$mode $$corner failed (see $$log)"; exit 1; }; \
+	    grep -h '^wrote ' $$log; \
+	done; done
 
 # ----------------------------------------------------------------------------
 # Four-state reset
