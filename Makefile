@@ -102,6 +102,7 @@ picture:
 # Own checks and continuous integration
 # ============================================================================
 include scripts/targets.mk
+include scripts/cell_table.mk
 include scripts/ci.mk
 
 # ============================================================================

@@ -76,25 +76,48 @@ utilization of 56%:
     / (0.56 x core height)
 
 The cell area is counted as it will be once every flop has become its scan
-twin (SDFHx1 is 0.0729 um2 larger than DFFHQNx1). The core height is 108.0
-um (the die less 0.54 um at the north and south edges), and the die adds
-1.08 um at the east and west edges. The first synthesis of the lane (run 01
-in ``runs/``) gave the figures in the table below.
+twin (SDFHx1 is 0.0729 um2 larger than DFFHQNx1), and the taps as two a row
+and one every 25 um. The core height is 108.0 um (400 rows, the die less
+0.54 um at the north and south edges), and the die adds 1.08 um at the east
+and west edges. The floorplan stage computes the width from the netlist that
+it reads, so the outline follows the synthesis.
 
-==============================  ===========
-Figure                          Value
-==============================  ===========
-Cells (synthesis)               32,920
-Registers                       7,796
-Cell area after scan swap       5,419 um2
-SRAM area                       983 um2
-Lane die                        109.24 x 109.08
-Utilization as placed           57.1%
-==============================  ===========
+The lane is synthesized at one sample a lane cycle, the setting that the
+sizing runs chose (run 03 in ``runs/``), with clock gates of at most 64
+registers each (run 10). The netlist and the outline that follows from it
+are given in the table below, from the synthesis and floorplan reports of
+run 38.
 
-The plan's first outline of about 67 x 109 um rested on about 22,000 cells
-and 3,100 um2 of cells. The netlist is about half as large again, so the
-lane is as wide as it is tall, and the die is about 303 x 232 um.
+=============================================  ==================
+Figure                                         Value
+=============================================  ==================
+Cells at synthesis, SRAMs left out             20,132
+Registers                                      6,087
+Cell area at synthesis                         3,262.0 um2
+Scan swap, 6,087 flops of 0.0729 um2           443.7 um2
+Cell area after the scan swap                  3,705.8 um2
+SRAMs, 16.72 x 42.0 and 8.36 x 33.6            983.1 um2
+Taps, 2,040 of 0.108 x 0.27                    59.5 um2
+Sum                                            4,748.4 um2
+Core width, 4,748.4 / (0.56 x 108.0)           78.512, 78.516 on
+                                               the 0.054 um site
+Lane die, core width + 2 x 1.08                80.68 x 109.08 um
+Lane die area                                  8,800 um2
+Goal of the specification                      at most 8,810 um2
+=============================================  ==================
+
+Run 03 itself, with clock gates left to the tool's grouping, gave 20,678
+cells and 4,313.6 um2 with the SRAMs. The netlist built since run 10 has
+20,134 cells and 4,225.2 um2 with them, as the synthesis report of run 38
+states. The plan's first outline of about 67 x 109 um rested on about 3,100
+um2 of cells.
+
+The SRAMs, the 2 um between them and their 2 um halos take 1,199 um2 of the
+8,480 um2 core, so the rows hold 7,280 um2. The tap cells placed are 1,257
+(36.7 um2), fewer than the estimate, because rows are cut around the SRAMs,
+so the floorplan starts the lane at 55.7% of its core. Layout then adds 208
+um2 of cells (5.6%, section 2.6), and the final lane stands at 58.2%, with
+its cells and taps on 54% of its rows.
 
 2.3 Top outline
 ~~~~~~~~~~~~~~~
@@ -112,12 +135,21 @@ East strip (lane ports)           16.0
 Spine                             85.16
 ================================  =======
 
-Each strip holds the top-side registers of the two lanes beside it, about
-640 flops, and carries their buses north and south. The centre channel holds
+Each strip holds the top-side registers of the two lanes beside it, 539 for
+each lane, and carries their buses north and south. The centre channel holds
 drift control between the map pins and continues south between the burst
 and header SRAMs, where the stagers and the AXI master sit. The die width is
-two lanes and the spine, 303.70 um for the lane of section 2.2. The lanes
-are flush with the die's west and east edges.
+two lanes and the spine, 2 x 80.676 + 85.16 = 246.512 um, or 246.564 um on
+the 0.054 um site. The lanes are flush with the die's west and east edges.
+With the height of section 2.1, the die is 246.56 x 232.47 um, 57,319 um2
+against the specification's goal of at most 57,400 um2.
+
+The maps, the stagers and the strips set the spine, not the top's cells.
+Once the lanes, the four spine SRAMs (8,681 um2) and their 2 um halos are
+cut out, the spine and the two channels between the lanes hold 8,684 um2 of
+rows. The top's cells grow from 3,348 um2 after the scan swap to 4,404 um2
+in layout (section 2.6), and with 147 um2 of taps they fill 52% of those
+rows.
 
 2.4 SRAMs
 ~~~~~~~~~
@@ -148,6 +180,43 @@ Rows are cut 2 um around every SRAM and every lane, so no cell is placed in
 that halo. Tap cells stand every 25 um in each row. The west channel holds
 only the sample-stream input registers and their wiring, and no other bus
 runs along it.
+
+2.6 Planned and built size
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below are written by ``make cell-table``
+(``scripts/cell_table.tcl``) from the stage databases of run 38.
+
+.. include:: cell_table.rst
+
+The lane's size lies in its arithmetic and its registers. The edge
+estimator (21% of the lane's cells) squares and multiplies the edge sums
+with 681 full adders, and the lossy path (21%) forms five candidates a unit
+ahead of its loop (specification section 7.2). Registers are 30% of the
+cells and 54% of their area, and the two write FIFOs hold two fifths of them
+(the packer FIFO 1,213, the sample FIFO in ``u_buffer`` 1,181). Layout adds
+1,796 cells (8.9%), mostly buffers: 758 from timing-driven placement, 436 in
+the clock tree, 308 at the ports and 273 for hold.
+
+The top's netlist is mostly registers, 5,501 of them, 2,156 in the four lane
+strips. The top infers no clock gates, so every register that holds its
+value has a multiplexer (AO32) in front of it, and the kit's flops have only
+an inverted output, which most registers drive through an inverter. In the
+strips 2,156 flops come with 1,822 AO32 and 2,211 inverters, so the strips
+are 32% of the top's cells, although they only register the lane ports.
+Layout then adds 12,241 cells (60%): 4,210 buffers from timing-driven
+placement and setup repair, 5,222 slew and load buffers from the repair on
+the global routes, most of them on nets that run over the spine SRAMs and
+the lanes, 1,849 hold buffers, a third of them at the inputs of the spine
+SRAMs whose typical-only views keep 50 ps of hold at FF, and 512 clock
+cells. The 4 lane and 15 top cells without a unit drive constant outputs:
+the ``scan_out`` ports that the RTL ties low ahead of the scan stitching,
+and the fixed AXI fields.
+
+The planned size of each level follows from these tables. A lane is about
+20,100 cells at synthesis and 22,000 as placed, 3,900 um2 of cells. The top
+is about 20,300 cells at synthesis and 32,500 as placed, 4,400 um2 of cells.
+The four lanes and the top are about 120,000 cells as placed.
 
 3 Pin plan
 ----------
@@ -715,7 +784,7 @@ Setup slack at SS, top, sign-off            0               +43.7 ps
 Hold slack at FF, top, sign-off             0               +9.1 ps
 Top registers' skew, sign-off                               27.9 ps
 Clock slew at TT, sign-off                  60 ps           24.8 ps
-Setup slack at SS, flat (func and shift)    0               +22.2 ps
+Setup slack at SS, flat (func)              0               +40.9 ps
 Hold slack at FF, flat (func and shift)     0               +6.9 ps
 Insertion delay, flat, any register         595 ps          420.0 ps
 Skew, flat                                  100 ps          75.3 ps
