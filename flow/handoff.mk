@@ -5,8 +5,8 @@
 HANDOFF          := $(BUILD)/handoff
 HANDOFF_CORNERS  := slow typical fast
 
-.PHONY: handoff handoff-lane handoff-top
-handoff: handoff-lane handoff-top
+.PHONY: handoff handoff-lane handoff-top handoff-flat
+handoff: handoff-lane handoff-top handoff-flat
 
 # ----------------------------------------------------------------------------
 # Views a corner
@@ -52,3 +52,23 @@ handoff-top: $(TOP)/final.gds $(TOP)/final.v $(TOP_HANDOFF_VIEWS)
 	cp constraints/breda_rfc.func.sdc constraints/breda_rfc.shift.sdc $(HANDOFF)/breda_rfc/
 	cd $(HANDOFF)/breda_rfc && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@echo "hand-off of breda_rfc in $(HANDOFF)/breda_rfc"
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Both levels' netlists with sign-off's parasitics, both modes at SS and FF,
+# as the flat checks and the path report of the last make signoff wrote
+# them. Missing reports stop the target, since this step never times.
+HANDOFF_FLAT  = $(foreach mode,func shift,$(foreach corner,slow fast,\
+                   $(CHECKS)/flat_timing/$(mode)_$(corner).summary $(CHECKS)/flat_timing/$(mode)_$(corner).setup \
+                   $(CHECKS)/flat_timing/$(mode)_$(corner).hold $(CHECKS)/flat_paths/$(mode)_$(corner).txt))
+
+handoff-flat:
+	@for report in $(HANDOFF_FLAT); do \
+	    test -s $$report || { echo "no flat timing report $$report: run make signoff first"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF)/flat
+	cp $(filter %.summary %.setup %.hold,$(HANDOFF_FLAT)) $(HANDOFF)/flat/
+	for report in $(filter %.txt,$(HANDOFF_FLAT)); do cp $$report $(HANDOFF)/flat/paths_$$(basename $$report); done
+	cd $(HANDOFF)/flat && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+	@echo "flat timing in $(HANDOFF)/flat"
