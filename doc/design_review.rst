@@ -209,13 +209,6 @@ reaches it.
        block was written, and the reader buffers that word as soon as the
        previous pass has freed a place, so a word is buffered whenever
        pass_go is high.
-   * - rtl/lane/select_header.sv:192
-     - ``queue_count == 3'd0`` held true in ``load_from_ram``
-     - A word that returns while the queue holds words and the output is
-       free would be lost. Words enter the queue only while out_ready is
-       low. The strip raises the lane's ready only with room for three
-       words, and the queue of at most three words empties in the cycles of
-       ready that follow, before a read requested in them returns.
    * - rtl/lane/lossy_path.sv:206
      - reset of ``s2_valid`` lost
      - s2_valid then follows s1_valid in reset too. s1_valid is reset, and a
@@ -235,8 +228,14 @@ reaches it.
        limit_before_last_luma), and its step is known only after that beat,
        so limit_seen is set again before it is read.
 
-The conditions that the reasons for pass_reader.sv, block_writer.sv,
-select_header.sv and the lane reset rely on were checked in simulation on
-every run of the testbench and held there. That shows them for these runs
-and does not prove them. The reason for select_header.sv rests on the
-timing of the strip's ready and is the least certain.
+The conditions that the reasons for pass_reader.sv, block_writer.sv and
+the lane reset rely on were checked in simulation on every run of the
+testbench and held there. That shows them for these runs and does not prove
+them.
+
+The reason once given here for ``queue_count == 3'd0`` held true in
+``load_from_ram`` (rtl/lane/select_header.sv:192) was wrong, because the
+lane's reads are limited by their credit of four words and are not held back
+by the output's ready, so a word can return while older words wait in the
+queue and the output is free, and the fourth pass of the bench run
+``stalls`` reaches that state in every lane and catches the change.
