@@ -120,6 +120,14 @@ flat-paths:
 	    grep -h '^wrote ' $$log; \
 	done; done
 
+# Markers of the top's DRC tool row against the lane SRAMs' outlines, from
+# the last sign-off. A report for the pending row, which fails when one lies
+# outside every lane SRAM.
+.PHONY: drc-markers
+drc-markers:
+	python3 scripts/drc_markers_by_sram.py $(CHECK_TOP_DEF) $(CHECK_LANE_DEF) \
+	    $(CHECK_SIGNOFF)/breda_rfc/drc/violations.txt $(PLATFORM_DIR)/lef M4.W.3
+
 # ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
