@@ -86,7 +86,7 @@ The lane is synthesized at one sample a lane cycle, the setting that the
 sizing runs chose (run 03 in ``runs/``), with clock gates of at most 64
 registers each (run 10). The netlist and the outline that follows from it
 are given in the table below, from the synthesis and floorplan reports of
-run 38.
+run 38. Run 42 rebuilt the same lane, with equal layouts at every stage.
 
 =============================================  ==================
 Figure                                         Value
@@ -147,9 +147,9 @@ against the specification's goal of at most 57,400 um2.
 The maps, the stagers and the strips set the spine, not the top's cells.
 Once the lanes, the four spine SRAMs (8,681 um2) and their 2 um halos are
 cut out, the spine and the two channels between the lanes hold 8,684 um2 of
-rows. The top's cells grow from 3,348 um2 after the scan swap to 4,404 um2
-in layout (section 2.6), and with 147 um2 of taps they fill 52% of those
-rows.
+rows. The top's cells grow from 3,354 um2 after the scan swap to 4,451 um2
+in layout (section 2.6, run 42), and with 147 um2 of taps they fill 53% of
+those rows.
 
 2.4 SRAMs
 ~~~~~~~~~
@@ -185,7 +185,7 @@ runs along it.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tables below are written by ``make cell-table``
-(``scripts/cell_table.tcl``) from the stage databases of run 38.
+(``scripts/cell_table.tcl``) from the stage databases of run 42.
 
 .. include:: cell_table.rst
 
@@ -198,25 +198,24 @@ cells and 54% of their area, and the two write FIFOs hold two fifths of them
 1,796 cells (8.9%), mostly buffers: 758 from timing-driven placement, 436 in
 the clock tree, 308 at the ports and 273 for hold.
 
-The top's netlist is mostly registers, 5,501 of them, 2,156 in the four lane
+The top's netlist is mostly registers, 5,511 of them, 2,156 in the four lane
 strips. The top infers no clock gates, so every register that holds its
 value has a multiplexer (AO32) in front of it, and the kit's flops have only
-an inverted output, which most registers drive through an inverter. In the
-strips 2,156 flops come with 1,822 AO32 and 2,211 inverters, so the strips
-are 32% of the top's cells, although they only register the lane ports.
-Layout then adds 12,241 cells (60%): 4,210 buffers from timing-driven
-placement and setup repair, 5,222 slew and load buffers from the repair on
-the global routes, most of them on nets that run over the spine SRAMs and
-the lanes, 1,849 hold buffers, a third of them at the inputs of the spine
-SRAMs whose typical-only views keep 50 ps of hold at FF, and 512 clock
-cells. The 4 lane and 15 top cells without a unit drive constant outputs:
+an inverted output, which most registers drive through an inverter. The
+strips are therefore 32% of the top's cells, although they only register
+the lane ports. Layout then adds 12,626 cells (62%): 4,037 buffers from
+timing-driven placement and setup repair, 5,579 slew and load buffers from
+the repair on the global routes, most of them on nets that run over the
+spine SRAMs and the lanes, 2,103 hold buffers, many of them at the inputs of
+the spine SRAMs whose typical-only views keep 50 ps of hold at FF, 273 port
+buffers and 515 clock cells. The 4 lane and 15 top cells without a unit drive constant outputs:
 the ``scan_out`` ports that the RTL ties low ahead of the scan stitching,
 and the fixed AXI fields.
 
 The planned size of each level follows from these tables. A lane is about
 20,100 cells at synthesis and 22,000 as placed, 3,900 um2 of cells. The top
-is about 20,300 cells at synthesis and 32,500 as placed, 4,400 um2 of cells.
-The four lanes and the top are about 120,000 cells as placed.
+is about 20,400 cells at synthesis and 33,000 as placed, 4,450 um2 of cells.
+The four lanes and the top are about 121,000 cells as placed.
 
 3 Pin plan
 ----------
@@ -726,10 +725,10 @@ inputs and 2 mW for each SRAM, not sign-off's, which takes the workload's
 activity. Its worst place is a dense corner of adders above the sample SRAM
 (run 13 in ``runs/``).
 
-The table comes from the lane's layout of run 13, which runs 14 to 38 kept
-unchanged. In the whole sign-off of run 38 every check of the lane passed,
-with 0.26% of static drop on VDD and 0.19% on VSS from the lane's M6 pins
-at the workload's activity, and 19.0 mW.
+The table comes from the lane's layout of run 13, which runs 14 to 42 kept
+unchanged. In the whole sign-offs of runs 38 and 42 every check of the
+lane passed, with 0.26% of static drop on VDD and 0.19% on VSS from the
+lane's M6 pins at the workload's activity, and 19.0 mW.
 
 11 Top results
 --------------
@@ -773,28 +772,35 @@ distributor. The drop estimate takes 30 mW for each lane, since the lanes'
 views carry no power.
 
 The top was rebuilt twice after run 34 (runs 35 and 36), and run 38 signed
-off the last layout whole. Its figures are given in the table below, with
-the flat figures of the project's scripts on the same run.
+off the last layout whole. Run 40 rebuilt it once more, with the
+distributor's own copy of the row count and the port nets kept from repair,
+and run 42 signed it off whole for release 1.0. The figures of both runs
+are given in the table below, with the flat figures of the project's
+scripts on the same runs.
 
-==========================================  ==============  ===============
-Figure                                      Limit           Run 38
-==========================================  ==============  ===============
-Top cells (cell area)                                       32,532 (4,404)
-Setup slack at SS, top, sign-off            0               +43.7 ps
-Hold slack at FF, top, sign-off             0               +9.1 ps
-Top registers' skew, sign-off                               27.9 ps
-Clock slew at TT, sign-off                  60 ps           24.8 ps
-Setup slack at SS, flat (func)              0               +40.9 ps
-Hold slack at FF, flat (func and shift)     0               +6.9 ps
-Insertion delay, flat, any register         595 ps          420.0 ps
-Skew, flat                                  100 ps          75.3 ps
-Static drop, sign-off, VDD and VSS          2.0%            1.64%, 1.44%
-Power at TT, workload, whole design                         111.2 mW
-DRC markers judged                          none            216 (open)
-==========================================  ==============  ===============
+==========================================  ==============  ===============  ===============
+Figure                                      Limit           Run 38           Run 42
+==========================================  ==============  ===============  ===============
+Top cells (cell area)                                       32,532 (4,404)   33,003 (4,451)
+Setup slack at SS, top, sign-off            0               +43.7 ps         +33.5 ps
+Hold slack at FF, top, sign-off             0               +9.1 ps          +10.2 ps
+Top registers' skew, sign-off                               27.9 ps          24.5 ps
+Clock slew at TT, sign-off                  60 ps           24.8 ps          23.4 ps
+Setup slack at SS, flat (func)              0               +40.9 ps         +36.2 ps
+Hold slack at FF, flat (func and shift)     0               +6.9 ps          +6.9 ps
+Insertion delay, flat, any register         595 ps          420.0 ps         418.6 ps
+Skew, flat                                  100 ps          75.3 ps          67.1 ps
+Hold buffers, flat share of cell area       8%              1.16%            1.25%
+Static drop, sign-off, VDD and VSS          2.0%            1.64%, 1.44%     1.64%, 1.44%
+Power at TT, workload, whole design                         111.2 mW         111.4 mW
+DRC markers judged                          none            216 (open)       216 (open)
+==========================================  ==============  ===============  ===============
 
 The DRC markers lie inside the lanes' SRAMs and stand as a tool row in the
-pending list (run 36). Every other check of the top passed.
+pending list (runs 36 and 41). Every other check of the top passed. The
+worst setup path of run 42 is the register port's read decode behind
+``reg_addr``, within the port's 500 ps budget, and the distributor's row
+product has +50.9 ps from its own copy of the row count (run 40).
 
 12 Hand-off views
 -----------------
@@ -825,7 +831,16 @@ File                               Content
 =================================  ========================================
 
 The kit has one set of extraction rules, so the three parasitics files
-differ only in their headers. The lane's budgets are those of section 6.2
-(377 ps of each path outside the lane, 50 ps of hold guaranteed at its
-inputs), and every lane instance shares them.
+differ only in their headers and in the last digit of a few values. The
+lane's budgets are those of section 6.2 (377 ps of each path outside the
+lane, 50 ps of hold assumed at its inputs), and every lane instance shares
+them. The top does not deliver the 50 ps everywhere at FF, where a lane
+input gets as little as 30.8 ps from the lane's budget reference (run 39);
+the top's sign-off and flat timing time the boundary from the lane's views
+and netlist, not from the budgets.
+
+``build/handoff/flat`` holds the flat timing of both levels together, from
+the last ``make signoff``: for each mode at SS and FF the summary, the ten
+worst setup and hold paths, and the worst paths by class
+(``paths_MODE_CORNER.txt``, section 11), with their hashes.
 

@@ -78,9 +78,9 @@ The specification's goal for the block interval (bench_cycles_per_block) is
 The planned size of each level is the size that synthesis and layout gave
 at SPC 1 (the implementation, section 2.6). A lane is about 20,100 cells at
 synthesis and 22,000 as placed, with 3,900 um2 of cells, as estimated. The
-top is about 20,300 cells at synthesis and 33,000 as placed, with 4,450 um2
-of cells, against an estimate of 14,000. Its 5,501 registers each come with
-a hold multiplexer and an output inverter, and layout adds about 12,000
+top is about 20,400 cells at synthesis and 33,000 as placed, with 4,450 um2
+of cells, against an estimate of 14,000. Its 5,511 registers mostly come with
+a hold multiplexer and an output inverter, and layout adds about 12,600
 buffers for the long nets over the spine SRAMs and the lanes and for hold.
 The four lanes and the top are about 121,000 cells as placed, against the
 102,000 of the requirements. The lane outline of 80.68 x 109.08 um and the

@@ -44,6 +44,10 @@ Run   Level      Stage        WNS    TNS      Hold    Overflow  DRC    Cells    
 37    breda_rfc  sign-off     0.0    0.0      +9.1    0         0      32,532     4,404
 38    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
 38    breda_rfc  sign-off     0.0    0.0      +9.1    0         0      32,532     4,404
+40    breda_rfc  final        0.0    0.0      +10.6   0         0      33,003     4,451
+40    breda_rfc  sign-off     0.0    0.0      +10.2   0         0      33,003     4,451
+42    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
+42    breda_rfc  sign-off     0.0    0.0      +10.2   0         0      33,003     4,451
 ====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -103,3 +107,19 @@ The records below give what each run decided.
 
 ``38_signoff_final.rst``
     Whole sign-off of the frozen RTL, the figures of the README.
+
+``39_flat_paths.rst``
+    The worst flat paths of both modes by class on run 38's layout, and
+    the flat check's figure at SS, which is its hold slack.
+
+``40_top_row_copy.rst``
+    The distributor's own copy of the row count, and the port nets that
+    setup repair may no longer change.
+
+``41_top_drc_tool_row.rst``
+    The top's DRC tool row judged again, and a GDS with the lane SRAMs'
+    pins drawn, which was not taken.
+
+``42_signoff_closure.rst``
+    Whole sign-off of both levels for release 1.0, the figures of the
+    README, and the release runs.

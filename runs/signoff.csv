@@ -1,19 +1,19 @@
 name,figure,value
 breda_rfc,bench_cycles_per_block,96
 breda_rfc,bench_latency_cycles,397
-breda_rfc,cell_area_um2,4404.01
+breda_rfc,cell_area_um2,4451.24
 breda_rfc,core_area_um2,56253.6
 breda_rfc,die_area_um2,57318.7
 breda_rfc,excepted_endpoints,12
 breda_rfc,exceptions,6
-breda_rfc,hold_slack_ns,0.009124
+breda_rfc,hold_slack_ns,0.010203
 breda_rfc,max_delays_ns,0.943
 breda_rfc,period_ns,0.943
-breda_rfc,power_mw,111.161
-breda_rfc,setup_slack_ns,0.043654
-breda_rfc,synth_cells,20291
-breda_rfc,timed_endpoints,25044
-breda_rfc,wire_length_um,327065
+breda_rfc,power_mw,111.367
+breda_rfc,setup_slack_ns,0.03352
+breda_rfc,synth_cells,20377
+breda_rfc,timed_endpoints,25084
+breda_rfc,wire_length_um,331751
 rfc_lane,bench_cycles_per_block,96
 rfc_lane,bench_latency_cycles,397
 rfc_lane,cell_area_um2,3913.67
