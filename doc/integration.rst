@@ -18,11 +18,15 @@ in the scan shift mode. Its ports and their behaviour are given in
 BREDA-RFC Interface, section 1, and its floorplan, grid and clock plan in
 BREDA-RFC Implementation, sections 2 to 5.
 
-Every measured figure below comes from run 38, the whole sign-off of the
-frozen RTL on a fresh clone of commit 2d0eccc, and from the views that
-``make handoff`` wrote in that clone. The lane passed every check of that
-run. The top ended open on its DRC tool row and on the throughput goal
-(README, sections 1 and 3). The design is therefore not signed off.
+Every measured figure below comes from run 42, the whole sign-off of
+release 1.0 on a fresh clone of commit 2866bc2, and from the views that
+``make handoff`` wrote in that clone. The lane's layout is that of run 38.
+The top was rebuilt with the input distributor's own copy of the row count
+and with its port nets kept (run 40). The lane passed all 28 of its checks
+that apply. The top passed 28 checks and stands open on its DRC tool row
+alone (section 9, and README, section 3), and its throughput goal of one
+block every 96 cycles is met. The design as a whole is therefore not
+signed off.
 
 2 Views
 -------
@@ -54,8 +58,28 @@ File                                Levels     Content                          
 ``SHA256SUMS``                      both       hash of every file of the folder   ``flow/handoff.mk``
 ==================================  =========  =================================  ==============================
 
+``make handoff`` also copies the flat timing of the last ``make signoff``
+in the same checkout into ``build/handoff/flat``. The reports link both
+routed netlists with the parasitics that sign-off extracted and read the
+top's constraints, in both modes at SS and FF. The target times nothing
+itself, and it stops when a report is missing. The files are listed in the
+table below, where MODE is func or shift and CORNER is slow or fast.
+
+==========================  ===============================================  ============================
+File                        Content                                          Written by
+==========================  ===============================================  ============================
+``MODE_CORNER.summary``     worst and total negative slack, setup and hold   ``scripts/flat_timing.tcl``
+``MODE_CORNER.setup``       ten worst setup paths of each path group, with   ``scripts/flat_timing.tcl``
+                            the clock paths expanded
+``MODE_CORNER.hold``        ten worst hold paths of each path group, with    ``scripts/flat_timing.tcl``
+                            the clock paths expanded
+``paths_MODE_CORNER.txt``   worst setup and hold paths by class (lane        ``scripts/flat_paths.tcl``
+                            boundary, SRAMs, top ports, inside one level)
+``SHA256SUMS``              hash of every file of the folder                 ``flow/handoff.mk``
+==========================  ===============================================  ============================
+
 The corners of the views are given in the table below, as the Liberty
-views of run 38 state them.
+views of run 42 state them.
 
 =======  ======  =======  ===========
 CORNER   Name    Supply   Temperature
@@ -65,15 +89,17 @@ typical  TT      0.70 V   25 C
 fast     FF      0.77 V   0 C
 =======  ======  =======  ===========
 
-The layouts of run 38 are identified by the hashes of their GDS files, of
+The layouts of run 42 are identified by the hashes of their GDS files, of
 which the first 16 digits are given in the table below. ``SHA256SUMS``
-holds the full hashes of every view.
+holds the full hashes of every view. The lane's GDS differs from that of
+run 38 only in the dates that the merge writes into it, so its hash
+changed with an equal layout.
 
 =========  ====================
-Level      GDS hash (run 38)
+Level      GDS hash (run 42)
 =========  ====================
-rfc_lane   ``2fa3964fc0429c8e``
-breda_rfc  ``3c36b1ae0ce45019``
+rfc_lane   ``1197f362b4977529``
+breda_rfc  ``88e0c79b98f02255``
 =========  ====================
 
 3 Physical
@@ -84,7 +110,7 @@ breda_rfc  ``3c36b1ae0ce45019``
 
 The block is a rectangle with its four lanes flush with its west and east
 edges and the spine between them. Its outline and the places of the lanes
-are given in the table below, in um, as the routed DEF of run 38 gives
+are given in the table below, in um, as the routed DEF of run 42 gives
 them. A lane's place is the lower left corner of its outline as placed.
 
 =====================  ===========================  ===========
@@ -105,7 +131,7 @@ Channel between lanes  9.768 high on either side
 ~~~~~~~~
 
 The pins of each level are given in the table below, as the LEF views of
-run 38 place them. Spans are in um along the edge. The east lanes are
+run 42 place them. Spans are in um along the edge. The east lanes are
 mirrored, and every lane's pins face the spine.
 
 =========  =====  ====================================  =====  ===============  =====================
@@ -129,12 +155,12 @@ because the top has no horizontal signal layer over the lanes.
 
 The lane uses M1 to M6 alone, and its abstract blocks those layers over
 the whole lane. The top's use of the layers above is given in the table
-below, from the routed DEF of run 38.
+below, from the routed DEF of run 42.
 
 =====  ==========  ========================================================
 Layer  Direction   Use at the top
 =====  ==========  ========================================================
-M7     vertical    signals, 25,782.7 um of wire, the only signal layer over
+M7     vertical    signals, 28,602.4 um of wire, the only signal layer over
                    the lanes, and the landing pads of the stacked vias onto
                    the lanes' M6 supply pins. No supply strap.
 M8     horizontal  supply straps over the whole die (section 7.1). No
@@ -164,16 +190,16 @@ both routed netlists with sign-off's parasitics, at SS, and they count the
 driving BUFx2. The others are sign-off's clock check of the top.
 
 ==================================================  ========  ===============
-Figure                                              Limit     Run 38
+Figure                                              Limit     Run 42
 ==================================================  ========  ===============
-Insertion, ``clk`` pin to the latest sink, flat     595 ps    420.0 ps
-Insertion to the earliest sink (a lane SRAM), flat            344.7 ps
-Skew over the flat design                           100 ps    75.3 ps
-Mean arrival at the top's registers, SS, TT, FF               374.2, 278.8,
-                                                              224.1 ps
-Skew of the top's registers, SS                               27.9 ps
-Port registers from the mean arrival, SS            47.2 ps   9.8 ps
-Clock slew at the top's registers, TT               60 ps     24.8 ps
+Insertion, ``clk`` pin to the latest sink, flat     595 ps    418.6 ps
+Insertion to the earliest sink (a lane SRAM), flat            351.5 ps
+Skew over the flat design                           100 ps    67.1 ps
+Mean arrival at the top's registers, SS, TT, FF               373.9, 279.7,
+                                                              225.5 ps
+Skew of the top's registers, SS                               24.5 ps
+Port registers from the mean arrival, SS            47.2 ps   16.0 ps
+Clock slew at the top's registers, TT               60 ps     23.4 ps
 ==================================================  ========  ===============
 
 The Liberty views of the top carry the minimum and maximum clock tree
@@ -189,8 +215,8 @@ Each lane publishes the latency of its tree from its clock pin, measured
 with a sharp edge at the pin and extracted wires. The top balances its own
 clock groups to the latency at each lane's clock pin plus the lane's
 published register mean, at SS and at FF (BREDA-RFC Implementation,
-section 5.1). The published latency of run 38 is given in the table
-below, in ps.
+section 5.1). The published latency of run 42, equal to that of run 38,
+is given in the table below, in ps.
 
 ======  =============  ==============  =============  ==================
 Corner  Register mean  First register  Last register  Earliest SRAM pin
@@ -206,12 +232,12 @@ pin, midway between early and late. A lane's row is its clock pin, which
 the published latency then follows.
 
 ================================  =================  =================
-Group                             SS (run 38)        FF (run 38)
+Group                             SS (run 42)        FF (run 42)
 ================================  =================  =================
-Lane clock pins, four             161.3 to 167.8     97.3 to 102.1
-Strip registers, four groups      364.1 to 373.4     210.9 to 216.7
-Spine registers                   381.1              216.9
-Spine SRAM clock pins             343.1              201.2
+Lane clock pins, four             165.5 to 168.3     100.0 to 102.2
+Strip registers, four groups      374.9 to 387.9     218.7 to 225.1
+Spine registers                   375.0              214.7
+Spine SRAM clock pins             343.9              201.8
 ================================  =================  =================
 
 4.3 SRAM early clock
@@ -238,19 +264,19 @@ sign-off limits hold them. Each input and output delay counts from the
 mean clock arrival at the block's registers, with a minimum of 0 outside,
 and the clock has 30 ps of setup and 8 ps of hold uncertainty and 5% OCV.
 The budgets outside the block in both modes, and the worst slack left
-inside the block in the functional mode from the budget files of run 38,
+inside the block in the functional mode from the budget files of run 42,
 are given in the table below in ps.
 
 =====================  ==========  ========  ===============  ===============
 Interface              Functional  Shift     Setup slack      Hold slack
                        outside     outside   inside, SS       inside, FF
-                                             (run 38)         (run 38)
+                                             (run 42)         (run 42)
 =====================  ==========  ========  ===============  ===============
-``smp_*``              380         3,000     +84.8            +10.1
-``axi_*``              470         3,000     +53.0            +19.2
-``reg_*``              500         3,000     +44.9            +16.8
-``scan_in/out``        283         3,000     +121.5           +25.8
-``rst_n``, ``por_n``   943         943       +806.7           not checked
+``smp_*``              380         3,000     +67.9            +19.7
+``axi_*``              470         3,000     +73.6            +11.7
+``reg_*``              500         3,000     +48.1            +20.5
+``scan_in/out``        283         3,000     +135.1           +29.2
+``rst_n``, ``por_n``   943         943       +853.8           not checked
 ``scan_en``            held at 0   held at   none             none
                                    1
 =====================  ==========  ========  ===============  ===============
@@ -272,12 +298,12 @@ side of each path takes 377 ps of the period, and the top guarantees
 buffers at its ports (BREDA-RFC Implementation, section 6.2). Every lane
 instance shares the same budgets. They are given in the table below in
 ps, with the worst slack left inside the lane from its budget files of
-run 38.
+run 42, which are equal to those of run 38.
 
 ==================  =========  =========  ============  ============
 Ports               Max delay  Min delay  Setup slack   Hold slack
                                           inside, SS    inside, FF
-                                          (run 38)      (run 38)
+                                          (run 42)      (run 42)
 ==================  =========  =========  ============  ============
 Inputs              377        50         +356.7        +24.9
 Outputs             377        0          +295.4        +29.1
@@ -291,14 +317,18 @@ The inputs are ``in_*``, ``lim_*``, ``cfg_thresh``, ``out_ready``,
 mode, as at the top.
 
 The two budgets are planning figures, and the top does not hold to them
-everywhere (run 39). At FF the top's side delivers as little as 30.8 ps of
-hold at a lane input, measured from the lane's own budget reference, where
-the lane's sign-off assumes 50 ps, and on ``out_valid`` it takes 559.9 ps
-of data where its share is 377 ps. The boundary is timed in full by the
-top's sign-off, which reads the lane's timing views and not its budgets,
-and by flat timing: the worst boundary paths have +14.5 ps of hold at FF
-and +167.9 ps of setup at SS, flat. A lane rebuilt against the same budgets
-must therefore be timed at the top again before it replaces these views.
+everywhere. In run 39, on the layout of run 38, the top's side delivered as
+little as 30.8 ps of hold at a lane input at FF, measured from the lane's
+own budget reference, where the lane's sign-off assumes 50 ps. That figure
+was not measured again on the top of run 42. In run 42 the top's side of
+the lane output ``out_valid`` takes 618.7 ps of data at SS where its share
+is 377 ps. The boundary is timed in full by the top's sign-off, which reads
+the lane's timing views and not its budgets, and by flat timing. The worst
+flat boundary paths of run 42 have +14.3 ps of hold at FF, into a lane's
+``thresholds`` register, and +103.5 ps of setup at SS, from a lane's
+``out_valid`` into the strip's word buffers. A lane rebuilt against the
+same budgets must therefore be timed at the top again before it replaces
+these views.
 
 6 Resets
 --------
@@ -357,7 +387,7 @@ Both levels carry M1 and M2 rails along the cell rows. Above them the lane
 has an M5 and M6 mesh, whose M6 straps are its supply pins, and the top
 has an M5 mesh in the spine and channels and M8 and M9 straps over the
 whole die. Each lane's M6 pins join the top's M9 straps through stacked
-vias. The straps of the routed DEFs of run 38 are given in the table
+vias. The straps of the routed DEFs of run 42 are given in the table
 below, in um, with the centre line of the first strap of each rail.
 
 =====  =====  ==========  =====  =====  ============  =============
@@ -375,11 +405,11 @@ Sign-off feeds the top from a square array of bumps over the whole die,
 with the two rails in a checkerboard. Each pad feeds the M9 straps of its
 rail that lie under it, at points 4 um apart along each strap. The array
 is given in the table below, as ``flow/top/bumps.py`` wrote it from the
-routed DEF of run 38 into the ``[power]`` table of the top's sign-off
+routed DEF of run 42 into the ``[power]`` table of the top's sign-off
 configuration.
 
 =========================  ==================================
-Item                       Run 38
+Item                       Run 42
 =========================  ==================================
 Pitch, both directions     28.8 um
 Pad                        16 um
@@ -401,11 +431,11 @@ block's share.
 The requirement of 3% a rail is shared out as 1.0% inside a lane, from its
 M6 pins, and 2.0% at the top, from the bump feed points to the lane pins,
 since the two add. Sign-off takes the drop at the workload's power of
-section 7.3 at the typical corner, and the percentages are of its 0.70 V. The
-drop of run 38 is given in the table below.
+section 7.3 at the typical corner, and the percentages are of its 0.70 V.
+The drop of run 42 is given in the table below.
 
 ==================  =====  =================  =================
-Level               Share  VDD (run 38)       VSS (run 38)
+Level               Share  VDD (run 42)       VSS (run 42)
 ==================  =====  =================  =================
 Lane                1.0%   0.26%, 1.8 mV      0.19%, 1.3 mV
 Top                 2.0%   1.64%, 11.5 mV     1.44%, 10.1 mV
@@ -439,12 +469,12 @@ with the power of the lane's own run. The parts are given in the table
 below.
 
 ========================================  ===========
-Part                                      Run 38
+Part                                      Run 42
 ========================================  ===========
 Lane, cells and its SRAMs' views          15.0 mW
 Lane, with its assumed SRAM power         19.0 mW
-Top, cells and its SRAMs' views           22.7 mW
-Whole design, assumed SRAM power added    111.2 mW
+Top, cells and its SRAMs' views           22.9 mW
+Whole design, assumed SRAM power added    111.4 mW
 Workload simulated                        9,812 ns
 ========================================  ===========
 
@@ -460,7 +490,7 @@ The block has 20 scan chains, four in each lane and four of the top's own.
 Every flop is on a chain but the four flops of the ``rst_n`` and ``por_n``
 synchronizers, and every clock gate's test enable is tied to ``scan_en``.
 Each stage inverts, so a chain's polarity follows its length. The chains
-of run 38 are given in the table below, with the lengths and polarities
+of run 42 are given in the table below, with the lengths and polarities
 that its scan flush confirmed, where n is the lane (0 to 3).
 
 =====================  =====================  ==========  ========
@@ -469,20 +499,20 @@ Chain                  ``scan_in`` and        Length      Polarity
 =====================  =====================  ==========  ========
 Lane n, chains 0 to 2  [4n] to [4n+2]         1,522 each  true
 Lane n, chain 3        [4n+3]                 1,521       inverted
-Top, chain 16          [16]                   1,375       inverted
-Top, chains 17 to 19   [17] to [19]           1,374 each  true
+Top, chains 16 to 18   [16] to [18]           1,377 each  inverted
+Top, chain 19          [19]                   1,376       true
 =====================  =====================  ==========  ========
 
 ``scan_en`` is 0 in the functional mode and 1 in the shift mode, and is
 held constant in each. The shift mode runs ``clk`` at the shift period of
-section 1 with the budgets of section 5.1, and its timing of run 38 is given in the table
-below.
+section 1 with the budgets of section 5.1, and its timing of run 42 is
+given in the table below.
 
 ==========================================  ===========
-Figure                                      Run 38
+Figure                                      Run 42
 ==========================================  ===========
 Setup slack at SS, lane, sign-off           +6,746.3 ps
-Setup slack at SS, top, sign-off            +776.4 ps
+Setup slack at SS, top, sign-off            +793.5 ps
 Hold slack at FF, flat                      +6.9 ps
 ==========================================  ===========
 
@@ -511,11 +541,14 @@ reads the lane SRAMs as the empty cells of the lane's GDS, so the M4
 parts of the lane grid's vias onto their supply pins stand alone and
 break M4.W.3. The lane's own DRC passes on the same shapes.
 ``make check-sram-pin-vias`` stands in for the row, and holds every M4
-shape inside a lane SRAM to that SRAM's pins. The figures of run 38 are
-given in the table below.
+shape inside a lane SRAM to that SRAM's pins. The figures of run 42 are
+given in the table below. The deck drew 120 of the top's 600 windows, and
+``make drc-markers`` places all 216 markers inside the candidate SRAM of
+``u_lane0`` (``u_lane0/u_coder.u_candidate_ram.u_macro``). No marker of
+any rule that the deck judges lies outside a lane SRAM.
 
 =============================================  ===========
-Figure                                         Run 38
+Figure                                         Run 42
 =============================================  ===========
 M4.W.3 markers at the top, inside lane SRAMs   216
 M4 shapes on ``fakeram_256x64`` pins           799, all
@@ -543,9 +576,9 @@ Extraction                       One set of rules for every corner. The SPEF
                                  last digit of a few values.
 DRC                              The deck ran on a sample of windows, 36 of 99
                                  in the lane and 120 of 600 at the top (run
-                                 38). Markers in rules that stock blocks also
+                                 42). Markers in rules that stock blocks also
                                  break were not judged, 25,091 in 11 rules in
-                                 the lane and 80,213 in 19 rules at the top.
+                                 the lane and 82,259 in 19 rules at the top.
 LVS                              The kit has no LVS deck. The GDS's metal and
                                  vias were traced to the cells' pins and no
                                  device was extracted. The SRAMs were taken
