@@ -91,6 +91,24 @@ the design review, section 2.
 empty HOME, run beside this sign-off. ``make handoff`` then wrote both
 levels' views and the flat timing in 57 seconds.
 
+Release runs
+------------
+
+``signoff run --release`` then ran on each level's configuration, in the
+same clone and build, at eight cores (17 and 26 minutes)::
+
+    SIGNOFF PASS rfc_lane: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+    SIGNOFF FAIL breda_rfc (not signed off): 29 passed; failed: drc; not
+        applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars an open item fails. The top's release run failed on
+the DRC tool row alone, with the same 216 M4.W.3 markers, all inside
+``u_lane0/u_coder.u_candidate_ram.u_macro`` (``scripts/drc_markers_by_sram.py``
+on the release run's markers). The lane is released, and the top is handed
+over from run 42's database with that row open. ``make ci`` passed again
+on a fresh clone of commit be24e02 in 15 minutes with an empty HOME.
+
 Not run: DRC on the windows that the command did not draw (480 of 600 at
 the top, 63 of 99 in the lane). The SRAM views are typical only, so every
 figure through an SRAM is an estimate.
