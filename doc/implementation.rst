@@ -474,9 +474,9 @@ slows the root's edge, so it reads a mean latency of 230.6 ps at SS.
 ~~~~~~~
 
 The top's budgets are the specification's and are given in the table below.
-Each counts from the mean clock arrival at the registers (``at_mean_arrival``
-of the sign-off helper), for inputs and outputs alike, with a minimum delay
-of 0.
+Each counts from the mean clock arrival at the registers (``at_mean_arrival``,
+the sign-off command's SDC procedure), for inputs and outputs alike, with a
+minimum delay of 0.
 
 ================  =========================  ==========  ==========
 Interface         Ports                      Functional  Shift
@@ -570,14 +570,23 @@ by clock group (section 5.2).
 
 ``make check-scan`` flushes a random pattern through every chain of the
 routed netlists in the simulator, in zero delay with the kit's cell models,
-the top together with four copies of the lane's netlist. Each ``scan_out``
-must repeat its ``scan_in`` exactly a chain length later, with one polarity
-for the whole chain, and show no unknown value once the chain is full. The
-lengths come from the stitch reports, not from the netlist under test. A
-copy of the lane's netlist in which chain 2 continues from the middle of
-chain 1 must fail it (``make check-targets-bad``). The kit has simulation
-models of the regular-threshold cells only, so the low and super-low
-threshold cells run on copies of them with the names changed.
+the top together with four copies of the lane's netlist. The length and
+polarity of each chain are first traced through the netlist under test, from
+``scan_in`` through every scan flop (SI to QN), buffer, inverter or lockup
+latch to ``scan_out``, and at the top through each lane macro with the
+lengths traced from the lane's own netlist. The trace fails on a loop, a
+dead end, a fork, a ``scan_out`` that no ``scan_in`` reaches, a scan flop on
+no chain and a netlist line that it cannot read. The stitch reports are
+printed beside the traced lengths but not used, because the top's report is
+written before the clock tree stage stitches its chains again. Each
+``scan_out`` must then repeat its ``scan_in`` exactly the traced length
+later, with the traced polarity, and show no unknown value once the chain is
+full. Copies of the lane's netlist in which chain 2 continues from the
+middle of chain 1, or in which one flop is taken off chain 2, must fail it
+(``make check-targets-bad``). A copy in which that flop moves into chain 1
+must pass with its traced lengths and fail with the unchanged ones. The kit
+has simulation models of the regular-threshold cells only, so the low and
+super-low threshold cells run on copies of them with the names changed.
 
 8 Routing layers
 ----------------

@@ -154,9 +154,12 @@ check-sram-pin-vias:
 # Scan shift
 # ----------------------------------------------------------------------------
 # A random pattern is flushed through every chain of the routed netlists,
-# the top together with the lane's netlist. Chain lengths come from the
-# stitch reports. The kit has cell models of the regular threshold only, so
-# the low and super-low threshold cells run on copies renamed for them.
+# the top together with the lane's netlist. Each chain's length and polarity
+# are traced from scan_in to scan_out through the netlist under test. The
+# stitch reports are only printed beside them, because the top's report is
+# written before the clock tree stage stitches its chains again. The kit has
+# cell models of the regular threshold only, so the low and super-low
+# threshold cells run on copies renamed for them.
 SCAN                   := $(BUILD)/scan
 SCAN_BAD               := $(SCAN)/bad
 CHECK_LANE_SCAN_REPORT ?= $(LANE)/reports/scan_chains.txt
@@ -166,8 +169,13 @@ SCAN_CELL_DIR          := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_KIT_MODELS        := $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*.v)
 SCAN_MODELS            := $(SCAN_KIT_MODELS) \
                           $(foreach vt,L SL,$(addprefix $(SCAN)/models/$(vt)_,$(notdir $(SCAN_KIT_MODELS))))
-SCAN_LANE_RUN           = $(SIM_NETLIST) -f tests/scan/scan_lane_tb.f $(addprefix -v ,$(SCAN_MODELS)) \
-                          --top scan_lane_tb +chains=$(CHECK_LANE_SCAN_REPORT)
+SCAN_TRACE             := tests/scan/trace_chains.py
+
+# $(1) lane netlist, $(2) traced chain list
+SCAN_LANE_FLUSH         = $(SIM_NETLIST) -f tests/scan/scan_lane_tb.f $(addprefix -v ,$(SCAN_MODELS)) \
+                          --top scan_lane_tb +chains=$(2) $(1)
+SCAN_LANE_RUN           = ($(SCAN_TRACE) --level lane --netlist $(1) --report $(CHECK_LANE_SCAN_REPORT) --out $(2) \
+                          && $(call SCAN_LANE_FLUSH,$(1),$(2)))
 
 $(SCAN)/models/L_%.v: $(SCAN_CELL_DIR)/%.v
 	@mkdir -p $(@D)
@@ -182,12 +190,14 @@ check-scan: check-scan-lane check-scan-top
 check-scan-lane check-scan-top: CHECKS := $(SCAN)
 
 check-scan-lane: $(SCAN_MODELS)
-	$(call run_check,scan_lane,$(SCAN_LANE_RUN) $(CHECK_LANE_NETLIST))
+	$(call run_check,scan_lane,$(call SCAN_LANE_RUN,$(CHECK_LANE_NETLIST),$(SCAN)/lane_chains.txt))
 
 check-scan-top: $(SCAN_MODELS)
-	$(call run_check,scan_top,$(SIM_NETLIST) -f tests/scan/scan_top_tb.f $(addprefix -v ,$(SCAN_MODELS)) \
-	    --top scan_top_tb +chains=$(CHECK_TOP_SCAN_REPORT) +lane_chains=$(CHECK_LANE_SCAN_REPORT) \
-	    $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST))
+	$(call run_check,scan_top,($(SCAN_TRACE) --level top --netlist $(CHECK_TOP_NETLIST) \
+	    --lane-netlist $(CHECK_LANE_NETLIST) --report $(CHECK_TOP_SCAN_REPORT) \
+	    --lane-report $(CHECK_LANE_SCAN_REPORT) --out $(SCAN)/top_chains.txt \
+	    && $(SIM_NETLIST) -f tests/scan/scan_top_tb.f $(addprefix -v ,$(SCAN_MODELS)) \
+	    --top scan_top_tb +chains=$(SCAN)/top_chains.txt $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)))
 
 check-targets-bad: $(SCAN_MODELS)
 
@@ -196,10 +206,15 @@ check-targets-bad: $(SCAN_MODELS)
 # ============================================================================
 # Each check is run once on an input that misses its target, and must fail.
 # The reset test runs on a copy of the design in which the AXI master's
-# bready has lost its reset. The scan flush runs on a copy of the lane's
-# netlist in which chain 2 is cut in the middle and continues from chain 1.
+# bready has lost its reset. The scan flush runs on copies of the lane's
+# netlist in which chain 2 is cut in the middle and continues from chain 1,
+# and in which the middle flop of chain 2 is taken off its chain. A copy in
+# which that flop moves into chain 1 is a legal chain order whose lengths
+# differ from the stitch report's. It must pass, and its flush must fail
+# with the lengths of the unchanged netlist, which are the report's.
 BAD          := $(CHECKS)/bad
 RESET_FAULT  := $(BAD)/reset
+SCAN_EDITED   = $(call SCAN_LANE_RUN,$(SCAN_BAD)/lane_$(1).v,$(SCAN_BAD)/lane_$(1)_chains.txt)
 BAD_FLAT      = TOP_DESIGN=flat_top TOP_NETLIST=$(BAD)/flat_top.v LANE_NETLIST=$(BAD)/flat_lane.v \
                 TOP_SPEF=$(BAD)/flat_top.spef LANE_SPEF=$(BAD)/flat_lane.spef \
                 MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
@@ -238,8 +253,17 @@ check-targets-bad:
 	$(call expect_fail,reset_running,(cd $(RESET_FAULT) && $(SIM_FOUR_STATE) -f tests/reset/reset_tb.f \
 	    $(addprefix -v ,$(RESET_CELL_MODELS)) --top reset_tb +case=running))
 	mkdir -p $(SCAN_BAD)
-	tests/scan/break_chain.py $(CHECK_LANE_NETLIST) $(SCAN_BAD)/lane_final.v
-	! cmp -s $(CHECK_LANE_NETLIST) $(SCAN_BAD)/lane_final.v
-	$(call expect_fail,scan_lane,$(SCAN_LANE_RUN) $(SCAN_BAD)/lane_final.v)
+	tests/scan/break_chain.py --edit cut $(CHECK_LANE_NETLIST) $(SCAN_BAD)/lane_cut.v
+	! cmp -s $(CHECK_LANE_NETLIST) $(SCAN_BAD)/lane_cut.v
+	$(call expect_fail,scan_lane,$(call SCAN_EDITED,cut))
+	tests/scan/break_chain.py --edit drop $(CHECK_LANE_NETLIST) $(SCAN_BAD)/lane_drop.v
+	$(call expect_fail,scan_lane_drop,$(call SCAN_EDITED,drop))
+	tests/scan/break_chain.py --edit move $(CHECK_LANE_NETLIST) $(SCAN_BAD)/lane_move.v
+	@$(call SCAN_EDITED,move) > $(BAD)/scan_lane_move.log 2>&1 \
+	    && grep -q '^CHECK scan_lane PASS' $(BAD)/scan_lane_move.log \
+	    || { echo "scan_lane failed a legal chain order (see $(BAD)/scan_lane_move.log)"; exit 1; }
+	@grep -h 'differs\|^CHECK ' $(BAD)/scan_lane_move.log
+	$(SCAN_TRACE) --level lane --netlist $(CHECK_LANE_NETLIST) --out $(SCAN_BAD)/lane_chains.txt > /dev/null
+	$(call expect_fail,scan_lane_stale,$(call SCAN_LANE_FLUSH,$(SCAN_BAD)/lane_move.v,$(SCAN_BAD)/lane_chains.txt))
 	tests/cases/targets/shifted_vias.py $(CHECK_LANE_GDS) $(BAD)/lane_shifted_vias.gds
 	$(call expect_fail,sram_pin_vias,$(SRAM_PIN_VIAS) --gds $(BAD)/lane_shifted_vias.gds)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# break_chain.py : netlist copy with one scan chain cut
+# break_chain.py : netlist copy with one scan chain altered
 # ============================================================================
 
 import argparse
@@ -62,13 +62,27 @@ def trace_chain(chain, cells, readers):
     return stages
 
 
-# The middle flop of one chain takes its scan input from the middle of
-# another chain. The cut chain then carries that chain's bits, with no
-# unknown value that would give the fault away.
+def replace_si(text, cells, name, net):
+    _, pins, (start, end) = cells[name]
+    block, count = re.subn(r"\.SI\s*\(\s*" + re.escape(pins["SI"]) + r"\s*\)", f".SI({net} )", text[start:end])
+    if count != 1:
+        sys.exit(f"{name}: SI pin not found once")
+    return start, end, block
+
+
+# Edits of the middle flop of one chain:
+#   cut   it takes its scan input from the middle of the donor chain, so the
+#         cut chain carries that chain's bits with no unknown value that
+#         would give the fault away
+#   drop  it leaves its chain with SI tied low, and its successor takes over
+#         its scan input
+#   move  it leaves its chain and is stitched into the middle of the donor
+#         chain, a legal chain order with other lengths than the report's
 def main():
-    parser = argparse.ArgumentParser(description="netlist copy with one scan chain cut")
+    parser = argparse.ArgumentParser(description="netlist copy with one scan chain altered")
     parser.add_argument("netlist")
     parser.add_argument("out")
+    parser.add_argument("--edit", choices=("cut", "drop", "move"), default="cut")
     parser.add_argument("--chain", type=int, default=2)
     parser.add_argument("--donor", type=int, default=1)
     args = parser.parse_args()
@@ -82,18 +96,29 @@ def main():
     if len(broken) < 3 or len(donor) < 3:
         sys.exit(f"chains {args.chain} and {args.donor} have {len(broken)} and {len(donor)} stages")
 
-    victim = broken[len(broken) // 2]
-    _, pins, (start, end) = cells[victim]
-    old_net = pins["SI"]
-    new_net = cells[donor[len(donor) // 2]][1]["SI"]
-    block, count = re.subn(r"\.SI\s*\(\s*" + re.escape(old_net) + r"\s*\)", f".SI({new_net} )", text[start:end])
-    if count != 1:
-        sys.exit(f"{victim}: SI pin not found once")
+    middle = len(broken) // 2
+    victim = broken[middle]
+    successor = broken[middle + 1]
+    host = donor[len(donor) // 2]
+    victim_in = cells[victim][1]["SI"]
+    host_in = cells[host][1]["SI"]
+    if args.edit == "cut":
+        edits = [replace_si(text, cells, victim, host_in)]
+        summary = f"moved from {victim_in} to {host_in} of chain {args.donor} ({len(donor)} stages)"
+    elif args.edit == "drop":
+        edits = [replace_si(text, cells, victim, "1'b0"), replace_si(text, cells, successor, victim_in)]
+        summary = f"taken off the chain, {successor} now on {victim_in}"
+    else:
+        edits = [replace_si(text, cells, successor, victim_in), replace_si(text, cells, victim, host_in),
+                 replace_si(text, cells, host, cells[victim][1]["QN"])]
+        summary = f"moved ahead of {host} in chain {args.donor} ({len(donor)} stages)"
 
+    # Back to front, so that the earlier spans keep their offsets
+    for start, end, block in sorted(edits, reverse=True):
+        text = text[:start] + block + text[end:]
     with open(args.out, "w") as handle:
-        handle.write(text[:start] + block + text[end:])
-    print(f"chain {args.chain}: stage {len(broken) // 2 + 1} of {len(broken)} ({victim}) "
-          f"moved from {old_net} to {new_net} of chain {args.donor} ({len(donor)} stages)")
+        handle.write(text)
+    print(f"chain {args.chain}: stage {middle + 1} of {len(broken)} ({victim}) {summary}")
 
 
 if __name__ == "__main__":

@@ -22,20 +22,18 @@ module scan_flush #(
   // Chain lengths
   // ==========================================================================
 
-  // A stitch report lists one chain a line, either with its own length
-  //   chain 16  scan_in[16]  scan_out[16]  1375 flops
-  // or as a chain of a lane, whose length comes from the lane's report
-  //   chain  0  scan_in[0]   scan_out[0]  u_lane0 chain 0
-  function automatic bit read_report(input string path, input int lane_lengths[int],
-                                     output int lengths[int]);
+  // The chain list is traced from the netlist under test, one chain a line
+  // with its length and polarity
+  //   chain 16  scan_in[16]  scan_out[16]   1377 flops  inverted
+  function automatic bit read_chains(input string path, output int lengths[int], output bit polarity[int]);
     int    file;
     string line;
     int    chain;
     string in_name;
     string out_name;
-    string field;
-    string kind;
-    int    lane_chain;
+    int    length;
+    string unit;
+    string sense;
     int    items;
 
     file = $fopen(path, "r");
@@ -44,22 +42,24 @@ module scan_flush #(
       return 0;
     end
     while ($fgets(line, file) != 0) begin
-      items = $sscanf(line, "chain %d %s %s %s %s %d", chain, in_name, out_name, field, kind, lane_chain);
-      if (items < 5) continue;
+      items = $sscanf(line, "chain %d %s %s %d %s %s", chain, in_name, out_name, length, unit, sense);
+      if (items != 6 || unit != "flops" || (sense != "true" && sense != "inverted")) begin
+        $display("scan_%s: cannot read %s: %s", LEVEL, path, line);
+        $fclose(file);
+        return 0;
+      end
       if (in_name != $sformatf("scan_in[%0d]", chain) || out_name != $sformatf("scan_out[%0d]", chain)) begin
         $display("scan_%s: chain %0d is listed on %s and %s", LEVEL, chain, in_name, out_name);
         $fclose(file);
         return 0;
       end
-      if (kind == "flops") begin
-        lengths[chain] = field.atoi();
-      end else if (kind == "chain" && items == 6 && lane_lengths.exists(lane_chain)) begin
-        lengths[chain] = lane_lengths[lane_chain];
-      end else begin
-        $display("scan_%s: no length for chain %0d in %s", LEVEL, chain, path);
+      if (lengths.exists(chain)) begin
+        $display("scan_%s: chain %0d is listed twice in %s", LEVEL, chain, path);
         $fclose(file);
         return 0;
       end
+      lengths[chain]  = length;
+      polarity[chain] = sense == "inverted";
     end
     $fclose(file);
     return 1;
@@ -79,11 +79,8 @@ module scan_flush #(
   endfunction
 
   int lengths[int];
-  int lane_lengths[int];
-  int no_lanes[int];
+  bit inverted[int];
   bit sent[][];
-  bit decided[CHAINS];
-  bit inverted[CHAINS];
   int compared[CHAINS];
   int mismatches[CHAINS];
   int unknowns[CHAINS];
@@ -95,8 +92,8 @@ module scan_flush #(
   // ==========================================================================
 
   // Sampled just ahead of rising edge number cycle. A chain of length L then
-  // shows the bit that entered before edge cycle - L. The first known bit
-  // fixes the chain's polarity.
+  // shows the bit that entered before edge cycle - L, inverted where the
+  // chain list says so.
   task automatic sample(input int cycle);
     for (int chain = 0; chain < CHAINS; chain++) begin
       int   depth;
@@ -112,10 +109,6 @@ module scan_flush #(
           $display("chain %2d cycle %0d: scan_out is %b", chain, cycle, seen);
         end
         continue;
-      end
-      if (!decided[chain]) begin
-        inverted[chain] = seen ^ sent[chain][depth];
-        decided[chain]  = 1'b1;
       end
       expected = sent[chain][depth] ^ inverted[chain];
       compared[chain]++;
@@ -144,13 +137,10 @@ module scan_flush #(
 
     // Lengths
     readable = 1'b1;
-    if ($value$plusargs("lane_chains=%s", path)) begin
-      readable &= read_report(path, no_lanes, lane_lengths);
-    end
     if ($value$plusargs("chains=%s", path)) begin
-      readable &= read_report(path, lane_lengths, lengths);
+      readable &= read_chains(path, lengths, inverted);
     end else begin
-      $display("scan_%s: no stitch report given (+chains=)", LEVEL);
+      $display("scan_%s: no chain list given (+chains=)", LEVEL);
       readable = 1'b0;
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
