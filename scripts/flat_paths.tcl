@@ -83,8 +83,8 @@ proc path_group {start end} {
 # ----------------------------------------------------------------------------
 # Path figures
 # ----------------------------------------------------------------------------
-# Reference pin of the port budgets, as the top constraints chose it by
-# at_mean_arrival and keep it in their variable outside
+# Reference pin of the port budgets, as the top constraints keep it in
+# their variable outside
 proc budget_reference {} {
     if {[info exists ::outside]} {
         set at [lsearch -exact $::outside -reference_pin]

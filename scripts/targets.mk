@@ -21,9 +21,15 @@ CHECK_TOP_SPEF_SLOW   ?= $(CHECK_SIGNOFF)/breda_rfc/parasitics/SS.spef
 CHECK_TOP_SPEF_FAST   ?= $(CHECK_SIGNOFF)/breda_rfc/parasitics/FF.spef
 CHECK_LANE_REPORT     ?= $(CHECK_SIGNOFF)/rfc_lane/report.json
 CHECK_TOP_REPORT      ?= $(CHECK_SIGNOFF)/breda_rfc/report.json
+CHECK_TOP_TIMING      ?= $(CHECK_SIGNOFF)/breda_rfc/timing
 CHECK_LANE_ABSTRACT   ?= $(BUILD)/flow/rfc_lane/rfc_lane.lef
 CHECK_FUNC_SDC        ?= constraints/breda_rfc.func.sdc
 CHECK_SHIFT_SDC       ?= constraints/breda_rfc.shift.sdc
+CHECK_LANE_LIB_SLOW   ?= $(BUILD)/flow/rfc_lane/rfc_lane_slow.lib
+CHECK_LANE_LIB_FAST   ?= $(BUILD)/flow/rfc_lane/rfc_lane_fast.lib
+CHECK_LANE_LATENCY    ?= $(BUILD)/flow/rfc_lane/clock_latency.txt
+CHECK_LANE_FUNC_SDC   ?= constraints/rfc_lane.func.sdc
+CHECK_LANE_SHIFT_SDC  ?= constraints/rfc_lane.shift.sdc
 
 CHECK_LANE_LEFS       := $(foreach sram,$(LANE_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 CHECK_TOP_LEFS        := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(CHECK_LANE_ABSTRACT)
@@ -54,16 +60,18 @@ endef
 # Checks
 # ============================================================================
 FLAT_TIMING_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-timing-$(mode)-$(corner)))
+LANE_BUDGET_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,check-lane-budgets-$(mode)-$(corner)))
 RESET_CHECKS       := check-reset-running check-reset-stopped
 
 .PHONY: check-targets check-lane-utilization check-channel-width check-insertion-delay \
         check-skew check-hold-buffer-share check-slvt-share check-ir-sum \
         check-flat-timing $(FLAT_TIMING_CHECKS) flat-paths check-reset $(RESET_CHECKS) check-targets-bad \
-        check-scan check-scan-lane check-scan-top check-sram-pin-vias
+        check-scan check-scan-lane check-scan-top check-sram-pin-vias \
+        check-lane-budgets $(LANE_BUDGET_CHECKS)
 
 check-targets: check-lane-utilization check-channel-width check-insertion-delay check-skew \
                check-hold-buffer-share check-slvt-share check-ir-sum check-flat-timing check-reset \
-               check-sram-pin-vias
+               check-sram-pin-vias check-lane-budgets
 
 check-lane-utilization:
 	$(call run_check,lane_utilization,env MACRO_LEFS="$(CHECK_LANE_LEFS)" LANE_DEF=$(CHECK_LANE_DEF) \
@@ -93,6 +101,9 @@ check-ir-sum:
 # ----------------------------------------------------------------------------
 # Flat timing, one session for each mode and corner
 # ----------------------------------------------------------------------------
+# Port budgets count from the register that the top's own sign-off took as
+# their reference, found in the constraints that it wrote for the mode and
+# corner.
 check-flat-timing: $(FLAT_TIMING_CHECKS)
 
 $(FLAT_TIMING_CHECKS): check-flat-timing-%:
@@ -101,7 +112,27 @@ $(FLAT_TIMING_CHECKS): check-flat-timing-%:
 	    SDC_FILE=$(if $(filter func,$(word 1,$(subst -, ,$*))),$(CHECK_FUNC_SDC),$(CHECK_SHIFT_SDC)) \
 	    TOP_SPEF=$(if $(filter slow,$(word 2,$(subst -, ,$*))),$(CHECK_TOP_SPEF_SLOW),$(CHECK_TOP_SPEF_FAST)) \
 	    LANE_SPEF=$(if $(filter slow,$(word 2,$(subst -, ,$*))),$(CHECK_LANE_SPEF_SLOW),$(CHECK_LANE_SPEF_FAST)) \
+	    TOP_REFERENCE_SDC=$(CHECK_TOP_TIMING)/$(subst -slow,/SS,$(subst -fast,/FF,$*))/effective.sdc \
 	    REPORT_DIR=$(CHECKS)/flat_timing $(PNR_RUN) scripts/flat_timing.tcl)
+
+# ----------------------------------------------------------------------------
+# Lane boundary budgets, one session for each mode and corner
+# ----------------------------------------------------------------------------
+# The routed top with the lane's timing view of the corner, against the
+# budgets that the lane's constraints publish
+LANE_BUDGET_INPUTS     = TOP_NETLIST=$(CHECK_TOP_NETLIST) MACRO_LIBS="$(CHECK_SRAM_LIBS)" \
+                         LANE_LATENCY=$(CHECK_LANE_LATENCY)
+
+check-lane-budgets: $(LANE_BUDGET_CHECKS)
+
+$(LANE_BUDGET_CHECKS): check-lane-budgets-%:
+	$(call run_check,lane_budgets_$(subst -,_,$*),env $(LANE_BUDGET_INPUTS) \
+	    MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	    SDC_FILE=$(if $(filter func,$(word 1,$(subst -, ,$*))),$(CHECK_FUNC_SDC),$(CHECK_SHIFT_SDC)) \
+	    LANE_SDC=$(if $(filter func,$(word 1,$(subst -, ,$*))),$(CHECK_LANE_FUNC_SDC),$(CHECK_LANE_SHIFT_SDC)) \
+	    TOP_SPEF=$(if $(filter slow,$(word 2,$(subst -, ,$*))),$(CHECK_TOP_SPEF_SLOW),$(CHECK_TOP_SPEF_FAST)) \
+	    LANE_LIBERTY=$(if $(filter slow,$(word 2,$(subst -, ,$*))),$(CHECK_LANE_LIB_SLOW),$(CHECK_LANE_LIB_FAST)) \
+	    REPORT_DIR=$(CHECKS)/lane_budgets $(PNR_RUN) scripts/targets/lane_budgets.tcl)
 
 # Worst flat paths by class, a report for each mode and corner. It fails
 # only when a session cannot run or finds no path.
@@ -110,11 +141,12 @@ flat-paths:
 	@for mode in func shift; do for corner in slow fast; do \
 	    case $$mode in func) sdc=$(CHECK_FUNC_SDC);; *) sdc=$(CHECK_SHIFT_SDC);; esac; \
 	    case $$corner in \
-	        slow) top=$(CHECK_TOP_SPEF_SLOW); lane=$(CHECK_LANE_SPEF_SLOW);; \
-	        *)    top=$(CHECK_TOP_SPEF_FAST); lane=$(CHECK_LANE_SPEF_FAST);; \
+	        slow) top=$(CHECK_TOP_SPEF_SLOW); lane=$(CHECK_LANE_SPEF_SLOW); tag=SS;; \
+	        *)    top=$(CHECK_TOP_SPEF_FAST); lane=$(CHECK_LANE_SPEF_FAST); tag=FF;; \
 	    esac; \
 	    log=$(CHECKS)/flat_paths/$${mode}_$$corner.log; \
 	    env $(FLAT_INPUTS) MODE=$$mode CORNER=$$corner SDC_FILE=$$sdc TOP_SPEF=$$top LANE_SPEF=$$lane \
+	        TOP_REFERENCE_SDC=$(CHECK_TOP_TIMING)/$$mode/$$tag/effective.sdc \
 	        REPORT_DIR=$(CHECKS)/flat_paths $(PNR_RUN) scripts/flat_paths.tcl > $$log 2>&1 \
 	        || { tail -n 3 $$log; echo "flat-paths $$mode $$corner failed (see $$log)"; exit 1; }; \
 	    grep -h '^wrote ' $$log; \
@@ -212,7 +244,11 @@ check-targets-bad: $(SCAN_MODELS)
 # which that flop moves into chain 1 is a legal chain order whose lengths
 # differ from the stitch report's. It must pass, and its flush must fail
 # with the lengths of the unchanged netlist, which are the report's.
+# The lane budgets are read from a copy of the lane's functional constraints
+# whose top-side share is cut below the clock-to-output time of the strip
+# registers at SS (BAD_SHARE, in ps).
 BAD          := $(CHECKS)/bad
+BAD_SHARE    := 40
 RESET_FAULT  := $(BAD)/reset
 SCAN_EDITED   = $(call SCAN_LANE_RUN,$(SCAN_BAD)/lane_$(1).v,$(SCAN_BAD)/lane_$(1)_chains.txt)
 BAD_FLAT      = TOP_DESIGN=flat_top TOP_NETLIST=$(BAD)/flat_top.v LANE_NETLIST=$(BAD)/flat_lane.v \
@@ -244,6 +280,11 @@ check-targets-bad:
 	    --top tests/cases/targets/ir_top_report.json)
 	$(call expect_fail,flat_timing,env $(BAD_FLAT) SDC_FILE=$(BAD)/flat_func.sdc MODE=func CORNER=fast \
 	    REPORT_DIR=$(BAD) $(PNR_RUN) scripts/flat_timing.tcl)
+	sed -E 's/^(set top_side +)[0-9.]+$$/\1$(BAD_SHARE)/' $(CHECK_LANE_FUNC_SDC) > $(BAD)/lane_narrow_share.sdc
+	! cmp -s $(CHECK_LANE_FUNC_SDC) $(BAD)/lane_narrow_share.sdc
+	$(call expect_fail,lane_budgets,env $(LANE_BUDGET_INPUTS) MODE=func CORNER=slow SDC_FILE=$(CHECK_FUNC_SDC) \
+	    LANE_SDC=$(BAD)/lane_narrow_share.sdc TOP_SPEF=$(CHECK_TOP_SPEF_SLOW) LANE_LIBERTY=$(CHECK_LANE_LIB_SLOW) \
+	    REPORT_DIR=$(BAD)/lane_budgets $(PNR_RUN) scripts/targets/lane_budgets.tcl)
 	rm -rf $(RESET_FAULT)
 	mkdir -p $(RESET_FAULT)/tests
 	cp -r rtl macros $(RESET_FAULT)/

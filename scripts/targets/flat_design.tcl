@@ -67,8 +67,59 @@ proc read_flat_parasitics {} {
 # until they are read again.
 proc read_flat_constraints {sdc} {
     set ::clock_tree_built 1
+    set signoff_sdc [optional_files TOP_REFERENCE_SDC]
+    if {[llength $signoff_sdc]} {
+        set ::top_reference [list [signoff_reference $signoff_sdc] ""]
+        trace add variable ::outside write use_top_reference
+    }
     read_sdc $sdc
+    if {[llength $signoff_sdc]} {
+        trace remove variable ::outside write use_top_reference
+        lassign $::top_reference name outcome
+        if {$outcome ne "placed"} {
+            error "the port budgets of $sdc do not count from $name: [expr {$outcome eq "" ? "no budget reference was set" : $outcome}]"
+        }
+    }
     set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Port budget reference
+# ----------------------------------------------------------------------------
+# Flat, at_mean_arrival would take its mean over the lanes' registers too,
+# and before the parasitics are read. The port budgets count instead from
+# the register that the top's own sign-off took, read from the constraints
+# that the sign-off wrote out for the same mode and corner.
+proc signoff_reference {sdc} {
+    set handle [open $sdc r]
+    set pins {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^set_(input|output)_delay .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> direction pin]} {
+            dict set pins $pin 1
+        }
+    }
+    close $handle
+    if {[dict size $pins] != 1} {
+        error "$sdc names [dict size $pins] budget reference pins, not one"
+    }
+    return [lindex [dict keys $pins] 0]
+}
+
+# Swaps the reference pin into the words that the SDC keeps in outside.
+# The outcome is kept for read_flat_constraints, which also fails when the
+# SDC never sets outside.
+proc use_top_reference {args} {
+    set name [lindex $::top_reference 0]
+    set at [lsearch -exact $::outside -reference_pin]
+    set pin [get_pins -quiet $name]
+    if {$at < 0} {
+        lset ::top_reference 1 "the SDC names no reference pin"
+    } elseif {$pin eq ""} {
+        lset ::top_reference 1 "the flat design has no pin $name"
+    } else {
+        lset ::outside [expr {$at + 1}] $pin
+        lset ::top_reference 1 placed
+    }
 }
 
 # Leaf cells of the kit's standard-cell library (names *_ASAP7_75t_*) with
