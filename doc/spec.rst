@@ -749,7 +749,7 @@ it were to assertions only, and left the synthesized netlists of both levels
 unchanged. A later change to rtl/ or macros/ needs a reason from a sign-off
 report, a design review finding or a failing test, named in its commit.
 
-One change followed the freeze. Run 34 found the top's worst setup path
+Two changes followed the freeze. Run 34 found the top's worst setup path
 from the register port's active ROW_BLOCKS through the distributor's row
 product (``index_low``), at +4.1 ps in one build and +43.9 ps in another, so
 its slack rested on placement. The distributor now keeps its own copy of the
@@ -760,3 +760,33 @@ beside them, and the path from the register port holds one multiplexer. An
 assertion (``rows_copy_active``) holds the copy equal to the active value
 wherever the products use it. The bench and the equivalence check ran again
 on the changed RTL (run 40).
+
+Run 39 found that the top's side of the lane output ``out_valid`` took
+559.9 ps against its 377 ps share of the period. The pin was the write
+enable of the strip's word buffer and reached the enables of its 4 x 65
+registers through the write-pointer decode, and ``hdr_valid`` reached the
+header buffer in the same way. The strip now ends every lane output
+(``out_valid``, ``out_last``, ``out_data``, ``hdr_valid`` and ``hdr_data``)
+at one register each and writes the word and header buffers from these
+registers a cycle later, so words and headers keep their order. Apart from
+these registers, ``out_valid`` and ``hdr_valid`` feed only the registers
+that drive ``out_ready`` and ``hdr_ready``, each through one multiplexer or
+gate.
+
+A word counts against the credit from the cycle it reaches the pins. The
+pin register is a fifth word entry that holds its word while the buffer is
+full, and ``out_ready`` is offered while at most two of the five entries
+are in use, so the three words that can be on their way when it falls still
+fit. Counted against one entry of four, the longer stay of each word would
+slow the read-out, and the latency at four samples a cycle reached 122
+cycles against its bound of 120. A header counts in the same way, pin
+register included, against the two entries of before. The design's results
+leave one cycle later, and the latency from the last input sample to the
+first AXI write beat grew from 397 to 398 cycles (205 to 206 at two samples
+a cycle, 109 to 110 at four). Two assertions were added: no word reaches
+the pins while the pin register holds one (``word_stage_free``), and the
+header buffer and its pin register together hold at most two headers
+(``header_stage_bound``). The bench's stall runs fill at most four of the
+five word entries, so the pin register never holds a word in them. The
+bench, coverage, mutants and both equivalence checks (``equiv`` and
+``rtl``) ran again on the changed RTL.

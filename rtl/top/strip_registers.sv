@@ -109,21 +109,48 @@ module strip_registers (
   // Ready reaches the lane through a register on each side, so the lane
   // treats it as a credit: a word leaves the lane two cycles after ready was
   // seen high, and every valid cycle is a transfer. Up to three words can be
-  // on their way when ready falls, so ready is offered only while at most
-  // one entry of four is in use.
+  // on their way when ready falls. A word counts from the cycle it reaches
+  // the pins, and the stage register is a fifth entry, so ready is offered
+  // only while at most two entries of five are in use. A word at the pins
+  // only selects the bound, so that the pin meets one multiplexer ahead of
+  // the ready register.
   localparam int WORD_DEPTH = 4;
 
+  logic        word_stage_valid;
+  logic        word_stage_load;
+  logic        word_stage_last;
+  logic [63:0] word_stage_data;
   logic [64:0] word_buffer [WORD_DEPTH];
   logic [1:0]  word_write_ptr;
   logic [1:0]  word_read_ptr;
   logic [2:0]  word_count;
   logic [2:0]  word_count_next;
+  logic [2:0]  word_held_next;
   logic        word_push;
   logic        word_pop;
 
-  assign word_push       = lane_out_valid;
+  assign word_push       = word_stage_valid && (word_count != 3'(WORD_DEPTH));
   assign word_pop        = out_valid && out_ready;
   assign word_count_next = word_count + 3'(word_push) - 3'(word_pop);
+  assign word_held_next  = word_count_next + 3'(word_stage_valid && !word_push);
+  assign word_stage_load = !word_stage_valid || word_push;
+
+  // The lane pins end at the stage, and the buffer is written from it a
+  // cycle later. The stage holds its word while the buffer is full.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_stage_valid <= 1'b0;
+    end else begin
+      word_stage_valid <= lane_out_valid || !word_stage_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_stage_load) begin
+      word_stage_last <= lane_out_last;
+      word_stage_data <= lane_out_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,7 +160,7 @@ module strip_registers (
       lane_out_ready <= 1'b0;
     end else begin
       word_count     <= word_count_next;
-      lane_out_ready <= (word_count_next <= 3'd1);
+      lane_out_ready <= lane_out_valid ? (word_held_next <= 3'd1) : (word_held_next <= 3'd2);
       if (word_push) begin
         word_write_ptr <= word_write_ptr + 2'd1;
       end
@@ -145,7 +172,7 @@ module strip_registers (
 
   always_ff @(posedge clk) begin
     if (word_push) begin
-      word_buffer[word_write_ptr] <= {lane_out_last, lane_out_data};
+      word_buffer[word_write_ptr] <= {word_stage_last, word_stage_data};
     end
   end
 
@@ -157,8 +184,11 @@ module strip_registers (
   // Headers from the lane
   // ==========================================================================
 
-  // Headers use the same credit. At least one payload word separates two
-  // headers of a lane, so two entries hold every header in flight.
+  // Headers use the same credit and count from the pins, as words do. At
+  // least one payload word separates two headers of a lane, so two entries,
+  // the stage included, hold every header in flight.
+  logic        header_stage_valid;
+  logic [31:0] header_stage_data;
   logic [31:0] header_buffer [2];
   logic        header_write_ptr;
   logic        header_read_ptr;
@@ -167,9 +197,21 @@ module strip_registers (
   logic        header_push;
   logic        header_pop;
 
-  assign header_push       = lane_hdr_valid;
+  assign header_push       = header_stage_valid;
   assign header_pop        = hdr_valid && hdr_ready;
   assign header_count_next = header_count + 2'(header_push) - 2'(header_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_stage_valid <= 1'b0;
+    end else begin
+      header_stage_valid <= lane_hdr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_stage_data <= lane_hdr_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,7 +221,7 @@ module strip_registers (
       lane_hdr_ready   <= 1'b0;
     end else begin
       header_count   <= header_count_next;
-      lane_hdr_ready <= (header_count_next == 2'd0);
+      lane_hdr_ready <= !lane_hdr_valid && (header_count_next == 2'd0);
       if (header_push) begin
         header_write_ptr <= !header_write_ptr;
       end
@@ -191,7 +233,7 @@ module strip_registers (
 
   always_ff @(posedge clk) begin
     if (header_push) begin
-      header_buffer[header_write_ptr] <= lane_hdr_data;
+      header_buffer[header_write_ptr] <= header_stage_data;
     end
   end
 
@@ -229,6 +271,21 @@ module strip_registers (
       header_count <= 2'd2 |=> header_count <= 2'd2;
   endproperty
   assert property (header_buffer_bound);
+
+  // No word reaches the pins while the stage holds one
+  property word_stage_free;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
+      word_stage_valid && !word_push |-> !lane_out_valid;
+  endproperty
+  assert property (word_stage_free);
+
+  // Stage and buffer together
+  property header_stage_bound;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
+      3'(header_count) + 3'(header_stage_valid) <= 3'd2
+      |=> 3'(header_count) + 3'(header_stage_valid) <= 3'd2;
+  endproperty
+  assert property (header_stage_bound);
 
   property limit_one_cycle;
     @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
