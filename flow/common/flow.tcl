@@ -195,6 +195,66 @@ proc check_pins_placed {} {
     }
 }
 
+# The generator fills the whole 96 nm height of an SRAM's M4 supply pin
+# with the M4 of its M4-M5 vias, and M4.W.3 forbids a height that is an even
+# multiple of 24 nm. Each such via inside an SRAM is drawn again as one cut
+# (as wide as the strap) with 24 nm of M4 above and below, a landing 72 nm
+# tall in the middle of the pin. Two cut rows need 81 nm, and no legal
+# height under 96 nm holds them.
+proc redraw_sram_landings {masters strap_width} {
+    set tech  [[ord::get_db] getTech]
+    set block [block_of_design]
+
+    set landing [odb::dbVia_create $block sram_via4_5_216_72]
+    $landing setViaGenerateRule [$tech findViaGenerateRule M5_M4widePWR0p864]
+    set params [$landing getViaParams]
+    $params setBottomLayer [$tech findLayer M4]
+    $params setCutLayer    [$tech findLayer V4]
+    $params setTopLayer    [$tech findLayer M5]
+    $params setXCutSize    [dbu $strap_width]
+    $params setYCutSize    [dbu 0.024]
+    $params setYBottomEnclosure [dbu 0.024]
+    $params setNumCutRows  1
+    $params setNumCutCols  1
+    $landing setViaParams $params
+
+    set outlines {}
+    foreach master $masters {
+        foreach inst [find_instances $master] {
+            lappend outlines [$inst getBBox]
+        }
+    }
+
+    set redrawn 0
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            set generated {}
+            foreach box [$wire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+                if {[[[$box getBlockVia] getBottomLayer] getName] ne "M4"} continue
+                lassign [$box getViaXY] x y
+                foreach outline $outlines {
+                    if {$x > [$outline xMin] && $x < [$outline xMax] &&
+                        $y > [$outline yMin] && $y < [$outline yMax]} {
+                        lappend generated $box
+                        break
+                    }
+                }
+            }
+            foreach box $generated {
+                lassign [$box getViaXY] x y
+                odb::dbSBox_create $wire $landing $x $y [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                incr redrawn
+            }
+        }
+    }
+    if {$redrawn == 0} {
+        error "no grid via found on the SRAM pins"
+    }
+    puts "SRAM via landings redrawn: $redrawn"
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

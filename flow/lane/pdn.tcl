@@ -40,6 +40,11 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# SRAM via landings
+# ----------------------------------------------------------------------------
+redraw_sram_landings $lane_srams $m5_width
+
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
