@@ -37,21 +37,30 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # Boundary budgets
 # ----------------------------------------------------------------------------
-# Every lane port is registered on both sides of the boundary. The top side
-# takes 377 ps (40% of the period) of each path, the lane keeps the rest.
-# The top side also guarantees 50 ps of hold on lane inputs, so that hold
-# buffers stay in the top's strips.
+# Every lane port but scan is registered on both sides of the boundary. The
+# top side takes 377 ps (40% of the period) of each path, the lane keeps the
+# rest. The top guarantees 10 ps of hold at every lane input. A check on the
+# routed top holds the top to these figures.
+#
+# The scan ports run straight to the top's scan ports, which take 283 ps
+# outside the top, and the top's route to the lane pins takes up to about
+# 370 ps at SS. Scan inputs therefore take 680 ps and scan outputs 640 ps,
+# and the lane keeps 233 and 273 ps for the pin and its flop.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set top_side      377
-set top_side_hold  50
+set top_side          377
+set top_side_scan_in  680
+set top_side_scan_out 640
+set top_side_hold      10
 
 # Reset pipeline and scan
-set_input_delay  {*}$outside -max $top_side      [get_ports {rst_n scan_in[*]}]
-set_input_delay  {*}$outside -min $top_side_hold [get_ports {rst_n scan_in[*]}]
-set_output_delay {*}$outside -max $top_side      [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0              [get_ports scan_out[*]]
+set_input_delay  {*}$outside -max $top_side          [get_ports rst_n]
+set_input_delay  {*}$outside -min $top_side_hold     [get_ports rst_n]
+set_input_delay  {*}$outside -max $top_side_scan_in  [get_ports scan_in[*]]
+set_input_delay  {*}$outside -min $top_side_hold     [get_ports scan_in[*]]
+set_output_delay {*}$outside -max $top_side_scan_out [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0                  [get_ports scan_out[*]]
 
 # Sample beats from the distributor
 set_input_delay  {*}$outside -max $top_side      [get_ports {in_valid in_first in_data[*] in_mv[*]}]

@@ -37,19 +37,23 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # Boundary budgets
 # ----------------------------------------------------------------------------
-# In shift every port gets 30% of the period outside, as at the top. The
-# top side guarantees the same 50 ps of hold on lane inputs as in the
-# functional mode.
+# In shift every port gets 30% of the period outside, as at the top, and
+# the top guarantees the same 10 ps of hold at every lane input as in the
+# functional mode. The scan ports add the top's route from its own scan
+# ports, up to about 370 ps at SS, to the top's 3,000 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set top_side     3000
-set top_side_hold  50
+set top_side      3000
+set top_side_scan 3700
+set top_side_hold   10
 
 # Reset pipeline and scan
-set_input_delay  {*}$outside -max $top_side      [get_ports {rst_n scan_in[*]}]
-set_input_delay  {*}$outside -min $top_side_hold [get_ports {rst_n scan_in[*]}]
-set_output_delay {*}$outside -max $top_side      [get_ports scan_out[*]]
+set_input_delay  {*}$outside -max $top_side      [get_ports rst_n]
+set_input_delay  {*}$outside -min $top_side_hold [get_ports rst_n]
+set_input_delay  {*}$outside -max $top_side_scan [get_ports scan_in[*]]
+set_input_delay  {*}$outside -min $top_side_hold [get_ports scan_in[*]]
+set_output_delay {*}$outside -max $top_side_scan [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0              [get_ports scan_out[*]]
 
 # Sample beats from the distributor

@@ -302,6 +302,20 @@ wide. Those stacks therefore take two bars at a pitch of 340 nm (52 nm
 apart, on a 628 nm M7 pad) and three rows at 114 nm. Run 35 had three bars
 34 nm apart, which DRC found as 572 V6.S.1-2-3 and 113 M7.W.2 markers.
 
+At both levels the M5 straps join the SRAMs' supply pins, M4 bars 96 nm
+tall across each macro. The via generator fills the whole height of the pin
+with M4, and rule M4.W.3 forbids a vertical width that is an even multiple
+of the 24 nm minimum. The flow therefore draws these vias again after the
+grid is built, with one V4 cut of 216 x 24 nm (as wide as the strap) and
+24 nm of M4 above and below it. The landing is 216 x 72 nm and lies 12 nm
+inside either edge of the pin. Two cut rows would need at least 81 nm and
+fit no legal height under 96 nm. A lane has 924 such crossings, 330 on each
+net of the candidate SRAM and 132 on each net of the sample SRAM, so one
+cut carries about 24 uA of the 2 mW that the specification takes for an
+SRAM. Run 42's lane GDS held the 96 nm landings, and the top's DRC found
+216 M4.W.3 markers in them. The lane's DRC did not, because it reads each
+landing together with the SRAM's pin that it lies on.
+
 4.1 Top grid and bumps
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -517,18 +531,31 @@ Top side, 40% of the period                          377
 
 The lane keeps the other 536 ps for a path that holds one register and at
 most a buffer, so the lane's budget is easy by design and the top's carries
-the margin. Hold delay goes on the top side: the lane's inputs are given a
-minimum delay of 50 ps, which the top guarantees with its strip registers
-and hold buffers, so that the lane needs no hold buffers at its ports. The
-lane's budgets are given in the table below.
+the margin. The lane's inputs are given a minimum delay of 10 ps, the hold
+that the top guarantees from the lane's budget reference. Run 39 found the
+earliest input of the routed top at 30.8 ps at FF, where 50 ps had been
+assumed, so the guarantee was lowered to what the top delivers with about
+20 ps in hand, and the lane repairs the rest of its input hold itself,
+with hold buffers ahead of its input registers. The scan ports are wired
+straight to the top's scan ports, which take 283 ps outside the top (3,000
+ps in the shift mode), and the top's route from them to a lane pin takes up
+to about 370 ps at SS. The lane's scan ports are therefore given the top's
+port budget plus 400 ps (scan inputs) and 360 ps (scan outputs) in the
+functional mode, and plus 700 ps in the shift mode. ``make
+check-lane-budgets`` measures the top's side of every lane pin on the
+routed top against these budgets (section 9). The lane's budgets are
+given in the table below.
 
 =================================================  ===========  ===========
 Ports                                              Max delay    Min delay
 =================================================  ===========  ===========
-Inputs: in_*, lim_*, cfg_thresh, out_ready,        377          50
-hdr_ready, rst_n, scan_in
-Outputs: in_ready, out_*, hdr_*, scan_out          377          0
-Shift mode, every port                             3,000        50 (inputs)
+Inputs: in_*, lim_*, cfg_thresh, out_ready,        377          10
+hdr_ready, rst_n
+Outputs: in_ready, out_*, hdr_*                    377          0
+scan_in, functional mode                           680          10
+scan_out, functional mode                          640          0
+Shift mode, every port but scan                    3,000        10 (inputs)
+Shift mode, scan_in and scan_out                   3,700        10 (inputs)
 =================================================  ===========  ===========
 
 ``scan_en`` is held at 0 in the functional mode and 1 in the shift mode. The
@@ -696,6 +723,22 @@ chains          every chain runs from its scan_in to its scan_out, every
 Each run also breaks a copy of the design in five ways (a turned SRAM or
 lane, a pin moved to the west edge, a cut chain, a cell in a halo, a supply
 strap on M7) and fails unless each of those checks fails on it.
+
+``make check-lane-budgets`` (``scripts/targets/lane_budgets.tcl``, part of
+``make signoff``) times the routed top with the lane's timing view of each
+corner, one session a mode and corner at SS and FF, with the parasitics
+that sign-off extracted. The lane's budget reference is the lane's clock
+pin plus the mean register latency that the lane publishes, early and late
+with the lane's own derates. For every lane pin that the lane's constraints
+budget, the check takes the latest and earliest arrival at an input from a
+top register or port, and the top's required time at an output for paths
+to a top register or port. It fails where an input arrives later than the
+lane's share or earlier than the hold guarantee, where the top needs more
+than the share after an output, where a budgeted pin has no path, and on
+any line of the lane's constraints that it cannot read. The clock, scan
+enable and ``out_last``, which the top does not read, are not measured. A
+copy of the lane's constraints with a share of 40 ps is its bad input in
+``make check-targets-bad``.
 
 10 Lane results
 ---------------

@@ -27,7 +27,7 @@ sdc  = ["constraints/rfc_lane.shift.sdc"]
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.05, 0.377]
+input_ns  = [0.01, 0.377]
 output_ns = [0.0, 0.377]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
@@ -35,7 +35,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.05, 3.0]
+input_ns  = [0.01, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0

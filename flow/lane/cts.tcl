@@ -22,9 +22,9 @@ run_hook cts
 # ----------------------------------------------------------------------------
 # The tree builds these latencies as skew. The SRAM clock pins come early to
 # cover the SRAMs' 50 ps hold, which applies unchanged at FF. The top
-# guarantees 50 ps of hold at the lane's inputs from the mean arrival, and
-# the derates alone take about 25 ps of it at SS, so the input registers
-# come a little early too and need no hold buffer in the lane.
+# guarantees only 10 ps of hold at the lane's inputs from the mean arrival,
+# so the input registers come a little early too, and hold repair pads the
+# rest of each input path inside the lane.
 set inputs {}
 foreach bterm [[block_of_design] getBTerms] {
     if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk scan_en}} {

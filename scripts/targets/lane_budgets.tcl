@@ -8,11 +8,10 @@ array set corner_tag {slow SS fast FF}
 set limit 0.0
 set worst_count 10
 
-# Lane pins that the lane SDC does not budget or that no top register
-# reaches: the clock, scan enable (a constant in both modes), the scan
-# chains, which are wired straight to the top's own scan ports and timed
-# against their budgets, and out_last, which the top does not read.
-set unmeasured_pins {clk scan_en scan_in[*] scan_out[*] out_last}
+# Lane pins that the lane SDC does not budget or that nothing on the top
+# reaches: the clock, scan enable (a constant in both modes) and out_last,
+# which the top does not read.
+set unmeasured_pins {clk scan_en out_last}
 
 # ----------------------------------------------------------------------------
 # Published budgets
@@ -214,7 +213,9 @@ proc to_ps {seconds} {
     return [sta::time_sta_ui $seconds]
 }
 
-# Registers and SRAMs of the top, without the lanes
+# Registers and SRAMs of the top, without the lanes, and its ports other
+# than the clock. The lanes' scan pins run straight to the top's scan
+# ports, so those paths start or end at a port, with its external delay.
 proc top_registers {} {
     set found {}
     foreach cell [all_registers -cells] {
@@ -225,7 +226,7 @@ proc top_registers {} {
     if {![llength $found]} {
         error "the top has no register"
     }
-    return $found
+    return [concat $found [all_inputs -no_clocks] [all_outputs]]
 }
 
 proc keep_worst {found key side figure other} {
@@ -238,7 +239,7 @@ proc keep_worst {found key side figure other} {
 }
 
 # Latest (max) or earliest (min) data arrival at each lane input pin from
-# a top register, with its startpoint
+# a top register or port, with its startpoint
 proc input_arrivals {pins registers side} {
     set found {}
     foreach edge {rise fall} {
@@ -251,7 +252,7 @@ proc input_arrivals {pins registers side} {
     return $found
 }
 
-# The top's required time at a lane output pin for paths to top registers,
+# The top's required time at a lane output pin for paths to top registers or ports,
 # with the endpoint: the earliest for setup (max), the latest for hold
 proc output_required {pin registers side} {
     set name [get_full_name $pin]
@@ -304,7 +305,7 @@ proc boundary_rows {lane budgets reference registers} {
                     lappend ::skipped_pins $port
                     continue
                 }
-                error "no path from [get_full_name $pin] to a top register"
+                error "no path from [get_full_name $pin] to a top register or port"
             }
             lassign [dict get $setup [get_full_name $pin]] required endpoint
             set used [expr {$early + $period - $required}]
@@ -325,7 +326,7 @@ proc boundary_rows {lane budgets reference registers} {
                 lappend ::skipped_pins $port
                 continue
             }
-            error "no path from a top register to $name"
+            error "no path from a top register or port to $name"
         }
         lassign [dict get $latest $name] arrival startpoint
         set used [expr {$arrival - $late}]
@@ -439,7 +440,7 @@ if {[catch {
         puts $report [format [join $widths] {*}$fields]
     }
     puts $report ""
-    puts $report "Pins not measured, without a budget or without a path to or from a top register"
+    puts $report "Pins not measured, without a budget or without a path to or from a top register or port"
     foreach pattern $unmeasured_pins {
         set count 0
         foreach port $skipped_pins {
