@@ -536,7 +536,10 @@ that the top guarantees from the lane's budget reference. Run 39 found the
 earliest input of the routed top at 30.8 ps at FF, where 50 ps had been
 assumed, so the guarantee was lowered to what the top delivers with about
 20 ps in hand, and the lane repairs the rest of its input hold itself,
-with hold buffers ahead of its input registers. The scan ports are wired
+with hold buffers ahead of its input registers. In turn the lane holds
+every output until 20 ps after the reference (a minimum output delay of
+-20 ps), because the top's registers at the lane's outputs stand next to
+the pins and need a few picoseconds of hold there. The scan ports are wired
 straight to the top's scan ports, which take 283 ps outside the top (3,000
 ps in the shift mode), and the top's route from them to a lane pin takes up
 to about 370 ps at SS. The lane's scan ports are therefore given the top's
@@ -551,11 +554,11 @@ Ports                                              Max delay    Min delay
 =================================================  ===========  ===========
 Inputs: in_*, lim_*, cfg_thresh, out_ready,        377          10
 hdr_ready, rst_n
-Outputs: in_ready, out_*, hdr_*                    377          0
+Outputs: in_ready, out_*, hdr_*                    377          -20
 scan_in, functional mode                           680          10
-scan_out, functional mode                          640          0
-Shift mode, every port but scan                    3,000        10 (inputs)
-Shift mode, scan_in and scan_out                   3,700        10 (inputs)
+scan_out, functional mode                          640          -20
+Shift mode, every port but scan                    3,000        10, -20
+Shift mode, scan_in and scan_out                   3,700        10, -20
 =================================================  ===========  ===========
 
 ``scan_en`` is held at 0 in the functional mode and 1 in the shift mode. The

@@ -61,12 +61,14 @@ proc lane_budgets {sdc} {
             if {[regexp {^\{(.*)\}$} $patterns -> inner]} {
                 set patterns $inner
             }
-            if {[string index $value 0] eq "\$"} {
-                set variable [string range $value 1 end]
+            if {[regexp {^(-?)\$(\w+)$} $value -> sign variable]} {
                 if {![dict exists $values $variable]} {
                     error "$sdc: $variable is used before it is set"
                 }
                 set value [dict get $values $variable]
+                if {$sign eq "-"} {
+                    set value [expr {-$value}]
+                }
             } elseif {![string is double -strict $value]} {
                 error "$sdc: cannot read the delay of '$line'"
             }
