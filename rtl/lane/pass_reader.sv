@@ -206,4 +206,11 @@ module pass_reader #(
   endproperty
   assert property (word_buffer_room);
 
+  // The first unit of a pass is loaded in the cycle of pass_go
+  property first_unit_at_go;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
+      pass_go |-> unit_ready;
+  endproperty
+  assert property (first_unit_at_go);
+
 endmodule
