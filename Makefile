@@ -115,7 +115,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff signoff-lane signoff-top
-SIGNOFF_CHECKS := check-targets check-reset check-scan check-bumps flat-paths
+SIGNOFF_CHECKS := check-targets check-reset check-scan check-bumps check-mutant-proofs flat-paths
 
 # Every part runs even where an earlier one fails, and the target fails at
 # the end if any did.

@@ -179,7 +179,7 @@ can catch them. A lane change holds for every lane, since the lanes are
 identical. A change that a run does catch is not listed.
 
 Each change is given in the table below with the reason why no input
-reaches it.
+reaches it. The conditions C1 to C5 and the proofs are given in 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -196,31 +196,31 @@ reaches it.
        The enable saves power alone.
    * - rtl/top/block_writer.sv:66
      - ``por_rst_n`` held high in ``rst_n && por_rst_n``
-     - rst_n is unit_rst_n here, which the reset pipeline clears on every
-       edge at which por_stage_n is low. por_rst_n is por_stage_n one edge
-       later, so unit_rst_n is low whenever por_rst_n is low, and the
-       product equals unit_rst_n.
+     - rst_n is unit_rst_n here, which is low whenever por_rst_n is low
+       (C1), so the product equals rst_n. Proved equal to the RTL under C1.
    * - rtl/lane/pass_reader.sv:158
      - ``pass_go`` held low as the condition of ``units_left <= 9'(UNITS)``
      - The load matters only where no unit is loaded in the cycle of
-       pass_go, because unit_load writes units_left in the same cycle. At one
-       sample a cycle a unit needs one buffered word. A pass starts only when
-       its step is known, at least 31 cycles after the first word of its
-       block was written, and the reader buffers that word as soon as the
-       previous pass has freed a place, so a word is buffered whenever
-       pass_go is high.
+       pass_go, because unit_load writes units_left in the same cycle. A
+       pass starts with its first unit ready in the word buffer (C4), so a
+       unit is always loaded then. Proved equal to the RTL under C4, which
+       the testbench checks and no proof covers.
    * - rtl/lane/lossy_path.sv:206
      - reset of ``s2_valid`` lost
-     - s2_valid then follows s1_valid in reset too. s1_valid is reset, and a
-       lane reset lasts at least two cycles, because reset_hold outlasts the
-       synchronized rst_n by one cycle, so s2_valid is low when the reset
-       ends. In reset it can only update the reconstruction history, which
-       every pass writes before it reads it.
+     - s2_valid then follows s1_valid in reset too. s1_valid is reset and a
+       lane reset lasts two edges or more (C2), so s2_valid is low when the
+       reset ends. In reset it can shift one more sample into the
+       reconstruction history. A valid unit reads the history only at taps
+       among the earlier samples of its own component, and all of these are
+       written after the reset (C5). Still argued, because the equivalence
+       proof gave no answer (2.1). That the stage-2 and stage-3 logic reads
+       no other tap is taken from the RTL.
    * - rtl/lane/bit_packer.sv:53
      - reset of ``c1_valid`` lost
-     - c1_valid then follows in_valid in reset too. in_valid is reset, and
-       c1_valid drives only c2_valid, which is reset as well. After a reset
-       of at least two cycles both are low.
+     - c1_valid then follows in_valid in reset too. in_valid is low after
+       a reset edge (C3), and c1_valid drives only c2_valid, which is reset
+       as well. A lane reset lasts two edges or more (C2), so both are low
+       when it ends. Proved equal to the RTL under C2 and C3.
    * - rtl/lane/edge_estimator.sv:385
      - ``step_take`` held low as the condition that clears ``limit_seen``
      - limit_seen then stays set after a step is taken. The limit of every
@@ -228,10 +228,115 @@ reaches it.
        limit_before_last_luma), and its step is known only after that beat,
        so limit_seen is set again before it is read.
 
-The conditions that the reasons for pass_reader.sv, block_writer.sv and
-the lane reset rely on were checked in simulation on every run of the
-testbench and held there. That shows them for these runs and does not prove
-them.
+2.1 Proofs
+~~~~~~~~~~
+
+The block writer, pass reader, lossy path and bit packer changes were put
+to an equivalence proof (tests/formal). A script copies the unit from the
+RTL at run time and makes the one change in the copy. The original and the
+copy start in one state, any state at all, take the same inputs and must
+give the same value at every output in every cycle. Units that the change
+cannot reach are cut out: their inputs are compared between the two
+designs, and their outputs are shared. The lossy path is compared inside the
+lane coder, with the packer that reads it, because in reset its outputs can
+change while they are not valid. The pass reader's clock gates are modelled
+as a latch and an AND gate, with both clock edges.
+
+``make check-mutant-proofs`` runs the proofs that succeed and the proofs of
+their conditions, in about a minute on one core. A proof that fails or
+gives no answer within 10 minutes fails the check. Without C2 the bit
+packer's proof ends in a counterexample, in which a reset of one edge lets
+c1_valid through and the copy reports a pass end that the RTL does not
+(``make check-targets-bad``).
+
+Each proof holds under conditions that the rest of the design meets. They
+are listed in the table below with the units that hold them and how they
+are shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 26 32
+
+   * - ID
+     - Condition
+     - Held by
+     - Shown by
+   * - C1
+     - The block writer's rst_n is low in every cycle in which its
+       por_rst_n is low.
+     - reset_control, whose unit_rst_n and por_rst_n the top connects to
+       the writer
+     - proved on breda_rfc with every unit but the reset pipeline cut out
+   * - C2
+     - Whenever a lane's coder_rst_n or front_rst_n falls, it stays low
+       for two edges or more.
+     - reset_control (reset_hold), the strip register lane_rst_n and the
+       lane's two reset registers
+     - proved on breda_rfc with every unit but the reset pipeline cut out
+   * - C3
+     - The out_valid of both coding paths is low in the cycle after a
+       reset edge.
+     - lossless_path and lossy_path
+     - proved on lane_coder with the packers, write FIFO, candidate SRAM
+       and header cut out
+   * - C4
+     - pass_go is high only in cycles in which the first unit of the pass
+       is ready in the word buffer.
+     - lane_control, sample_buffer, sample_ram, edge_estimator and
+       pass_reader
+     - assertion first_unit_at_go in pass_reader.sv, checked in every
+       testbench run. Two proofs on rfc_lane with the coder cut out, the
+       second under the lane's beat rules (first_beat_after_ready,
+       block_starts_aligned), gave no answer in 40 minutes each.
+   * - C5
+     - Every valid unit of the lossy path has every earlier sample of its
+       own component in the history written since the last coder reset.
+     - the position counters of lane_coder and the lossy path's pipeline
+     - proved by induction on lane_coder, with the lossless path cut out
+       as well
+
+C1 holds from the first clock edge after power-up and C2 from the sixth,
+whatever the flops hold at power-up. Both hold from the first edge when every
+flop starts at zero, as the mutants check starts its own proofs. A power-up
+from any other state is not covered in its first five edges. The testbench
+judges C4, as every assertion, once the lane's reset has been low on four
+edges in a row.
+
+The proofs gave the results in the table below, each on one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 12 24
+
+   * - Change
+     - Method
+     - Conditions
+     - Result
+   * - block_writer.sv:66
+     - property-directed reachability, with the burst stager, header
+       stager and AXI master cut out
+     - C1
+     - proved in 27 s
+   * - pass_reader.sv:158
+     - property-directed reachability, with both clock edges
+     - C4
+     - proved in 10 s
+   * - lossy_path.sv:206
+     - induction in two steps on the lane coder, with lemmas that bound
+       the history read by each unit's position
+     - C2
+     - no answer in 30 minutes
+   * - bit_packer.sv:53
+     - property-directed reachability
+     - C2, C3
+     - proved in 15 s
+
+The block writer and bit packer changes are thereby proved for every input
+that the design gives them. The pass reader change rests on C4, which the
+testbench checks and no proof covers. The lossy path change stays argued.
+Its lemmas hold in the base case, but the induction step over both copies of
+the datapath gave no answer, and no test can catch a change that leaves
+every port unchanged.
 
 The reason once given here for ``queue_count == 3'd0`` held true in
 ``load_from_ram`` (rtl/lane/select_header.sv:192) was wrong, because the

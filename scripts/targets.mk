@@ -67,7 +67,7 @@ RESET_CHECKS       := check-reset-running check-reset-stopped
         check-skew check-hold-buffer-share check-slvt-share check-ir-sum \
         check-flat-timing $(FLAT_TIMING_CHECKS) flat-paths check-reset $(RESET_CHECKS) check-targets-bad \
         check-scan check-scan-lane check-scan-top check-sram-pin-vias \
-        check-lane-budgets $(LANE_BUDGET_CHECKS)
+        check-lane-budgets $(LANE_BUDGET_CHECKS) check-mutant-proofs
 
 check-targets: check-lane-utilization check-channel-width check-insertion-delay check-skew \
                check-hold-buffer-share check-slvt-share check-ir-sum check-flat-timing check-reset \
@@ -231,6 +231,20 @@ check-scan-top: $(SCAN_MODELS)
 	    && $(SIM_NETLIST) -f tests/scan/scan_top_tb.f $(addprefix -v ,$(SCAN_MODELS)) \
 	    --top scan_top_tb +chains=$(SCAN)/top_chains.txt $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)))
 
+# ----------------------------------------------------------------------------
+# Mutants that no input reaches
+# ----------------------------------------------------------------------------
+# Each such mutant of the design review is proved equal to the RTL under
+# conditions that the rest of the design holds, and each condition is proved
+# on the units that produce it. A proof that fails or gives no answer within
+# its limit fails the check.
+MUTANT_PROOFS         := $(BUILD)/mutant_proofs
+MUTANT_PROOF          := tests/formal/mutant_proof.py
+
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	$(call run_check,mutant_proofs,$(MUTANT_PROOF) --out $(MUTANT_PROOFS))
+
 check-targets-bad: $(SCAN_MODELS)
 
 # ============================================================================
@@ -246,7 +260,9 @@ check-targets-bad: $(SCAN_MODELS)
 # with the lengths of the unchanged netlist, which are the report's.
 # The lane budgets are read from a copy of the lane's functional constraints
 # whose top-side share is cut below the clock-to-output time of the strip
-# registers at SS (BAD_SHARE, in ps).
+# registers at SS (BAD_SHARE, in ps). The bit packer's mutant proof runs
+# without the condition that a lane reset lasts two edges, and must end in a
+# counterexample.
 BAD          := $(CHECKS)/bad
 BAD_SHARE    := 40
 RESET_FAULT  := $(BAD)/reset
@@ -308,3 +324,6 @@ check-targets-bad:
 	$(call expect_fail,scan_lane_stale,$(call SCAN_LANE_FLUSH,$(SCAN_BAD)/lane_move.v,$(SCAN_BAD)/lane_chains.txt))
 	tests/cases/targets/shifted_vias.py $(CHECK_LANE_GDS) $(BAD)/lane_shifted_vias.gds
 	$(call expect_fail,sram_pin_vias,$(SRAM_PIN_VIAS) --gds $(BAD)/lane_shifted_vias.gds)
+	$(call expect_fail,mutant_proofs,$(MUTANT_PROOF) --out $(BAD)/mutant_proofs --drop reset_length \
+	    mutant_bit_packer_53)
+	grep -q '^CHECK mutant_bit_packer_53 FAIL counterexample' $(BAD)/mutant_proofs.log

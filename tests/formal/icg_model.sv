@@ -1,0 +1,22 @@
+// ============================================================================
+// icg_model.sv : latch and AND model of the kit's clock gate cell
+// ============================================================================
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable;
+
+endmodule
