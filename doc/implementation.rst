@@ -86,7 +86,8 @@ The lane is synthesized at one sample a lane cycle, the setting that the
 sizing runs chose (run 03 in ``runs/``), with clock gates of at most 64
 registers each (run 10). The netlist and the outline that follows from it
 are given in the table below, from the synthesis and floorplan reports of
-run 38. Run 42 rebuilt the same lane, with equal layouts at every stage.
+run 38. Runs 42 and 43 synthesized the same netlist and drew the same
+floorplan.
 
 =============================================  ==================
 Figure                                         Value
@@ -115,9 +116,9 @@ um2 of cells.
 The SRAMs, the 2 um between them and their 2 um halos take 1,199 um2 of the
 8,480 um2 core, so the rows hold 7,280 um2. The tap cells placed are 1,257
 (36.7 um2), fewer than the estimate, because rows are cut around the SRAMs,
-so the floorplan starts the lane at 55.7% of its core. Layout then adds 208
-um2 of cells (5.6%, section 2.6), and the final lane stands at 58.2%, with
-its cells and taps on 54% of its rows.
+so the floorplan starts the lane at 55.7% of its core. Layout then adds 277
+um2 of cells (7.5%, section 2.6), and the final lane stands at 59.0%, with
+its cells and taps on 55% of its rows.
 
 2.3 Top outline
 ~~~~~~~~~~~~~~~
@@ -135,7 +136,7 @@ East strip (lane ports)           16.0
 Spine                             85.16
 ================================  =======
 
-Each strip holds the top-side registers of the two lanes beside it, 539 for
+Each strip holds the top-side registers of the two lanes beside it, 637 for
 each lane, and carries their buses north and south. The centre channel holds
 drift control between the map pins and continues south between the burst
 and header SRAMs, where the stagers and the AXI master sit. The die width is
@@ -147,8 +148,8 @@ against the specification's goal of at most 57,400 um2.
 The maps, the stagers and the strips set the spine, not the top's cells.
 Once the lanes, the four spine SRAMs (8,681 um2) and their 2 um halos are
 cut out, the spine and the two channels between the lanes hold 8,684 um2 of
-rows. The top's cells grow from 3,354 um2 after the scan swap to 4,451 um2
-in layout (section 2.6, run 42), and with 147 um2 of taps they fill 53% of
+rows. The top's cells grow from 3,536 um2 after the scan swap to 4,668 um2
+in layout (section 2.6, run 43), and with 147 um2 of taps they fill 55% of
 those rows.
 
 2.4 SRAMs
@@ -185,7 +186,7 @@ runs along it.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tables below are written by ``make cell-table``
-(``scripts/cell_table.tcl``) from the stage databases of run 42.
+(``scripts/cell_table.tcl``) from the stage databases of run 43.
 
 .. include:: cell_table.rst
 
@@ -195,27 +196,29 @@ with 681 full adders, and the lossy path (21%) forms five candidates a unit
 ahead of its loop (specification section 7.2). Registers are 30% of the
 cells and 54% of their area, and the two write FIFOs hold two fifths of them
 (the packer FIFO 1,213, the sample FIFO in ``u_buffer`` 1,181). Layout adds
-1,796 cells (8.9%), mostly buffers: 758 from timing-driven placement, 436 in
-the clock tree, 308 at the ports and 273 for hold.
+2,634 cells (13.1%), mostly buffers: 1,188 for hold, 670 from timing-driven
+placement, 403 in the clock tree and 308 at the ports. The hold buffers grew
+from 273 in run 42, mainly with the hold budgets at the ports (section 6.2),
+which the lane now meets itself. They were not counted by path.
 
-The top's netlist is mostly registers, 5,511 of them, 2,156 in the four lane
+The top's netlist is mostly registers, 5,903 of them, 2,548 in the four lane
 strips. The top infers no clock gates, so every register that holds its
 value has a multiplexer (AO32) in front of it, and the kit's flops have only
 an inverted output, which most registers drive through an inverter. The
-strips are therefore 32% of the top's cells, although they only register
-the lane ports. Layout then adds 12,626 cells (62%): 4,037 buffers from
-timing-driven placement and setup repair, 5,579 slew and load buffers from
+strips are therefore 34% of the top's cells, although they only register
+the lane ports. Layout then adds 12,807 cells (61%): 3,758 buffers from
+timing-driven placement and setup repair, 6,176 slew and load buffers from
 the repair on the global routes, most of them on nets that run over the
-spine SRAMs and the lanes, 2,103 hold buffers, many of them at the inputs of
-the spine SRAMs whose typical-only views keep 50 ps of hold at FF, 273 port
-buffers and 515 clock cells. The 4 lane and 15 top cells without a unit drive constant outputs:
-the ``scan_out`` ports that the RTL ties low ahead of the scan stitching,
-and the fixed AXI fields.
+spine SRAMs and the lanes, 1,961 hold buffers, many of them at the inputs of
+the spine SRAMs whose typical-only views keep 50 ps of hold at FF, 283 port
+buffers and 507 clock cells. The 4 lane and 15 top cells without a unit
+drive constant outputs: the ``scan_out`` ports that the RTL ties low ahead
+of the scan stitching, and the fixed AXI fields.
 
 The planned size of each level follows from these tables. A lane is about
-20,100 cells at synthesis and 22,000 as placed, 3,900 um2 of cells. The top
-is about 20,400 cells at synthesis and 33,000 as placed, 4,450 um2 of cells.
-The four lanes and the top are about 121,000 cells as placed.
+20,100 cells at synthesis and 22,800 as placed, 4,000 um2 of cells. The top
+is about 21,000 cells at synthesis and 33,800 as placed, 4,670 um2 of cells.
+The four lanes and the top are about 125,000 cells as placed.
 
 3 Pin plan
 ----------
@@ -421,7 +424,7 @@ The tree stage balances on placement estimates, which put the trunk about
 40 ps later than extraction does. The ECO stage therefore balances the
 groups again on extracted parasitics, adding or removing delay cells.
 
-The tree stage fails unless each lane's clock pin and each of the 539
+The tree stage fails unless each lane's clock pin and each of the 637
 strip registers that face it are clocked through that lane's branch
 buffer, and the final stage checks the same again. After the tree, the top's own four
 scan chains are stitched again in order of their registers' clock groups,
@@ -451,11 +454,10 @@ targets that the builder builds as skew:
   every corner. The advance shrinks with the tree's delay, to 24 ps at TT and
   18 ps at FF.
 - The registers that capture an input port are asked for 10 ps at SS and
-  come 9 ps ahead. The top guarantees 50 ps of hold at the lane's inputs
-  from the mean arrival, and the derates alone take about 24 ps of it at
-  SS, so these registers need no hold buffer in the lane. Registers that
-  also launch an output port keep their place, because their output hold
-  would suffer.
+  come 9 ps ahead. The top guarantees only 10 ps of hold at the lane's
+  inputs from the mean arrival (section 6.2), so hold repair pads the rest
+  of each input path inside the lane. Registers that also launch an output
+  port keep their place, because their output hold would suffer.
 
 After the tree the four scan chains are stitched again in the order of
 their registers' clock groups (the leaf net, or the net ahead of a clock
@@ -473,13 +475,13 @@ mean. The figures are given in the table below, in ps.
 ======  =============  ==============  =============  ==================
 Corner  Register mean  First register  Last register  Earliest SRAM pin
 ======  =============  ==============  =============  ==================
-SS      192.4          171.4           199.4          155.5
-TT      144.1          128.6           150.1          118.7
-FF      117.1          104.5           123.0          97.7
+SS      179.3          157.0           188.3          145.9
+TT      134.2          116.8           141.1          111.7
+FF      109.1          94.5            115.3          92.6
 ======  =============  ==============  =============  ==================
 
 Sign-off times the lane alone with a BUFx2 driving its clock pin, which
-slows the root's edge, so it reads a mean latency of 230.6 ps at SS.
+slows the root's edge, so it reads a mean latency of 222.9 ps at SS.
 
 6 Port budgets
 --------------
@@ -580,8 +582,8 @@ Level  Chains                      Ports             Flops off the chains
 =====  ==========================  ================  ========================
 lane   4, 1,521 or 1,522 flops     scan_in[3:0],     none
                                    scan_out[3:0]
-top    4 own, about 1,375 flops    scan_in[19:16],   the rst_n and por_n
-       each                        scan_out[19:16]   synchronizers (4 flops)
+top    4 own, 1,474 or 1,475       scan_in[19:16],   the rst_n and por_n
+       flops                       scan_out[19:16]   synchronizers (4 flops)
 top    16 of the lanes             scan_in[15:0],    
                                    scan_out[15:0]
 =====  ==========================  ================  ========================
@@ -746,44 +748,43 @@ copy of the lane's constraints with a share of 40 ps is its bad input in
 10 Lane results
 ---------------
 
-The routed lane at one sample a lane cycle gives the figures in the table
-below. Timing figures are sign-off's slack and clock checks on the final
-DEF with extracted wires, in the functional mode. Paths through the SRAMs
-rest on their typical-only views and are estimates. Cells and cell area
-leave out taps, fillers and decaps.
+The routed lane of run 43 at one sample a lane cycle gives the figures in
+the table below. Timing figures are sign-off's slack and clock checks on the
+final DEF with extracted wires, in the functional mode. Paths through the
+SRAMs rest on their typical-only views and are estimates. Cells and cell
+area leave out taps, fillers and decaps.
 
 ==============================  ======================  ==================
 Figure                          Lane                    Limit
 ==============================  ======================  ==================
-Cells                           21,928                  44,000
+Cells                           22,766                  44,000
 Registers                       6,087
-Cell area                       3,913.7 um2
+Cell area                       3,983.1 um2
 Lane die                        80.68 x 109.08 um
-Utilization, final              58%
-Setup slack, SS                 +41.0 ps                0
-Hold slack, FF                  +6.9 ps                 0
-Hold slack, SS and TT           +22.2 ps, +12.6 ps      0
-Hold buffers                    273, 0.52% of area      8% (flat)
-SLVT share of cells             10.1%                   32%
-Mean latency, SS, TT, FF        230.6, 167.7, 132.4 ps
-Clock skew at registers         26.9 ps
-Port registers from the mean    13.6 ps                 47.2 ps
-Clock slew at TT                34.4 ps                 60 ps
+Utilization, final              59%
+Setup slack, SS                 +43.4 ps                0
+Hold slack, FF                  +6.6 ps                 0
+Hold slack, SS and TT           +21.9 ps, +13.4 ps      0
+Hold buffers                    1,188, 2.26% of area    8% (flat)
+SLVT share of cells             10.9%                   32%
+Mean latency, SS, TT, FF        222.9, 160.4, 125.9 ps
+Clock skew at registers         29.6 ps
+Port registers from the mean    6.2 ps                  47.2 ps
+Clock slew at TT                31.5 ps                 60 ps
 Global route overflow           0
 Router violations               0
 Antenna violations              0
-Static drop, estimate           1.38%                   1.0%
+Static drop, VDD and VSS        0.195%, 0.200%          1.0%
 ==============================  ======================  ==================
 
-The drop is the router's own estimate at TT with 10% activity at the
-inputs and 2 mW for each SRAM, not sign-off's, which takes the workload's
-activity. Its worst place is a dense corner of adders above the sample SRAM
-(run 13 in ``runs/``).
+The static drop is sign-off's, from the lane's M6 pins at the workload's
+activity. The router's own drop estimate, which the layouts up to run 42
+quoted from run 13, was not run on this layout.
 
-The table comes from the lane's layout of run 13, which runs 14 to 42 kept
-unchanged. In the whole sign-offs of runs 38 and 42 every check of the
-lane passed, with 0.26% of static drop on VDD and 0.19% on VSS from the
-lane's M6 pins at the workload's activity, and 19.0 mW.
+Runs 14 to 42 kept the lane's layout of run 13. Run 43 built it again with
+the SRAM via landings of section 4 and the port budgets of section 6.2, and
+in its whole sign-off every check of the lane passed, with 19.0 mW at the
+workload.
 
 11 Top results
 --------------
@@ -826,36 +827,42 @@ two builds of the same netlist, on one path from the register port to the
 distributor. The drop estimate takes 30 mW for each lane, since the lanes'
 views carry no power.
 
-The top was rebuilt twice after run 34 (runs 35 and 36), and run 38 signed
-off the last layout whole. Run 40 rebuilt it once more, with the
+The top was rebuilt twice after run 34 (runs 35 and 36), and run 38 ran
+the whole sign-off on the last layout, which left the DRC row open. Run 40 rebuilt it once more, with the
 distributor's own copy of the row count and the port nets kept from repair,
-and run 42 signed it off whole for release 1.0. The figures of both runs
-are given in the table below, with the flat figures of the project's
-scripts on the same runs.
+and the whole sign-off of run 42 for release 1.0 left one DRC row open. Run
+43 built both levels again for release 1.1, with the SRAM via landings of
+section 4, a strip register at every lane output placed beside the lane pin,
+and the lane budgets of section 6.2, and both levels signed off in that one
+run. The figures of runs 42 and 43 are given in the table below, with the
+flat figures of the project's scripts on the same runs.
 
 ==========================================  ==============  ===============  ===============
-Figure                                      Limit           Run 38           Run 42
+Figure                                      Limit           Run 42           Run 43
 ==========================================  ==============  ===============  ===============
-Top cells (cell area)                                       32,532 (4,404)   33,003 (4,451)
-Setup slack at SS, top, sign-off            0               +43.7 ps         +33.5 ps
-Hold slack at FF, top, sign-off             0               +9.1 ps          +10.2 ps
-Top registers' skew, sign-off                               27.9 ps          24.5 ps
-Clock slew at TT, sign-off                  60 ps           24.8 ps          23.4 ps
-Setup slack at SS, flat (func)              0               +40.9 ps         +36.2 ps
+Top cells (cell area)                                       33,003 (4,451)   33,834 (4,668)
+Setup slack at SS, top, sign-off            0               +33.5 ps         +14.7 ps
+Hold slack at FF, top, sign-off             0               +10.2 ps         +9.5 ps
+Top registers' skew, sign-off                               24.5 ps          38.2 ps
+Clock slew at TT, sign-off                  60 ps           23.4 ps          23.0 ps
+Setup slack at SS, flat (func)              0               +36.2 ps         +14.3 ps
 Hold slack at FF, flat (func and shift)     0               +6.9 ps          +6.9 ps
-Insertion delay, flat, any register         595 ps          420.0 ps         418.6 ps
-Skew, flat                                  100 ps          75.3 ps          67.1 ps
-Hold buffers, flat share of cell area       8%              1.16%            1.25%
+Insertion delay, flat, any register         595 ps          418.6 ps         409.6 ps
+Skew, flat                                  100 ps          67.1 ps          72.5 ps
+Hold buffers, flat share of cell area       8%              1.25%            2.54%
 Static drop, sign-off, VDD and VSS          2.0%            1.64%, 1.44%     1.64%, 1.44%
-Power at TT, workload, whole design                         111.2 mW         111.4 mW
-DRC markers judged                          none            216 (open)       216 (open)
+Power at TT, workload, whole design                         111.4 mW         112.0 mW
+DRC markers judged                          none            216 (open)       0
 ==========================================  ==============  ===============  ===============
 
-The DRC markers lie inside the lanes' SRAMs and stand as a tool row in the
-pending list (runs 36 and 41). Every other check of the top passed. The
-worst setup path of run 42 is the register port's read decode behind
-``reg_addr``, within the port's 500 ps budget, and the distributor's row
-product has +50.9 ps from its own copy of the row count (run 40).
+Run 42's DRC markers lay in the M4 landings of the lane SRAMs' supply vias
+(section 4). Run 43 draws those landings 72 nm tall, no marker is left, and
+every check of both levels passed. The worst setup path of run 43 is still
+the register port behind ``reg_addr``, within the port's 500 ps budget. It
+ends at threshold registers behind the register port's program clock gate
+(``u_program_gate``), whose clock comes about 31 ps ahead of the budget
+reference. The distributor's row product has +57.6 ps from its own copy of
+the row count (run 40).
 
 12 Hand-off views
 -----------------
@@ -888,11 +895,10 @@ File                               Content
 The kit has one set of extraction rules, so the three parasitics files
 differ only in their headers and in the last digit of a few values. The
 lane's budgets are those of section 6.2 (377 ps of each path outside the
-lane, 50 ps of hold assumed at its inputs), and every lane instance shares
-them. The top does not deliver the 50 ps everywhere at FF, where a lane
-input gets as little as 30.8 ps from the lane's budget reference (run 39);
-the top's sign-off and flat timing time the boundary from the lane's views
-and netlist, not from the budgets.
+lane, 10 ps of hold guaranteed at its inputs, outputs held 20 ps past the
+reference), and every lane instance shares them. ``make
+check-lane-budgets`` measures the top's side of every lane pin against
+them on the routed top (section 9), and passed in run 43.
 
 ``build/handoff/flat`` holds the flat timing of both levels together, from
 the last ``make signoff``: for each mode at SS and FF the summary, the ten

@@ -18,15 +18,22 @@ in the scan shift mode. Its ports and their behaviour are given in
 BREDA-RFC Interface, section 1, and its floorplan, grid and clock plan in
 BREDA-RFC Implementation, sections 2 to 5.
 
-Every measured figure below comes from run 42, the whole sign-off of
-release 1.0 on a fresh clone of commit 2866bc2, and from the views that
-``make handoff`` wrote in that clone. The lane's layout is that of run 38.
-The top was rebuilt with the input distributor's own copy of the row count
-and with its port nets kept (run 40). The lane passed all 28 of its checks
-that apply. The top passed 28 checks and stands open on its DRC tool row
-alone (section 9, and README, section 3), and its throughput goal of one
-block every 96 cycles is met. The design as a whole is therefore not
-signed off.
+Every measured figure below comes from run 43, the whole sign-off of
+release 1.1, and from the views that ``make handoff`` then wrote in the same
+checkout. Run 43 built both levels from their RTL on a fresh clone of
+commit 6f65b24 with an empty build folder. Both levels were signed off in
+that one run. The lane passed all 28 of its checks that apply and the top
+all 29, the project's scripts in ``make signoff`` all passed, and the
+pending list is empty. The testbench measured one block every 96 cycles,
+and 398 cycles from the last input sample of a block to its first AXI
+write beat.
+
+Release 1.1 changes three things that the chip sees against release 1.0
+(run 42). The lane's grid draws new via landings on the SRAMs' supply pins
+(section 9). The lane's port budgets changed, and the top now holds to them
+(section 5.2). The strip ends every lane output at one register beside the
+lane's pins, which adds one cycle of latency (BREDA-RFC Specification,
+section 10).
 
 2 Views
 -------
@@ -61,7 +68,10 @@ File                                Levels     Content                          
 ``make handoff`` also copies the flat timing of the last ``make signoff``
 in the same checkout into ``build/handoff/flat``. The reports link both
 routed netlists with the parasitics that sign-off extracted and read the
-top's constraints, in both modes at SS and FF. The target times nothing
+top's constraints, in both modes at SS and FF. The port budgets count from
+the register that the top's own sign-off took as their reference, read
+from the constraints that sign-off wrote for the same mode and corner, and
+not from a mean over the registers of both levels. The target times nothing
 itself, and it stops when a report is missing. The files are listed in the
 table below, where MODE is func or shift and CORNER is slow or fast.
 
@@ -78,8 +88,20 @@ File                        Content                                          Wri
 ``SHA256SUMS``              hash of every file of the folder                 ``flow/handoff.mk``
 ==========================  ===============================================  ============================
 
+The worst slacks of the flat summaries of run 43 are given in the table
+below, in ps. No path has negative slack.
+
+=====  ======  =======  =====
+Mode   Corner  Setup    Hold
+=====  ======  =======  =====
+func   SS      +14.3    +23.0
+func   FF      +186.6   +6.9
+shift  SS      +855.7   +23.0
+shift  FF      +898.6   +6.9
+=====  ======  =======  =====
+
 The corners of the views are given in the table below, as the Liberty
-views of run 42 state them.
+views of run 43 state them.
 
 =======  ======  =======  ===========
 CORNER   Name    Supply   Temperature
@@ -89,17 +111,15 @@ typical  TT      0.70 V   25 C
 fast     FF      0.77 V   0 C
 =======  ======  =======  ===========
 
-The layouts of run 42 are identified by the hashes of their GDS files, of
+The layouts of run 43 are identified by the hashes of their GDS files, of
 which the first 16 digits are given in the table below. ``SHA256SUMS``
-holds the full hashes of every view. The lane's GDS differs from that of
-run 38 only in the dates that the merge writes into it, so its hash
-changed with an equal layout.
+holds the full hashes of every view.
 
 =========  ====================
-Level      GDS hash (run 42)
+Level      GDS hash (run 43)
 =========  ====================
-rfc_lane   ``1197f362b4977529``
-breda_rfc  ``88e0c79b98f02255``
+rfc_lane   ``1dcf44fb03010fbf``
+breda_rfc  ``cf6f1876bb6f06fa``
 =========  ====================
 
 3 Physical
@@ -110,7 +130,7 @@ breda_rfc  ``88e0c79b98f02255``
 
 The block is a rectangle with its four lanes flush with its west and east
 edges and the spine between them. Its outline and the places of the lanes
-are given in the table below, in um, as the routed DEF of run 42 gives
+are given in the table below, in um, as the routed DEF of run 43 gives
 them. A lane's place is the lower left corner of its outline as placed.
 
 =====================  ===========================  ===========
@@ -131,7 +151,7 @@ Channel between lanes  9.768 high on either side
 ~~~~~~~~
 
 The pins of each level are given in the table below, as the LEF views of
-run 42 place them. Spans are in um along the edge. The east lanes are
+run 43 place them. Spans are in um along the edge. The east lanes are
 mirrored, and every lane's pins face the spine.
 
 =========  =====  ====================================  =====  ===============  =====================
@@ -155,12 +175,12 @@ because the top has no horizontal signal layer over the lanes.
 
 The lane uses M1 to M6 alone, and its abstract blocks those layers over
 the whole lane. The top's use of the layers above is given in the table
-below, from the routed DEF of run 42.
+below, from the routed DEF of run 43.
 
 =====  ==========  ========================================================
 Layer  Direction   Use at the top
 =====  ==========  ========================================================
-M7     vertical    signals, 28,602.4 um of wire, the only signal layer over
+M7     vertical    signals, 28,612.4 um of wire, the only signal layer over
                    the lanes, and the landing pads of the stacked vias onto
                    the lanes' M6 supply pins. No supply strap.
 M8     horizontal  supply straps over the whole die (section 7.1). No
@@ -190,16 +210,16 @@ both routed netlists with sign-off's parasitics, at SS, and they count the
 driving BUFx2. The others are sign-off's clock check of the top.
 
 ==================================================  ========  ===============
-Figure                                              Limit     Run 42
+Figure                                              Limit     Run 43
 ==================================================  ========  ===============
-Insertion, ``clk`` pin to the latest sink, flat     595 ps    418.6 ps
-Insertion to the earliest sink (a lane SRAM), flat            351.5 ps
-Skew over the flat design                           100 ps    67.1 ps
-Mean arrival at the top's registers, SS, TT, FF               373.9, 279.7,
-                                                              225.5 ps
-Skew of the top's registers, SS                               24.5 ps
-Port registers from the mean arrival, SS            47.2 ps   16.0 ps
-Clock slew at the top's registers, TT               60 ps     23.4 ps
+Insertion, ``clk`` pin to the latest sink, flat     595 ps    409.6 ps
+Insertion to the earliest sink (a lane SRAM), flat            337.1 ps
+Skew over the flat design                           100 ps    72.5 ps
+Mean arrival at the top's registers, SS, TT, FF               356.1, 266.0,
+                                                              214.3 ps
+Skew of the top's registers, SS                               38.2 ps
+Port registers from the mean arrival, SS            47.2 ps   24.5 ps
+Clock slew at the top's registers, TT               60 ps     23.0 ps
 ==================================================  ========  ===============
 
 The Liberty views of the top carry the minimum and maximum clock tree
@@ -215,15 +235,15 @@ Each lane publishes the latency of its tree from its clock pin, measured
 with a sharp edge at the pin and extracted wires. The top balances its own
 clock groups to the latency at each lane's clock pin plus the lane's
 published register mean, at SS and at FF (BREDA-RFC Implementation,
-section 5.1). The published latency of run 42, equal to that of run 38,
-is given in the table below, in ps.
+section 5.1). The published latency of run 43 is given in the table
+below, in ps.
 
 ======  =============  ==============  =============  ==================
 Corner  Register mean  First register  Last register  Earliest SRAM pin
 ======  =============  ==============  =============  ==================
-SS      192.4          171.4           199.4          155.5
-TT      144.1          128.6           150.1          118.7
-FF      117.1          104.5           123.0          97.7
+SS      179.3          157.0           188.3          145.9
+TT      134.2          116.8           141.1          111.7
+FF      109.1          94.5            115.3          92.6
 ======  =============  ==============  =============  ==================
 
 The top's groups after the ECO stage's balance on extracted parasitics
@@ -232,12 +252,12 @@ pin, midway between early and late. A lane's row is its clock pin, which
 the published latency then follows.
 
 ================================  =================  =================
-Group                             SS (run 42)        FF (run 42)
+Group                             SS (run 43)        FF (run 43)
 ================================  =================  =================
-Lane clock pins, four             165.5 to 168.3     100.0 to 102.2
-Strip registers, four groups      374.9 to 387.9     218.7 to 225.1
-Spine registers                   375.0              214.7
-Spine SRAM clock pins             343.9              201.8
+Lane clock pins, four             164.3 to 170.7     99.5 to 104.3
+Strip registers, four groups      353.9 to 370.5     206.5 to 215.3
+Spine registers                   358.8              205.8
+Spine SRAM clock pins             338.0              197.8
 ================================  =================  =================
 
 4.3 SRAM early clock
@@ -249,9 +269,9 @@ ahead of their registers. In a lane the tree builder is asked for the SRAM
 pins 40 ps ahead of the register mean at SS, and the earliest SRAM pin of
 the published latency (section 4.2) shows where they ended. At the top the
 spine SRAMs' group is balanced to arrive 25 ps ahead of the other groups
-at SS. The
-earliest sink of the flat design is a lane SRAM's clock pin for this
-reason, and the flat skew of section 4.1 runs from it to a top register.
+at SS. The earliest sink of the flat design is a lane SRAM's clock pin for
+this reason, and the flat skew of section 4.1 runs from it to a top
+register.
 
 5 Port budgets
 --------------
@@ -264,19 +284,19 @@ sign-off limits hold them. Each input and output delay counts from the
 mean clock arrival at the block's registers, with a minimum of 0 outside,
 and the clock has 30 ps of setup and 8 ps of hold uncertainty and 5% OCV.
 The budgets outside the block in both modes, and the worst slack left
-inside the block in the functional mode from the budget files of run 42,
+inside the block in the functional mode from the budget files of run 43,
 are given in the table below in ps.
 
 =====================  ==========  ========  ===============  ===============
 Interface              Functional  Shift     Setup slack      Hold slack
                        outside     outside   inside, SS       inside, FF
-                                             (run 42)         (run 42)
+                                             (run 43)         (run 43)
 =====================  ==========  ========  ===============  ===============
-``smp_*``              380         3,000     +67.9            +19.7
-``axi_*``              470         3,000     +73.6            +11.7
-``reg_*``              500         3,000     +48.1            +20.5
-``scan_in/out``        283         3,000     +135.1           +29.2
-``rst_n``, ``por_n``   943         943       +853.8           not checked
+``smp_*``              380         3,000     +131.2           +20.4
+``axi_*``              470         3,000     +62.0            +18.1
+``reg_*``              500         3,000     +24.9            +6.7
+``scan_in/out``        283         3,000     +134.7           +40.3
+``rst_n``, ``por_n``   943         943       +860.3           not checked
 ``scan_en``            held at 0   held at   none             none
                                    1
 =====================  ==========  ========  ===============  ===============
@@ -292,43 +312,81 @@ included, against the same outside budgets.
 5.2 Lane
 ~~~~~~~~
 
-Every lane port is registered on both sides of the boundary. The top's
-side of each path takes 377 ps of the period, and the top guarantees
-50 ps of hold at the lane's inputs, so that the lane needs no hold
-buffers at its ports (BREDA-RFC Implementation, section 6.2). Every lane
-instance shares the same budgets. They are given in the table below in
-ps, with the worst slack left inside the lane from its budget files of
-run 42, which are equal to those of run 38.
+Every lane port but the scan ports is registered on both sides of the
+boundary. The strip ends every lane output at one register beside the
+lane's pins. The top's placement moves these registers, the gates between
+them and the pins, and the buffers and inverters ahead of each lane input
+to the lane's pins (2,045 cells in run 43). The top's side of each path
+takes 377 ps of the period. The top guarantees 10 ps of hold at the lane's
+inputs from the lane's budget reference, and the lane pads the rest of its
+input hold itself. The lane holds every output until 20 ps after the
+reference (a minimum output delay of -20 ps), because the strip's registers
+stand next to the pins. The scan ports run straight to the top's scan
+ports, so their budget is the top's scan budget plus the top's route
+(BREDA-RFC Implementation, section 6.2). Every lane instance shares the
+same budgets. They are given in the table below in ps, with the worst slack
+left inside the lane from its budget files of run 43.
 
-==================  =========  =========  ============  ============
-Ports               Max delay  Min delay  Setup slack   Hold slack
-                                          inside, SS    inside, FF
-                                          (run 42)      (run 42)
-==================  =========  =========  ============  ============
-Inputs              377        50         +356.7        +24.9
-Outputs             377        0          +295.4        +29.1
-Shift, inputs       3,000      50
-Shift, outputs      3,000      0
-==================  =========  =========  ============  ============
+==========================  =========  =========  ============  ============
+Ports                       Max delay  Min delay  Setup slack   Hold slack
+                                                  inside, SS    inside, FF
+                                                  (run 43)      (run 43)
+==========================  =========  =========  ============  ============
+Inputs                      377        10         +341.3        +8.2
+Outputs                     377        -20        +345.6        +12.8
+``scan_in``                 680        10         +88.7         +4.3
+``scan_out``                640        -20        +93.6         +18.5
+Shift, every port but scan  3,000      10, -20
+Shift, scan ports           3,700      10, -20
+==========================  =========  =========  ============  ============
 
 The inputs are ``in_*``, ``lim_*``, ``cfg_thresh``, ``out_ready``,
-``hdr_ready``, ``rst_n`` and ``scan_in``, and the outputs ``in_ready``,
-``out_*``, ``hdr_*`` and ``scan_out``. ``scan_en`` is held constant in each
-mode, as at the top.
+``hdr_ready`` and ``rst_n``, and the outputs ``in_ready``, ``out_*`` and
+``hdr_*``. ``scan_en`` is held constant in each mode, as at the top.
 
-The two budgets are planning figures, and the top does not hold to them
-everywhere. In run 39, on the layout of run 38, the top's side delivered as
-little as 30.8 ps of hold at a lane input at FF, measured from the lane's
-own budget reference, where the lane's sign-off assumes 50 ps. That figure
-was not measured again on the top of run 42. In run 42 the top's side of
-the lane output ``out_valid`` takes 618.7 ps of data at SS where its share
-is 377 ps. The boundary is timed in full by the top's sign-off, which reads
-the lane's timing views and not its budgets, and by flat timing. The worst
-flat boundary paths of run 42 have +14.3 ps of hold at FF, into a lane's
-``thresholds`` register, and +103.5 ps of setup at SS, from a lane's
-``out_valid`` into the strip's word buffers. A lane rebuilt against the
-same budgets must therefore be timed at the top again before it replaces
-these views.
+The top holds to these budgets. ``make check-lane-budgets`` times the
+routed top with the lane's timing views and sign-off's parasitics, in both
+modes at SS and FF, and measures the top's side of every lane pin from the
+lane's budget reference, which is the lane's clock pin plus the register
+mean that the lane publishes (section 4.2). In run 43 all 844 input pins
+and 412 output pins of the four lanes passed in both modes at both corners.
+The clock and ``scan_en``, which have no budget, and ``out_last``, which
+reaches no top register in the routed top, are not measured. The margin
+left in the functional mode at the pin of least margin of each lane is
+given in the table below, in ps. It is the share less the top's side for
+setup, the arrival less the 10 ps guarantee for input hold, and the 20 ps
+that the lane holds its outputs less the top's need for output hold. Scan
+pins are counted against their own budgets.
+
+===========  ===========  ==========  ============  ============  ============
+Lane         Input setup  Input hold  Output setup  Output hold   Output hold
+             SS           FF          SS            SS            FF
+===========  ===========  ==========  ============  ============  ============
+``u_lane0``  118.8        20.9        59.4          25.2          29.0
+``u_lane1``  159.2        27.0        280.4         32.6          30.1
+``u_lane2``  64.6         20.1        67.7          31.7          28.7
+``u_lane3``  0.1          31.7        86.1          25.8          25.1
+===========  ===========  ==========  ============  ============  ============
+
+Note that ``lim_valid`` of ``u_lane3`` arrives 376.9 ps after the reference
+at SS against its share of 377 ps, so the top holds to this budget with
+only 0.1 ps in hand. Its strip register is not among the cells that
+placement moves to the pins. The next pin, ``lim_zero`` of the same lane,
+leaves 39.5 ps. The earliest input at FF arrives 30.1 ps after the
+reference (``out_ready`` of ``u_lane2``), and no lane output needs to hold
+later than 5.1 ps before the reference (``out_data[62]`` of ``u_lane3`` at
+FF). The scan pins use at most 615.4 of 680 ps (``scan_in[2]`` of
+``u_lane2``) and 572.3 of 640 ps (``scan_out[0]`` of ``u_lane2``) at SS. In
+the shift mode the hold figures are those of the functional mode, and
+every setup margin is at least 367.6 ps.
+
+The boundary is also timed in full by the top's sign-off, which reads the
+lane's timing views, and by flat timing. The worst flat boundary paths of
+run 43 have +393.5 ps of setup at SS, from the strip's ``lim_valid``
+register into ``u_lane3``, and +28.1 ps of hold at FF, from
+``out_data[36]`` of ``u_lane3`` into its strip register. Because
+``make signoff`` runs ``check-lane-budgets``, a changed top or a rebuilt
+lane is held to the same budgets.
 
 6 Resets
 --------
@@ -387,7 +445,7 @@ Both levels carry M1 and M2 rails along the cell rows. Above them the lane
 has an M5 and M6 mesh, whose M6 straps are its supply pins, and the top
 has an M5 mesh in the spine and channels and M8 and M9 straps over the
 whole die. Each lane's M6 pins join the top's M9 straps through stacked
-vias. The straps of the routed DEFs of run 42 are given in the table
+vias. The straps of the routed DEFs of run 43 are given in the table
 below, in um, with the centre line of the first strap of each rail.
 
 =====  =====  ==========  =====  =====  ============  =============
@@ -405,11 +463,11 @@ Sign-off feeds the top from a square array of bumps over the whole die,
 with the two rails in a checkerboard. Each pad feeds the M9 straps of its
 rail that lie under it, at points 4 um apart along each strap. The array
 is given in the table below, as ``flow/top/bumps.py`` wrote it from the
-routed DEF of run 42 into the ``[power]`` table of the top's sign-off
-configuration.
+routed DEF of run 43. The ``[power]`` table of the top's sign-off
+configuration holds the same points, which ``make signoff`` compares.
 
 =========================  ==================================
-Item                       Run 42
+Item                       Run 43
 =========================  ==================================
 Pitch, both directions     28.8 um
 Pad                        16 um
@@ -432,14 +490,14 @@ The requirement of 3% a rail is shared out as 1.0% inside a lane, from its
 M6 pins, and 2.0% at the top, from the bump feed points to the lane pins,
 since the two add. Sign-off takes the drop at the workload's power of
 section 7.3 at the typical corner, and the percentages are of its 0.70 V.
-The drop of run 42 is given in the table below.
+The drop of run 43 is given in the table below.
 
 ==================  =====  =================  =================
-Level               Share  VDD (run 42)       VSS (run 42)
+Level               Share  VDD (run 43)       VSS (run 43)
 ==================  =====  =================  =================
-Lane                1.0%   0.26%, 1.8 mV      0.19%, 1.3 mV
-Top                 2.0%   1.64%, 11.5 mV     1.44%, 10.1 mV
-Lane and top added  3.0%   1.90%              1.62%
+Lane                1.0%   0.195%, 1.36 mV    0.200%, 1.4 mV
+Top                 2.0%   1.640%, 11.5 mV    1.437%, 10.1 mV
+Lane and top added  3.0%   1.835%             1.636%
 ==================  =====  =================  =================
 
 The top's worst drop lies at the pins of ``u_lane0`` for VDD and of
@@ -469,13 +527,13 @@ with the power of the lane's own run. The parts are given in the table
 below.
 
 ========================================  ===========
-Part                                      Run 42
+Part                                      Run 43
 ========================================  ===========
 Lane, cells and its SRAMs' views          15.0 mW
 Lane, with its assumed SRAM power         19.0 mW
-Top, cells and its SRAMs' views           22.9 mW
-Whole design, assumed SRAM power added    111.4 mW
-Workload simulated                        9,812 ns
+Top, cells and its SRAMs' views           23.6 mW
+Whole design, assumed SRAM power added    112.0 mW
+Workload simulated                        9,813 ns
 ========================================  ===========
 
 The figure rests on the assumed SRAM power and the SRAMs' typical views,
@@ -490,8 +548,10 @@ The block has 20 scan chains, four in each lane and four of the top's own.
 Every flop is on a chain but the four flops of the ``rst_n`` and ``por_n``
 synchronizers, and every clock gate's test enable is tied to ``scan_en``.
 Each stage inverts, so a chain's polarity follows its length. The chains
-of run 42 are given in the table below, with the lengths and polarities
-that its scan flush confirmed, where n is the lane (0 to 3).
+of run 43 are given in the table below, where n is the lane (0 to 3), with
+the lengths and polarities that its scan flush traced through the routed
+netlists and then confirmed. Every traced length equals that of the stitch
+report.
 
 =====================  =====================  ==========  ========
 Chain                  ``scan_in`` and        Length      Polarity
@@ -499,20 +559,20 @@ Chain                  ``scan_in`` and        Length      Polarity
 =====================  =====================  ==========  ========
 Lane n, chains 0 to 2  [4n] to [4n+2]         1,522 each  true
 Lane n, chain 3        [4n+3]                 1,521       inverted
-Top, chains 16 to 18   [16] to [18]           1,377 each  inverted
-Top, chain 19          [19]                   1,376       true
+Top, chains 16 to 18   [16] to [18]           1,475 each  inverted
+Top, chain 19          [19]                   1,474       true
 =====================  =====================  ==========  ========
 
 ``scan_en`` is 0 in the functional mode and 1 in the shift mode, and is
 held constant in each. The shift mode runs ``clk`` at the shift period of
-section 1 with the budgets of section 5.1, and its timing of run 42 is
+section 1 with the budgets of section 5.1, and its timing of run 43 is
 given in the table below.
 
 ==========================================  ===========
-Figure                                      Run 42
+Figure                                      Run 43
 ==========================================  ===========
-Setup slack at SS, lane, sign-off           +6,746.3 ps
-Setup slack at SS, top, sign-off            +793.5 ps
+Setup slack at SS, lane, sign-off           +6,109.2 ps
+Setup slack at SS, top, sign-off            +855.7 ps
 Hold slack at FF, flat                      +6.9 ps
 ==========================================  ===========
 
@@ -536,24 +596,31 @@ Instance                                                       Master
 ``u_block_writer.u_header_stager.u_header_ram.u_sram``         ``fakeram7_256x32``
 =============================================================  ======================
 
-The top's DRC stands open on a tool row (README, section 3). Its deck
-reads the lane SRAMs as the empty cells of the lane's GDS, so the M4
-parts of the lane grid's vias onto their supply pins stand alone and
-break M4.W.3. The lane's own DRC passes on the same shapes.
-``make check-sram-pin-vias`` stands in for the row, and holds every M4
-shape inside a lane SRAM to that SRAM's pins. The figures of run 42 are
-given in the table below. The deck drew 120 of the top's 600 windows, and
-``make drc-markers`` places all 216 markers inside the candidate SRAM of
-``u_lane0`` (``u_lane0/u_coder.u_candidate_ram.u_macro``). No marker of
-any rule that the deck judges lies outside a lane SRAM.
+The lane's M5 straps join the 96 nm tall M4 supply pins of both lane
+SRAMs through one V4 cut of 216 x 24 nm with 24 nm of M4 above and below
+it. Each landing is 216 x 72 nm and lies 12 nm inside either edge of the
+pin, because rule M4.W.3 forbids an M4 height that is an even multiple of
+24 nm (BREDA-RFC Implementation, section 4). The top's grid lands on its
+own SRAMs' pins in the same way. The routed DEFs of run 43 hold 924 such
+landings in the lane and 8,521 at the top.
 
-=============================================  ===========
-Figure                                         Run 42
-=============================================  ===========
-M4.W.3 markers at the top, inside lane SRAMs   216
-M4 shapes on ``fakeram_256x64`` pins           799, all
-M4 shapes on ``fakeregfile_128x64`` pins       470, all
-=============================================  ===========
+In run 42 the landings were as tall as the pins. The top's deck reads the
+lane SRAMs as the empty cells of the lane's GDS, so those landings stood
+alone there and broke M4.W.3. In run 43 the top's DRC found no marker in
+any rule that it judges, and its 120 windows of 600 again covered the
+candidate SRAM of ``u_lane0``, where all the markers of run 42 lay. The
+pending list is empty. ``make check-sram-pin-vias`` still holds every M4
+shape inside a lane SRAM to that SRAM's pins. The figures are given in the
+table below.
+
+=============================================  ===========  ===========
+Figure                                         Run 42       Run 43
+=============================================  ===========  ===========
+M4 landing on an SRAM pin                      216 x 96 nm  216 x 72 nm
+M4.W.3 markers at the top, inside lane SRAMs   216          0
+M4 shapes on ``fakeram_256x64`` pins           799, all     799, all
+M4 shapes on ``fakeregfile_128x64`` pins       470, all     470, all
+=============================================  ===========  ===========
 
 Once the SRAM layouts are merged, the chip's DRC must cover the SRAMs'
 outlines at both levels, where these vias land.
@@ -576,18 +643,18 @@ Extraction                       One set of rules for every corner. The SPEF
                                  last digit of a few values.
 DRC                              The deck ran on a sample of windows, 36 of 99
                                  in the lane and 120 of 600 at the top (run
-                                 42). Markers in rules that stock blocks also
-                                 break were not judged, 25,091 in 11 rules in
-                                 the lane and 82,259 in 19 rules at the top.
+                                 43). Markers in rules that stock blocks also
+                                 break were not judged, 25,114 in 10 rules in
+                                 the lane and 80,870 in 19 rules at the top.
 LVS                              The kit has no LVS deck. The GDS's metal and
                                  vias were traced to the cells' pins and no
                                  device was extracted. The SRAMs were taken
                                  as their LEF pins.
 Scan flush                       Zero delay, on renamed copies of the regular
-                                 threshold cell models. The top's chain
-                                 lengths come from the stitch report written
-                                 before the clock tree stage stitched its
-                                 chains again, which kept their lengths.
+                                 threshold cell models. The chain lengths
+                                 are traced through the routed netlists, so
+                                 the flush does not rest on the stitch
+                                 reports.
 Scan capture                     Not timed, since ``scan_en`` is constant in
                                  each mode. Equivalence was proved with
                                  ``scan_en`` at 0 only.

@@ -77,15 +77,15 @@ The specification's goal for the block interval (bench_cycles_per_block) is
 
 The planned size of each level is the size that synthesis and layout gave
 at SPC 1 (the implementation, section 2.6). A lane is about 20,100 cells at
-synthesis and 22,000 as placed, with 3,900 um2 of cells, as estimated. The
-top is about 20,400 cells at synthesis and 33,000 as placed, with 4,450 um2
-of cells, against an estimate of 14,000. Its 5,511 registers mostly come with
-a hold multiplexer and an output inverter, and layout adds about 12,600
-buffers for the long nets over the spine SRAMs and the lanes and for hold.
-The four lanes and the top are about 121,000 cells as placed, against the
-102,000 of the requirements. The lane outline of 80.68 x 109.08 um and the
-die of 246.56 x 232.47 um stay within the specification's area goals of
-8,810 um2 and 57,400 um2.
+synthesis and 22,800 as placed, with 4,000 um2 of cells, against an estimate
+of 22,000. The top is about 21,000 cells at synthesis and 33,800 as placed,
+with 4,670 um2 of cells, against an estimate of 14,000. Its 5,903 registers
+mostly come with a hold multiplexer and an output inverter, and layout adds
+about 12,800 buffers for the long nets over the spine SRAMs and the lanes and
+for hold. The four lanes and the top are about 125,000 cells as placed,
+against the 102,000 of the requirements. The lane outline of 80.68 x 109.08
+um and the die of 246.56 x 232.47 um stay within the specification's area
+goals of 8,810 um2 and 57,400 um2.
 
 3 Coding rules
 --------------
@@ -706,7 +706,7 @@ Timing                      Bound         Design       Checked by
 ==========================  ============  ===========  =================================
 Map read to step limit      7 cycles      7 cycles     assertions in drift_control and
                                                        rfc_lane
-Last input sample to first  384 / SPC     397 cycles   testbench, every block of the
+Last input sample to first  384 / SPC     398 cycles   testbench, every block of the
 AXI write beat              + 24 (408)    (worst)      ``workload`` and ``stress`` runs
 Slot comparison             1 cycle       1 cycle      assertion in select_header
 ==========================  ============  ===========  =================================
@@ -749,7 +749,7 @@ it were to assertions only, and left the synthesized netlists of both levels
 unchanged. A later change to rtl/ or macros/ needs a reason from a sign-off
 report, a design review finding or a failing test, named in its commit.
 
-Two changes followed the freeze. Run 34 found the top's worst setup path
+Three changes followed the freeze. Run 34 found the top's worst setup path
 from the register port's active ROW_BLOCKS through the distributor's row
 product (``index_low``), at +4.1 ps in one build and +43.9 ps in another, so
 its slack rested on placement. The distributor now keeps its own copy of the
@@ -789,4 +789,10 @@ header buffer and its pin register together hold at most two headers
 (``header_stage_bound``). The bench's stall runs fill at most four of the
 five word entries, so the pin register never holds a word in them. The
 bench, coverage, mutants and both equivalence checks (``equiv`` and
-``rtl``) ran again on the changed RTL.
+``rtl``) ran again on the changed RTL, in run 43 as well.
+
+The pass reader holds an assertion (``first_unit_at_go``) that a pass
+starts only while its first unit is ready in the word buffer. It states
+the condition under which a surviving mutant was proved equal to the RTL
+(BREDA-RFC Design Review, section 2.1), so that every bench run checks it.
+It changes no logic.
