@@ -7,8 +7,9 @@ import argparse
 
 import klayout.db as kdb
 
-# Vias of the lane grid that land on the SRAMs' M4 supply pins
-VIA_CELL = "VIA_via4_5_216_96_2_1_250_58"
+# Vias of the lane grid that land on the SRAMs' M4 supply pins, 72 nm of M4
+# that the shift moves 38 nm past the pin's edge
+VIA_CELL = "VIA_sram_via4_5_216_72"
 SHIFT_UM = 0.05
 
 parser = argparse.ArgumentParser()
