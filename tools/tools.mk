@@ -38,6 +38,8 @@ PNR_VERSION    := $(shell $(PNR_TOOL) -version 2>/dev/null)
 SIM_RUN         = $(SIM_TOOL) sim
 # Routed netlists run in zero delay with the kit's cell models
 SIM_NETLIST     = $(SIM_RUN) -nospecify --threads $(THREADS)
+# Unit benches, $(1) threads, $(2) the seed of the simulator's random numbers
+SIM_SEEDED      = $(SIM_RUN) --threads $(1) --seed $(2)
 EQUIV_RUN       = $(EQUIV_TOOL) --config
 
 export FLOW_HOOKS
