@@ -104,6 +104,7 @@ picture:
 include scripts/targets.mk
 include scripts/cell_table.mk
 include scripts/ci.mk
+include scripts/unit.mk
 
 # ============================================================================
 # Sign-off of both levels
