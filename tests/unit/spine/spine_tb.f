@@ -1,6 +1,7 @@
 // ============================================================================
 // spine_tb.f : spine testbench file list
 // ============================================================================
+rtl/common/rfc_params_pkg.sv
 tests/unit/spine/spine_tb_pkg.sv
 rtl/common/sync_reset.sv
 rtl/common/sync_2ff.sv

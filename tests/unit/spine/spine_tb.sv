@@ -2,6 +2,8 @@
 // spine_tb.sv : unit testbench of the top-level spine
 // ============================================================================
 
+`timescale 1ns / 1ps
+
 module spine_tb;
   import spine_tb_pkg::*;
 
