@@ -4,9 +4,7 @@
 
 module rfc_lane
   import spine_tb_pkg::*;
-#(
-  parameter int SAMPLES_PER_CYCLE = 2
-) (
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -29,23 +27,49 @@ module rfc_lane
   output logic [3:0]  scan_out
 );
 
-  localparam int CODE_DELAY = 40;
+  localparam int SAMPLES_PER_CYCLE = rfc_params_pkg::SAMPLES_PER_CYCLE;
+  localparam int CODE_DELAY        = 40;
 
-  // Input registers, as in the lane
+  // Reset pin register, then one register for the units, so the units
+  // leave reset on the second edge after rst_n rises at the pins
+  logic reset_pin_n;
+  logic units_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_pin_n <= rst_n;
+    units_rst_n <= reset_pin_n;
+  end
+
+  // Port registers, as in the lane
   logic        in_valid_q;
   logic        in_first_q;
   logic [79:0] in_data_q;
   logic [23:0] in_mv_q;
   logic        lim_valid_q;
   logic        lim_zero_q;
+  logic        out_ready_q;
+  logic        hdr_ready_q;
 
   always_ff @(posedge clk) begin
-    in_valid_q  <= in_valid && rst_n;
-    in_first_q  <= in_first;
-    in_data_q   <= in_data;
-    in_mv_q     <= in_mv;
-    lim_valid_q <= lim_valid && rst_n;
-    lim_zero_q  <= lim_zero;
+    if (!units_rst_n) begin
+      in_valid_q  <= 1'b0;
+      in_first_q  <= 1'b0;
+      lim_valid_q <= 1'b0;
+      out_ready_q <= 1'b0;
+      hdr_ready_q <= 1'b0;
+    end else begin
+      in_valid_q  <= in_valid;
+      in_first_q  <= in_valid && in_first;
+      lim_valid_q <= lim_valid;
+      out_ready_q <= out_ready;
+      hdr_ready_q <= hdr_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data_q  <= in_data;
+    in_mv_q    <= in_mv;
+    lim_zero_q <= lim_zero;
   end
 
   int          lane;
@@ -57,11 +81,13 @@ module rfc_lane
   int          word_queue [$];
   int          words_left;
   logic [63:0] hash;
+  logic [1:0]  ready_seen;
+  int          units_cycles;
 
   assign scan_out = scan_in;
 
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (!units_rst_n) begin
       beat        = 0;
       block       = 0;
       done_blocks = 0;
@@ -116,7 +142,7 @@ module rfc_lane
   logic        lim;
 
   always @(negedge clk) begin
-    if (rst_n && ready_cycle.size() > 0 && cycle >= ready_cycle[0]) begin
+    if (units_rst_n && ready_cycle.size() > 0 && cycle >= ready_cycle[0]) begin
       mv  = lane_block_mv[lane][done_blocks];
       lim = lane_block_lim[lane][done_blocks];
       header_queue.push_back({1'b1, 14'd0, lim, 2'(SAMPLES_PER_CYCLE / 2), 2'd0, mv[0], 11'(64 * (1 + mv[3:1]))});
@@ -126,34 +152,46 @@ module rfc_lane
     end
   end
 
+  // The lane takes a header or a word from its coder only on the registered
+  // ready, and every valid cycle at the pins is a transfer.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!units_rst_n) begin
       in_ready   <= 1'b0;
       hdr_valid  <= 1'b0;
       out_valid  <= 1'b0;
       out_last   <= 1'b0;
-      words_left <= 0;
+      words_left = 0;
     end else begin
-      in_ready <= (beat == 0) && !in_valid_q && (ready_cycle.size() < 2);
-      if (hdr_valid && hdr_ready) begin
-        hdr_valid  <= 1'b0;
-        words_left <= word_queue[0];
-        void'(word_queue.pop_front());
-      end else if (!hdr_valid && words_left == 0 && !out_valid && header_queue.size() > 0) begin
-        hdr_valid <= 1'b1;
-        hdr_data  <= header_queue[0];
-        void'(header_queue.pop_front());
-      end
-      if (out_valid && out_ready) begin
-        out_valid <= 1'b0;
-      end
-      if ((!out_valid || out_ready) && words_left > 0 && !(hdr_valid && hdr_ready)) begin
-        out_valid  <= 1'b1;
-        out_data   <= {32'(lane), 32'(words_left)};
-        out_last   <= (words_left == 1);
-        words_left <= words_left - 1;
+      in_ready  <= (beat == 0) && !in_valid_q && (ready_cycle.size() < 2);
+      hdr_valid <= 1'b0;
+      out_valid <= 1'b0;
+      if (words_left > 0) begin
+        if (out_ready_q) begin
+          out_valid <= 1'b1;
+          out_data  <= {32'(lane), 32'(words_left)};
+          out_last  <= (words_left == 1);
+          words_left--;
+        end
+      end else if (hdr_ready_q && header_queue.size() > 0) begin
+        hdr_valid  <= 1'b1;
+        hdr_data   <= header_queue.pop_front();
+        words_left = word_queue.pop_front();
       end
     end
+  end
+
+  // A first beat must follow in_ready seen high two cycles before
+  always @(posedge clk) begin
+    if (!units_rst_n) begin
+      units_cycles = 0;
+    end else begin
+      if (units_cycles >= 2 && in_valid && in_first && !ready_seen[1]) begin
+        $error("lane %0d: first beat without in_ready two cycles before", lane);
+        lane_errors++;
+      end
+      units_cycles++;
+    end
+    ready_seen <= {ready_seen[0], in_ready};
   end
 
   // The lane number comes from the instance name, u_lane0 to u_lane3.

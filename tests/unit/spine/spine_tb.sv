@@ -79,8 +79,10 @@ module spine_tb;
     end
   endtask
 
-  // No transfer and no acknowledge while the units are in reset, and every
-  // lane leaves reset with the top units.
+  // No transfer and no acknowledge while the units are in reset, and the
+  // units of every lane leave reset with the top units. A lane's units see
+  // its rst_n pin two registers later, so the pin leads the top units by
+  // two edges.
   logic accept_en_last;
 
   always @(negedge clk) begin
@@ -92,7 +94,9 @@ module spine_tb;
       if (!accept_en_last) begin
         check(!smp_ready, "smp_ready high after the synchronized reset");
       end
-      check_equal(u_dut.lane_rst_n, {4{u_dut.unit_rst_n}}, "lane reset apart from the top units");
+      check_equal({u_dut.u_lane3.units_rst_n, u_dut.u_lane2.units_rst_n,
+                   u_dut.u_lane1.units_rst_n, u_dut.u_lane0.units_rst_n},
+                  {4{u_dut.unit_rst_n}}, "lane reset apart from the top units");
       check_equal(scan_out, {4'd0, scan_in[15:0]}, "scan chain connection");
     end
     accept_en_last = u_dut.accept_en;
