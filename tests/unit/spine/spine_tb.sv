@@ -432,9 +432,12 @@ module spine_tb;
     model_reset();
   endtask
 
+  // Four lanes at one sample a lane cycle
+  localparam logic [31:0] PARAMS = 32'h0000_0041;
+
   task automatic check_reset_values(input bit lost);
     reg_expect(8'h00, 32'h4252_4643, "ID");
-    reg_expect(8'h04, 32'h0000_0042, "PARAMS");
+    reg_expect(8'h04, PARAMS, "PARAMS");
     reg_expect(8'h08, 32'h0000_0000, "SLOT_BASE_LO reset");
     reg_expect(8'h0C, 32'h0000_0000, "SLOT_BASE_HI reset");
     reg_expect(8'h10, 32'h0000_0000, "HEADER_BASE_LO reset");
@@ -477,7 +480,7 @@ module spine_tb;
     reg_wr(8'h40, 32'hFFFF_FFFF);
     reg_wr(8'hFC, 32'hFFFF_FFFF);
     reg_expect(8'h00, 32'h4252_4643, "ID after write");
-    reg_expect(8'h04, 32'h0000_0042, "PARAMS after write");
+    reg_expect(8'h04, PARAMS, "PARAMS after write");
     reg_expect(8'h08, 32'hFFFF_FFF0, "SLOT_BASE_LO mask");
     reg_expect(8'h0C, 32'h0000_00FF, "SLOT_BASE_HI mask");
     reg_expect(8'h10, 32'hFFFF_FFF0, "HEADER_BASE_LO mask");
