@@ -1,6 +1,7 @@
 // ============================================================================
 // lane_front.f : lane front testbench with the coder stand-in
 // ============================================================================
+rtl/common/rfc_params_pkg.sv
 rtl/common/clock_gate.sv
 tests/unit/lane_front/lane_front_tb_pkg.sv
 tests/unit/lane_front/lane_coder.sv

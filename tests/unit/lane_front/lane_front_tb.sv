@@ -7,9 +7,7 @@
 module lane_front_tb;
   import lane_front_tb_pkg::*;
 
-  parameter int SAMPLES_PER_CYCLE = 2;
-
-  localparam int SPC         = SAMPLES_PER_CYCLE;
+  localparam int SPC         = rfc_params_pkg::SAMPLES_PER_CYCLE;
   localparam int UNITS       = 384 / SPC;
   localparam int LANE_TURN   = 192;
   localparam int START_DELAY = 40;
@@ -56,9 +54,7 @@ module lane_front_tb;
     end
   end
 
-  rfc_lane #(
-    .SAMPLES_PER_CYCLE (SPC)
-  ) dut (
+  rfc_lane dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (in_valid),
