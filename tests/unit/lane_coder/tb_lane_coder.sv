@@ -4,7 +4,8 @@
 
 module tb_lane_coder;
 
-  parameter int SAMPLES_PER_CYCLE = 2;
+  // The design's size unless a run overrides it
+  parameter int SAMPLES_PER_CYCLE = rfc_params_pkg::SAMPLES_PER_CYCLE;
 
   // The design's level unless lowered to make the write FIFO take the port
   parameter int URGENT_LEVEL = (SAMPLES_PER_CYCLE == 1) ? 14 : (SAMPLES_PER_CYCLE == 2) ? 23 : 41;
@@ -842,6 +843,7 @@ module tb_lane_coder;
       seed = 1;
     end
     void'($urandom(seed));
+    $display("lane coder testbench, %0d samples a cycle, seed %0d", SPC, seed);
 
     rst_n               = 1'b0;
     scan_en             = 1'b0;
