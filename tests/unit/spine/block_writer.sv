@@ -82,14 +82,17 @@ module block_writer
   int headers_of_lane [4];
   int word_expected   [4];
 
-  // Payload words are taken with random stalls, and each lane's words must
-  // count down to one, the last.
+  // Payload words are taken with stalls of random start and length on each
+  // lane, and each lane's words must count down to one, the last.
+  int stall_left [4];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       lane_out_ready <= '0;
       for (int lane = 0; lane < 4; lane++) begin
         word_expected[lane]         = 0;
         writer_payload_blocks[lane] = 0;
+        stall_left[lane]            = 0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -114,7 +117,16 @@ module block_writer
           end
         end
       end
-      lane_out_ready <= writer_payload_stall ? 4'($urandom) : 4'b1111;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (writer_payload_stall && stall_left[lane] == 0
+            && $urandom_range(0, 99) < writer_stall_percent) begin
+          stall_left[lane] = $urandom_range(1, writer_stall_longest);
+        end
+        lane_out_ready[lane] <= (stall_left[lane] == 0);
+        if (stall_left[lane] > 0) begin
+          stall_left[lane]--;
+        end
+      end
     end
   end
 

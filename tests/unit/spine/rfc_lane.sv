@@ -171,6 +171,8 @@ module rfc_lane
           out_data  <= {32'(lane), 32'(words_left)};
           out_last  <= (words_left == 1);
           words_left--;
+        end else begin
+          lane_credit_wait[lane]++;
         end
       end else if (hdr_ready_q && header_queue.size() > 0) begin
         hdr_valid  <= 1'b1;

@@ -105,6 +105,17 @@ module spine_tb;
     end
   end
 
+  // Cycles that each strip's word buffer spent full
+  int word_buffer_full [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_strip_probe
+    always @(negedge clk) begin
+      if (u_dut.g_lane_port[lane].u_lane_port.word_count == 3'd4) begin
+        word_buffer_full[lane]++;
+      end
+    end
+  end
+
   // ==========================================================================
   // Reference model
   // ==========================================================================
@@ -308,11 +319,27 @@ module spine_tb;
   // Waits and picture checks
   // ==========================================================================
 
+  // A lost payload word leaves the writer waiting for its block's last word,
+  // so the wait is bounded and the run stops there.
+  localparam int IDLE_LIMIT = 20000;
+
   task automatic wait_idle();
     logic [31:0] status;
+    int          start;
+    start = cycle;
     do begin
       repeat (20) @(negedge clk);
       reg_rd(8'h2C, status);
+      if (cycle - start > IDLE_LIMIT) begin
+        check(0, $sformatf({"writer not idle after %0d cycles, payload of %0d/%0d/%0d/%0d blocks",
+                            " for %0d/%0d/%0d/%0d sent to lanes 0-3"},
+                           IDLE_LIMIT, writer_payload_blocks[0], writer_payload_blocks[1],
+                           writer_payload_blocks[2], writer_payload_blocks[3], lane_block_count[0],
+                           lane_block_count[1], lane_block_count[2], lane_block_count[3]));
+        check(lane_errors == 0, "lane stand-in errors");
+        $display("SPINE FAIL with %0d errors", errors);
+        $finish;
+      end
     end while (status[9] || !u_dut.updates_idle);
     repeat (4) @(negedge clk);
   endtask
@@ -589,6 +616,10 @@ module spine_tb;
     writer_drain_delay          = 4;
     writer_lossless_pulse_cycle = -10;
     writer_payload_stall        = 0;
+    writer_stall_percent        = 8;
+    writer_stall_longest        = 32;
+    lane_credit_wait            = '{0, 0, 0, 0};
+    word_buffer_full            = '{0, 0, 0, 0};
     lim_delay_max               = 0;
     abort                       = 0;
 
@@ -809,6 +840,30 @@ module spine_tb;
     check_blocks(0, 4);
     check_equal(writer_desc_index[3], 18'(3 * 480 + 5), "index with the reset ROW_BLOCKS");
 
+    // Long writer stalls against blocks of eight words, so that every strip's
+    // word buffer fills and every lane waits for credit
+    begin
+      int     first;
+      block_t block;
+      first                = sent;
+      writer_stall_percent = 20;
+      writer_stall_longest = 80;
+      for (int number = 0; number < 16; number++) begin
+        block.col        = 8 * number;
+        block.row        = 6;
+        block.start      = 0;
+        block.lossy      = number % 3 == 0;
+        block.words      = 8;
+        block.first_beat = 0;
+        block.gap        = 0;
+        send_block(block);
+      end
+      wait_idle();
+      check_blocks(first, sent);
+      writer_stall_percent = 8;
+      writer_stall_longest = 32;
+    end
+
     // Power-on reset clears LOST
     @(negedge clk);
     por_n = 1'b0;
@@ -821,6 +876,12 @@ module spine_tb;
     // Result
     // ------------------------------------------------------------------------
     $display("FIGURE map_read_to_limit_cycles %0d", lim_delay_max);
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("FIGURE lane%0d_credit_wait_cycles %0d", lane, lane_credit_wait[lane]);
+      $display("FIGURE lane%0d_word_buffer_full_cycles %0d", lane, word_buffer_full[lane]);
+      check(lane_credit_wait[lane] > 0, $sformatf("lane %0d never waited for credit", lane));
+      check(word_buffer_full[lane] > 0, $sformatf("word buffer of lane %0d never filled", lane));
+    end
     check(lim_delay_max > 0 && lim_delay_max <= 7, "map read to limit over 7 cycles");
     check(lane_errors == 0, "lane stand-in errors");
     if (errors == 0) begin

@@ -18,6 +18,9 @@ package spine_tb_pkg;
   int          lane_lim_count   [4];
   int          lane_errors;
 
+  // Cycles that a lane held a word for want of credit
+  int          lane_credit_wait [4];
+
   // Map read request cycles and limit arrival cycles, in block order
   int read_cycles [$];
   int lim_delay_max;
@@ -32,6 +35,8 @@ package spine_tb_pkg;
   int          writer_idle_cycle;
   int          writer_lossless_pulse_cycle;
   bit          writer_payload_stall;
+  int          writer_stall_percent;
+  int          writer_stall_longest;
   int          writer_payload_blocks [4];
 
   function automatic logic [63:0] hash_step(input logic [63:0] hash, input logic [79:0] data);
