@@ -1,3 +1,6 @@
+// ============================================================================
+// block_writer.f : block writer testbench file list
+// ============================================================================
 macros/fakeram7_64x256.sv
 macros/fakeram7_256x32.sv
 rtl/top/burst_ram.sv
