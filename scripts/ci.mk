@@ -2,10 +2,10 @@
 # ci.mk : continuous integration
 # ============================================================================
 # The gate of every landing, aimed at 20 minutes: the model's tests, the
-# design, bench, coverage and mutant checks of sign-off on both levels, the
-# lane's flow to scan stitching with its placed-design checks, the
-# equivalence of that netlist with the RTL, and sign-off's early checks of
-# both levels.
+# unit benches, the design, bench, coverage and mutant checks of sign-off on
+# both levels, the lane's flow to scan stitching with its placed-design
+# checks, the equivalence of that netlist with the RTL, and sign-off's early
+# checks of both levels.
 
 CI            := $(BUILD)/ci
 SIGNOFF       ?= signoff
@@ -14,7 +14,7 @@ CI_BENCH      ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-model ci-bench ci-bench-lane ci-bench-top ci-placed ci-floorplan \
         ci-equiv ci-early ci-early-lane ci-early-top
 
-ci: ci-model ci-bench ci-placed ci-floorplan ci-equiv ci-early
+ci: ci-model unit ci-bench ci-placed ci-floorplan ci-equiv ci-early
 
 # ----------------------------------------------------------------------------
 # Model
