@@ -48,6 +48,10 @@ Run   Level      Stage        WNS    TNS      Hold    Overflow  DRC    Cells    
 40    breda_rfc  sign-off     0.0    0.0      +10.2   0         0      33,003     4,451
 42    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
 42    breda_rfc  sign-off     0.0    0.0      +10.2   0         0      33,003     4,451
+43    rfc_lane   sign-off     0.0    0.0      +6.6    0         0      22,766     3,983
+43    breda_rfc  sign-off     0.0    0.0      +9.5    0         0      33,834     4,668
+44    rfc_lane   sign-off     0.0    0.0      +6.6    0         0      22,766     3,983
+44    breda_rfc  sign-off     0.0    0.0      +9.5    0         0      33,834     4,668
 ====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -123,3 +127,12 @@ The records below give what each run decided.
 ``42_signoff_closure.rst``
     Whole sign-off of both levels for release 1.0, the figures of the
     README, and the release runs.
+
+``43_release_1_1.rst``
+    Whole sign-off of both levels for release 1.1, both signed off in one
+    run: the SRAM via landings, the lane budgets that the top holds to, and
+    the release runs.
+
+``44_release_rebuild.rst``
+    Release 1.1 rebuilt by ``make signoff`` on a new machine, with every
+    figure of run 43, and the release runs of both levels.

@@ -1,30 +1,30 @@
 name,figure,value
 breda_rfc,bench_cycles_per_block,96
-breda_rfc,bench_latency_cycles,397
-breda_rfc,cell_area_um2,4451.24
+breda_rfc,bench_latency_cycles,398
+breda_rfc,cell_area_um2,4667.85
 breda_rfc,core_area_um2,56253.6
 breda_rfc,die_area_um2,57318.7
 breda_rfc,excepted_endpoints,12
 breda_rfc,exceptions,6
-breda_rfc,hold_slack_ns,0.010203
+breda_rfc,hold_slack_ns,0.009531
 breda_rfc,max_delays_ns,0.943
 breda_rfc,period_ns,0.943
-breda_rfc,power_mw,111.367
-breda_rfc,setup_slack_ns,0.03352
-breda_rfc,synth_cells,20377
-breda_rfc,timed_endpoints,25084
-breda_rfc,wire_length_um,331751
+breda_rfc,power_mw,111.981
+breda_rfc,setup_slack_ns,0.014686
+breda_rfc,synth_cells,21027
+breda_rfc,timed_endpoints,26652
+breda_rfc,wire_length_um,343948
 rfc_lane,bench_cycles_per_block,96
-rfc_lane,bench_latency_cycles,397
-rfc_lane,cell_area_um2,3913.67
+rfc_lane,bench_latency_cycles,398
+rfc_lane,cell_area_um2,3983.11
 rfc_lane,core_area_um2,8479.73
 rfc_lane,die_area_um2,8800.14
 rfc_lane,excepted_endpoints,0
 rfc_lane,exceptions,2
-rfc_lane,hold_slack_ns,0.006883
+rfc_lane,hold_slack_ns,0.006569
 rfc_lane,period_ns,0.943
-rfc_lane,power_mw,18.9943
-rfc_lane,setup_slack_ns,0.041046
+rfc_lane,power_mw,18.9816
+rfc_lane,setup_slack_ns,0.043365
 rfc_lane,synth_cells,20132
 rfc_lane,timed_endpoints,25040
-rfc_lane,wire_length_um,116311
+rfc_lane,wire_length_um,119808
