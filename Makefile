@@ -8,10 +8,19 @@ include tools/tools.mk
 THREADS      ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        := build
+# Grade of the design: 8k60 (one sample a lane cycle, release 1.1) or 8k120
+# (two). It picks the sizing package, the design descriptions, the build
+# folders and the sign-off configurations.
+GRADE        ?= 8k60
 KLAYOUT      ?= klayout
 OPENROAD     ?= openroad
 
 export THREADS PLATFORM_DIR
+
+ifeq ($(wildcard flow/grades/$(GRADE).mk),)
+$(error unknown grade $(GRADE), expected one of: $(basename $(notdir $(wildcard flow/grades/*.mk))))
+endif
+include flow/grades/$(GRADE).mk
 
 .PHONY: all ci FORCE
 all: flow
@@ -44,7 +53,6 @@ endef
 # Each layout stage of a level saves a database (.odb) and a DEF. The lane
 # is built first, and the top places it as a macro from its abstract.
 
-FLOW          := $(BUILD)/flow
 FLOW_COMMON   := flow/common/flow.tcl flow/common/scan.tcl flow/common/clock.tcl \
                  $(wildcard $(FLOW_HOOKS)/*.tcl)
 PNR_SETTINGS   = $(PNR_VERSION) $(PLATFORM_DIR)
@@ -121,14 +129,14 @@ SIGNOFF_CHECKS := check-targets check-reset check-scan check-bumps check-mutant-
 # Every part runs even where an earlier one fails, and the target fails at
 # the end if any did.
 signoff: flow-lane abstract-lane flow-top
-	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); lane=$$?; \
-	$(SIGNOFF) run signoff/breda_rfc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); top=$$?; \
+	$(SIGNOFF) run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); lane=$$?; \
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); top=$$?; \
 	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
 	echo "sign-off: lane $$lane, top $$top, own checks $$checks (0 passes)"; \
 	test $$lane -eq 0 && test $$top -eq 0 && test $$checks -eq 0
 
 signoff-lane: flow-lane abstract-lane
-	$(SIGNOFF) run signoff/rfc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-lane flow-top
-	$(SIGNOFF) run signoff/breda_rfc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

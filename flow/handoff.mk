@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views of both levels
 # ============================================================================
 
-HANDOFF          := $(BUILD)/handoff
+HANDOFF          := $(GRADE_BUILD)/handoff
 HANDOFF_CORNERS  := slow typical fast
 
 .PHONY: handoff handoff-lane handoff-top handoff-flat

@@ -1,13 +1,5 @@
 // ============================================================================
-// rfc_lane.f : lane partition sources in compile order
+// rfc_lane.f : lane partition sources of the 8K60 grade
 // ============================================================================
 rtl/common/rfc_params_pkg.sv
-rtl/common/clock_gate.sv
--f rtl/lane_coder.f
-rtl/lane/lane_control.sv
-rtl/lane/lane_port_registers.sv
-rtl/lane/sample_buffer.sv
-rtl/lane/sample_ram.sv
-rtl/lane/pass_reader.sv
-rtl/lane/edge_estimator.sv
-rtl/lane/rfc_lane.sv
+-f rtl/lane_units.f

@@ -3,7 +3,7 @@
 # ============================================================================
 
 CELL_TABLE_FLOW   ?= $(FLOW)
-CELL_TABLE_OUT    ?= $(BUILD)/cell_table
+CELL_TABLE_OUT    ?= $(GRADE_BUILD)/cell_table
 CELL_TABLE_LEVELS := $(notdir $(LANE)) $(notdir $(TOP))
 CELL_TABLE_STAGES := 2_floorplan 3_pdn 4_scan 5_place 6_stitch 7_cts 8_grt 9_route 10_eco final
 

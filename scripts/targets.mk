@@ -2,7 +2,7 @@
 # targets.mk : checks of the targets that sign-off does not measure
 # ============================================================================
 
-CHECKS                ?= $(BUILD)/checks
+CHECKS                ?= $(GRADE_BUILD)/checks
 CHECK_SIGNOFF         ?= $(BUILD)/signoff
 SIM_FOUR_STATE        ?= $(SIM_RUN)
 
@@ -11,23 +11,23 @@ SIM_FOUR_STATE        ?= $(SIM_RUN)
 # ----------------------------------------------------------------------------
 # Layouts, netlists and parasitics as sign-off last read and extracted them.
 # Every path can be given on the command line.
-CHECK_LANE_DEF        ?= $(CHECK_SIGNOFF)/rfc_lane/layout/final.def
-CHECK_TOP_DEF         ?= $(CHECK_SIGNOFF)/breda_rfc/layout/final.def
-CHECK_LANE_NETLIST    ?= $(CHECK_SIGNOFF)/rfc_lane/layout/final.v
-CHECK_TOP_NETLIST     ?= $(CHECK_SIGNOFF)/breda_rfc/layout/final.v
-CHECK_LANE_SPEF_SLOW  ?= $(CHECK_SIGNOFF)/rfc_lane/parasitics/SS.spef
-CHECK_LANE_SPEF_FAST  ?= $(CHECK_SIGNOFF)/rfc_lane/parasitics/FF.spef
-CHECK_TOP_SPEF_SLOW   ?= $(CHECK_SIGNOFF)/breda_rfc/parasitics/SS.spef
-CHECK_TOP_SPEF_FAST   ?= $(CHECK_SIGNOFF)/breda_rfc/parasitics/FF.spef
-CHECK_LANE_REPORT     ?= $(CHECK_SIGNOFF)/rfc_lane/report.json
-CHECK_TOP_REPORT      ?= $(CHECK_SIGNOFF)/breda_rfc/report.json
-CHECK_TOP_TIMING      ?= $(CHECK_SIGNOFF)/breda_rfc/timing
-CHECK_LANE_ABSTRACT   ?= $(BUILD)/flow/rfc_lane/rfc_lane.lef
+CHECK_LANE_DEF        ?= $(CHECK_SIGNOFF)/$(LANE_NAME)/layout/final.def
+CHECK_TOP_DEF         ?= $(CHECK_SIGNOFF)/$(TOP_NAME)/layout/final.def
+CHECK_LANE_NETLIST    ?= $(CHECK_SIGNOFF)/$(LANE_NAME)/layout/final.v
+CHECK_TOP_NETLIST     ?= $(CHECK_SIGNOFF)/$(TOP_NAME)/layout/final.v
+CHECK_LANE_SPEF_SLOW  ?= $(CHECK_SIGNOFF)/$(LANE_NAME)/parasitics/SS.spef
+CHECK_LANE_SPEF_FAST  ?= $(CHECK_SIGNOFF)/$(LANE_NAME)/parasitics/FF.spef
+CHECK_TOP_SPEF_SLOW   ?= $(CHECK_SIGNOFF)/$(TOP_NAME)/parasitics/SS.spef
+CHECK_TOP_SPEF_FAST   ?= $(CHECK_SIGNOFF)/$(TOP_NAME)/parasitics/FF.spef
+CHECK_LANE_REPORT     ?= $(CHECK_SIGNOFF)/$(LANE_NAME)/report.json
+CHECK_TOP_REPORT      ?= $(CHECK_SIGNOFF)/$(TOP_NAME)/report.json
+CHECK_TOP_TIMING      ?= $(CHECK_SIGNOFF)/$(TOP_NAME)/timing
+CHECK_LANE_ABSTRACT   ?= $(FLOW)/rfc_lane/rfc_lane.lef
 CHECK_FUNC_SDC        ?= constraints/breda_rfc.func.sdc
 CHECK_SHIFT_SDC       ?= constraints/breda_rfc.shift.sdc
-CHECK_LANE_LIB_SLOW   ?= $(BUILD)/flow/rfc_lane/rfc_lane_slow.lib
-CHECK_LANE_LIB_FAST   ?= $(BUILD)/flow/rfc_lane/rfc_lane_fast.lib
-CHECK_LANE_LATENCY    ?= $(BUILD)/flow/rfc_lane/clock_latency.txt
+CHECK_LANE_LIB_SLOW   ?= $(FLOW)/rfc_lane/rfc_lane_slow.lib
+CHECK_LANE_LIB_FAST   ?= $(FLOW)/rfc_lane/rfc_lane_fast.lib
+CHECK_LANE_LATENCY    ?= $(FLOW)/rfc_lane/clock_latency.txt
 CHECK_LANE_FUNC_SDC   ?= constraints/rfc_lane.func.sdc
 CHECK_LANE_SHIFT_SDC  ?= constraints/rfc_lane.shift.sdc
 
@@ -158,7 +158,7 @@ flat-paths:
 .PHONY: drc-markers
 drc-markers:
 	python3 scripts/drc_markers_by_sram.py $(CHECK_TOP_DEF) $(CHECK_LANE_DEF) \
-	    $(CHECK_SIGNOFF)/breda_rfc/drc/violations.txt $(PLATFORM_DIR)/lef M4.W.3
+	    $(CHECK_SIGNOFF)/$(TOP_NAME)/drc/violations.txt $(PLATFORM_DIR)/lef M4.W.3
 
 # ----------------------------------------------------------------------------
 # Four-state reset
@@ -192,7 +192,7 @@ check-sram-pin-vias:
 # written before the clock tree stage stitches its chains again. The kit has
 # cell models of the regular threshold only, so the low and super-low
 # threshold cells run on copies renamed for them.
-SCAN                   := $(BUILD)/scan
+SCAN                   := $(GRADE_BUILD)/scan
 SCAN_BAD               := $(SCAN)/bad
 CHECK_LANE_SCAN_REPORT ?= $(LANE)/reports/scan_chains.txt
 CHECK_TOP_SCAN_REPORT  ?= $(TOP)/reports/scan_chains.txt
@@ -238,7 +238,7 @@ check-scan-top: $(SCAN_MODELS)
 # conditions that the rest of the design holds, and each condition is proved
 # on the units that produce it. A proof that fails or gives no answer within
 # its limit fails the check.
-MUTANT_PROOFS         := $(BUILD)/mutant_proofs
+MUTANT_PROOFS         := $(GRADE_BUILD)/mutant_proofs
 MUTANT_PROOF          := tests/formal/mutant_proof.py
 
 .PHONY: check-mutant-proofs

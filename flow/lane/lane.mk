@@ -3,7 +3,6 @@
 # ============================================================================
 
 LANE          := $(FLOW)/rfc_lane
-LANE_FILES    ?= rtl/rfc_lane.f
 LANE_SDC      := constraints/rfc_lane.func.sdc
 LANE_SRAMS    := fakeregfile_128x64 fakeram_256x64
 

@@ -3,7 +3,6 @@
 # ============================================================================
 
 TOP           := $(FLOW)/breda_rfc
-TOP_FILES     ?= rtl/breda_rfc.f
 TOP_SDC       := constraints/breda_rfc.func.sdc
 TOP_SRAMS     := fakeram7_2048x39 fakeram7_64x256 fakeram7_256x32
 
