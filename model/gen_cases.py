@@ -201,8 +201,7 @@ def workload_case(spc):
     return Case("workload", config, blocks, "natural picture, one picture start")
 
 
-def stress_case():
-    spc = DESIGN_SPC
+def stress_case(spc=DESIGN_SPC):
     rng = random.Random(2002)
     blocks = []
 
@@ -236,8 +235,7 @@ def stress_case():
                 "maximum residual, maximum motion and motion at the doubling limit")
 
 
-def pictures_case():
-    spc = DESIGN_SPC
+def pictures_case(spc=DESIGN_SPC):
     rng = random.Random(3003)
     row_blocks = 6
     positions = [(0, 0), (1, 0), (2, 0), (3, 0), (4, 0), (5, 0), (0, 1), (1, 1)]
@@ -265,8 +263,7 @@ def pictures_case():
     return Case("pictures", config, blocks, "three pictures over the same regions")
 
 
-def slots4k_case():
-    spc = DESIGN_SPC
+def slots4k_case(spc=DESIGN_SPC):
     rng = random.Random(4004)
     row_blocks = 480
     slot_base = 0xF0_0000_0000
@@ -293,8 +290,7 @@ def slots4k_case():
     return Case("slots4k", config, blocks, "slots that cross a 4 KB boundary")
 
 
-def ecc_case():
-    spc = DESIGN_SPC
+def ecc_case(spc=DESIGN_SPC):
     rng = random.Random(5005)
     row_blocks = 6
 
@@ -469,12 +465,16 @@ def summary(case, written):
 # Main
 # ----------------------------------------------------------------------------
 
+def bench_cases(spc):
+    return [workload_case(spc), stress_case(spc), pictures_case(spc), slots4k_case(spc),
+            ecc_case(spc), mixed_case(spc)]
+
+
+# Bench cases at the design's SPC and at two, throughput cases at four
 def all_cases():
-    cases = [("", workload_case(DESIGN_SPC)), ("", stress_case()), ("", pictures_case()),
-             ("", slots4k_case()), ("", ecc_case()), ("", mixed_case(DESIGN_SPC))]
-    for spc in (2, 4):
-        cases.append(("spc%d" % spc, workload_case(spc)))
-        cases.append(("spc%d" % spc, mixed_case(spc)))
+    cases = [("", case) for case in bench_cases(DESIGN_SPC)]
+    cases += [("spc2", case) for case in bench_cases(2)]
+    cases += [("spc4", workload_case(4)), ("spc4", mixed_case(4))]
     return cases
 
 

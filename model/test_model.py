@@ -518,6 +518,10 @@ def read_hex(path):
     return first, values
 
 
+# Folders that hold every case of the bench runs
+BENCH_FOLDERS = ("", "spc2")
+
+
 def case_names():
     names = []
     for folder in ("", "spc2", "spc4"):
@@ -570,7 +574,7 @@ class CaseFileTest(unittest.TestCase):
 
     def test_stored_blocks_decode(self):
         names = case_names()
-        self.assertEqual(len(names), 10)
+        self.assertEqual(len(names), 14)
         for name in names:
             path = os.path.join(CASE_DIR, name)
             first, config = read_hex(path + ".cfg.hex")
@@ -598,23 +602,31 @@ class CaseFileTest(unittest.TestCase):
             self.assertGreaterEqual(len(fields), 80)
             self.assertTrue(any(not f["lossy"] for f in fields))
             self.assertEqual({f["step"] for f in fields if f["lossy"]}, {0, 1, 2, 3}, name)
-        self.assertTrue(any(f["limited"] for f in headers("pictures")))
-        self.assertTrue(any(f["limited"] for f in headers("ecc")))
 
-        _, config = read_hex(os.path.join(CASE_DIR, "slots4k.cfg.hex"))
-        _, beats = read_hex(os.path.join(CASE_DIR, "slots4k.beats.hex"))
-        splits = []
-        for block, fields in zip(blocks_from_beats(beats), headers("slots4k")):
-            address = model.slot_address(config[2], model.block_index(block.col, block.row, config[1]))
-            crosses = address // 4096 != (address + 239) // 4096
-            splits.append((crosses, len(model.split_bursts(address, model.beats_of(fields["length"])))))
-        self.assertIn((True, 1), splits)
-        self.assertIn((True, 2), splits)
+        for folder in BENCH_FOLDERS:
+            self.assertTrue(any(f["limited"] for f in headers(os.path.join(folder, "pictures"))))
+            self.assertTrue(any(f["limited"] for f in headers(os.path.join(folder, "ecc"))))
+
+            stem = os.path.join(CASE_DIR, folder, "slots4k")
+            _, config = read_hex(stem + ".cfg.hex")
+            _, beats = read_hex(stem + ".beats.hex")
+            splits = []
+            for block, fields in zip(blocks_from_beats(beats), headers(os.path.join(folder, "slots4k"))):
+                address = model.slot_address(config[2], model.block_index(block.col, block.row, config[1]))
+                crosses = address // 4096 != (address + 239) // 4096
+                splits.append((crosses, len(model.split_bursts(address, model.beats_of(fields["length"])))))
+            self.assertIn((True, 1), splits, folder)
+            self.assertIn((True, 2), splits, folder)
 
     def test_pictures_follow_map(self):
-        _, config = read_hex(os.path.join(CASE_DIR, "pictures.cfg.hex"))
-        _, beats = read_hex(os.path.join(CASE_DIR, "pictures.beats.hex"))
-        _, expect = read_hex(os.path.join(CASE_DIR, "pictures.expect.hex"))
+        for folder in BENCH_FOLDERS:
+            with self.subTest(folder=folder):
+                self.check_pictures(os.path.join(CASE_DIR, folder, "pictures"))
+
+    def check_pictures(self, stem):
+        _, config = read_hex(stem + ".cfg.hex")
+        _, beats = read_hex(stem + ".beats.hex")
+        _, expect = read_hex(stem + ".expect.hex")
         region_cols = (config[1] + 1) >> 1
         previous, current = set(), set()
         starts = 0
@@ -635,9 +647,14 @@ class CaseFileTest(unittest.TestCase):
         self.assertGreater(kept, 0)
 
     def test_ecc_pictures(self):
-        _, config = read_hex(os.path.join(CASE_DIR, "ecc.cfg.hex"))
-        _, beats = read_hex(os.path.join(CASE_DIR, "ecc.beats.hex"))
-        _, expect = read_hex(os.path.join(CASE_DIR, "ecc.expect.hex"))
+        for folder in BENCH_FOLDERS:
+            with self.subTest(folder=folder):
+                self.check_ecc(os.path.join(CASE_DIR, folder, "ecc"))
+
+    def check_ecc(self, stem):
+        _, config = read_hex(stem + ".cfg.hex")
+        _, beats = read_hex(stem + ".beats.hex")
+        _, expect = read_hex(stem + ".expect.hex")
         self.assertEqual(config[8] >> 31, 1)
         picture = 0
         first = []
@@ -659,9 +676,14 @@ class CaseFileTest(unittest.TestCase):
 class CaseReachTest(unittest.TestCase):
 
     def test_motion_at_doubling_limit(self):
-        _, config = read_hex(os.path.join(CASE_DIR, "stress.cfg.hex"))
-        _, beats = read_hex(os.path.join(CASE_DIR, "stress.beats.hex"))
-        _, expect = read_hex(os.path.join(CASE_DIR, "stress.expect.hex"))
+        for folder in BENCH_FOLDERS:
+            with self.subTest(folder=folder):
+                self.check_doubling(os.path.join(CASE_DIR, folder, "stress"))
+
+    def check_doubling(self, stem):
+        _, config = read_hex(stem + ".cfg.hex")
+        _, beats = read_hex(stem + ".beats.hex")
+        _, expect = read_hex(stem + ".expect.hex")
         thresholds = tuple(config[4:7])
         reached = set()
         for number, (block, line) in enumerate(zip(blocks_from_beats(beats), expect)):
@@ -680,7 +702,11 @@ class CaseReachTest(unittest.TestCase):
         # The testbench also sends the ecc case with the injection armed only
         # before the last block of the first picture, and expects the same
         # blocks, with the double-bit error met in the previous map instead.
-        case = gen_cases.ecc_case()
+        for spc in (gen_cases.DESIGN_SPC, 2):
+            with self.subTest(spc=spc):
+                self.check_late_injection(gen_cases.ecc_case(spc))
+
+    def check_late_injection(self, case):
         early, _ = gen_cases.run_case(case)
         last = next(n for n, block in enumerate(case.blocks) if n > 0 and block.start) - 1
         compressor = model.Compressor(model.Config(case.config.row_blocks, case.config.slot_base,
