@@ -140,3 +140,27 @@ signoff-lane: flow-lane abstract-lane
 
 signoff-top: signoff-lane flow-top
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# ============================================================================
+# Placed timing
+# ============================================================================
+# Setup at SS on each level's stitched placement, ideal clocks and placement
+# estimates, in both modes.
+PLACED_TIMING := $(GRADE_BUILD)/placed_timing
+PLACED_STAGE  ?= 6_stitch
+
+.PHONY: placed-timing
+placed-timing: $(foreach level,lane top,$(foreach mode,func shift,$(PLACED_TIMING)/$(level).$(mode).summary))
+	@cat $^
+
+$(PLACED_TIMING)/lane.%.summary: $(LANE)/$(PLACED_STAGE).odb scripts/placed_timing.tcl
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(LANE) TIMING_LEVEL=lane TIMING_MODE=$* TIMING_STAGE=$(PLACED_STAGE) \
+	TIMING_OUT=$(PLACED_TIMING)/lane.$* $(PNR_RUN) scripts/placed_timing.tcl > $(PLACED_TIMING)/lane.$*.log 2>&1 \
+	    || (tail -20 $(PLACED_TIMING)/lane.$*.log; false)
+
+$(PLACED_TIMING)/top.%.summary: $(TOP)/$(PLACED_STAGE).odb scripts/placed_timing.tcl $(TOP_LANE)
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(TOP) TIMING_LEVEL=top TIMING_MODE=$* TIMING_STAGE=$(PLACED_STAGE) \
+	TIMING_OUT=$(PLACED_TIMING)/top.$* $(PNR_RUN) scripts/placed_timing.tcl > $(PLACED_TIMING)/top.$*.log 2>&1 \
+	    || (tail -20 $(PLACED_TIMING)/top.$*.log; false)

@@ -13,3 +13,6 @@ TOP_CONFIG    := signoff/breda_rfc_8k120.toml
 LANE_NAME     := rfc_lane_8k120
 TOP_NAME      := breda_rfc_8k120
 CASES         := tests/cases/spc2
+
+# Bump array pitch, in M9 strap pitches of 7.2 um
+BUMP_PITCH    := 4

@@ -13,3 +13,6 @@ TOP_CONFIG    := signoff/breda_rfc.toml
 LANE_NAME     := rfc_lane
 TOP_NAME      := breda_rfc
 CASES         := tests/cases
+
+# Bump array pitch, in M9 strap pitches of 7.2 um
+BUMP_PITCH    := 4

@@ -83,7 +83,7 @@ $(TOP)/final.gds: $(TOP)/stamps/final_gds
 .PHONY: check-bumps
 check-bumps: $(TOP)/final.def
 	@mkdir -p $(TOP)/reports
-	python3 flow/top/bumps.py --def $< > $(TOP)/reports/bumps.toml
+	python3 flow/top/bumps.py --def $< --pitch $(BUMP_PITCH) > $(TOP)/reports/bumps.toml
 	awk '/^# Written by flow\/top\/bumps.py/ {keep = 1} keep {print} /^sources.VSS/ {keep = 0}' \
-	    signoff/breda_rfc.toml > $(TOP)/reports/bumps_signoff.toml
+	    $(TOP_CONFIG) > $(TOP)/reports/bumps_signoff.toml
 	diff -q $(TOP)/reports/bumps.toml $(TOP)/reports/bumps_signoff.toml
