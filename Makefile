@@ -113,6 +113,7 @@ include scripts/targets.mk
 include scripts/cell_table.mk
 include scripts/ci.mk
 include scripts/unit.mk
+include scripts/equiv_release.mk
 
 # ============================================================================
 # Sign-off of both levels
