@@ -19,6 +19,8 @@ gds   = "build/8k120/flow/breda_rfc/final.gds"
 # Written by flow/top/bumps.py from the routed DEF: a 28.8 um bump array,
 # rails in a checkerboard, 16 um pads, feed points 4 um apart
 # on the M9 straps under each pad. Bumps: 31 VDD, 32 VSS.
+sources.VDD = [["M9", 20.000, 52.635], ["M9", 20.000, 56.635], ["M9", 20.000, 60.635], ["M9", 20.000, 64.635], ["M9", 12.800, 52.635], ["M9", 12.800, 56.635], ["M9", 12.800, 60.635], ["M9", 12.800, 64.635], ["M9", 20.000, 110.235], ["M9", 20.000, 114.235], ["M9", 20.000, 118.235], ["M9", 20.000, 122.235], ["M9", 12.800, 110.235], ["M9", 12.800, 114.235], ["M9", 12.800, 118.235], ["M9", 12.800, 122.235], ["M9", 20.000, 167.835], ["M9", 20.000, 171.835], ["M9", 20.000, 175.835], ["M9", 20.000, 179.835], ["M9", 12.800, 167.835], ["M9", 12.800, 171.835], ["M9", 12.800, 175.835], ["M9", 12.800, 179.835], ["M9", 48.800, 23.835], ["M9", 48.800, 27.835], ["M9", 48.800, 31.835], ["M9", 48.800, 35.835], ["M9", 41.600, 23.835], ["M9", 41.600, 27.835], ["M9", 41.600, 31.835], ["M9", 41.600, 35.835], ["M9", 48.800, 81.435], ["M9", 48.800, 85.435], ["M9", 48.800, 89.435], ["M9", 48.800, 93.435], ["M9", 41.600, 81.435], ["M9", 41.600, 85.435], ["M9", 41.600, 89.435], ["M9", 41.600, 93.435], ["M9", 48.800, 139.035], ["M9", 48.800, 143.035], ["M9", 48.800, 147.035], ["M9", 48.800, 151.035], ["M9", 41.600, 139.035], ["M9", 41.600, 143.035], ["M9", 41.600, 147.035], ["M9", 41.600, 151.035], ["M9", 48.800, 196.635], ["M9", 48.800, 200.635], ["M9", 48.800, 204.635], ["M9", 48.800, 208.635], ["M9", 41.600, 196.635], ["M9", 41.600, 200.635], ["M9", 41.600, 204.635], ["M9", 41.600, 208.635], ["M9", 77.600, 52.635], ["M9", 77.600, 56.635], ["M9", 77.600, 60.635], ["M9", 77.600, 64.635], ["M9", 70.400, 52.635], ["M9", 70.400, 56.635], ["M9", 70.400, 60.635], ["M9", 70.400, 64.635], ["M9", 77.600, 110.235], ["M9", 77.600, 114.235], ["M9", 77.600, 118.235], ["M9", 77.600, 122.235], ["M9", 70.400, 110.235], ["M9", 70.400, 114.235], ["M9", 70.400, 118.235], ["M9", 70.400, 122.235], ["M9", 77.600, 167.835], ["M9", 77.600, 171.835], ["M9", 77.600, 175.835], ["M9", 77.600, 179.835], ["M9", 70.400, 167.835], ["M9", 70.400, 171.835], ["M9", 70.400, 175.835], ["M9", 70.400, 179.835], ["M9", 106.400, 23.835], ["M9", 106.400, 27.835], ["M9", 106.400, 31.835], ["M9", 106.400, 35.835], ["M9", 99.200, 23.835], ["M9", 99.200, 27.835], ["M9", 99.200, 31.835], ["M9", 99.200, 35.835], ["M9", 106.400, 81.435], ["M9", 106.400, 85.435], ["M9", 106.400, 89.435], ["M9", 106.400, 93.435], ["M9", 99.200, 81.435], ["M9", 99.200, 85.435], ["M9", 99.200, 89.435], ["M9", 99.200, 93.435], ["M9", 106.400, 139.035], ["M9", 106.400, 143.035], ["M9", 106.400, 147.035], ["M9", 106.400, 151.035], ["M9", 99.200, 139.035], ["M9", 99.200, 143.035], ["M9", 99.200, 147.035], ["M9", 99.200, 151.035], ["M9", 106.400, 196.635], ["M9", 106.400, 200.635], ["M9", 106.400, 204.635], ["M9", 106.400, 208.635], ["M9", 99.200, 196.635], ["M9", 99.200, 200.635], ["M9", 99.200, 204.635], ["M9", 99.200, 208.635], ["M9", 135.200, 52.635], ["M9", 135.200, 56.635], ["M9", 135.200, 60.635], ["M9", 135.200, 64.635], ["M9", 128.000, 52.635], ["M9", 128.000, 56.635], ["M9", 128.000, 60.635], ["M9", 128.000, 64.635], ["M9", 135.200, 110.235], ["M9", 135.200, 114.235], ["M9", 135.200, 118.235], ["M9", 135.200, 122.235], ["M9", 128.000, 110.235], ["M9", 128.000, 114.235], ["M9", 128.000, 118.235], ["M9", 128.000, 122.235], ["M9", 135.200, 167.835], ["M9", 135.200, 171.835], ["M9", 135.200, 175.835], ["M9", 135.200, 179.835], ["M9", 128.000, 167.835], ["M9", 128.000, 171.835], ["M9", 128.000, 175.835], ["M9", 128.000, 179.835], ["M9", 164.000, 23.835], ["M9", 164.000, 27.835], ["M9", 164.000, 31.835], ["M9", 164.000, 35.835], ["M9", 156.800, 23.835], ["M9", 156.800, 27.835], ["M9", 156.800, 31.835], ["M9", 156.800, 35.835], ["M9", 164.000, 81.435], ["M9", 164.000, 85.435], ["M9", 164.000, 89.435], ["M9", 164.000, 93.435], ["M9", 156.800, 81.435], ["M9", 156.800, 85.435], ["M9", 156.800, 89.435], ["M9", 156.800, 93.435], ["M9", 164.000, 139.035], ["M9", 164.000, 143.035], ["M9", 164.000, 147.035], ["M9", 164.000, 151.035], ["M9", 156.800, 139.035], ["M9", 156.800, 143.035], ["M9", 156.800, 147.035], ["M9", 156.800, 151.035], ["M9", 164.000, 196.635], ["M9", 164.000, 200.635], ["M9", 164.000, 204.635], ["M9", 164.000, 208.635], ["M9", 156.800, 196.635], ["M9", 156.800, 200.635], ["M9", 156.800, 204.635], ["M9", 156.800, 208.635], ["M9", 192.800, 52.635], ["M9", 192.800, 56.635], ["M9", 192.800, 60.635], ["M9", 192.800, 64.635], ["M9", 185.600, 52.635], ["M9", 185.600, 56.635], ["M9", 185.600, 60.635], ["M9", 185.600, 64.635], ["M9", 192.800, 110.235], ["M9", 192.800, 114.235], ["M9", 192.800, 118.235], ["M9", 192.800, 122.235], ["M9", 185.600, 110.235], ["M9", 185.600, 114.235], ["M9", 185.600, 118.235], ["M9", 185.600, 122.235], ["M9", 192.800, 167.835], ["M9", 192.800, 171.835], ["M9", 192.800, 175.835], ["M9", 192.800, 179.835], ["M9", 185.600, 167.835], ["M9", 185.600, 171.835], ["M9", 185.600, 175.835], ["M9", 185.600, 179.835], ["M9", 221.600, 23.835], ["M9", 221.600, 27.835], ["M9", 221.600, 31.835], ["M9", 221.600, 35.835], ["M9", 214.400, 23.835], ["M9", 214.400, 27.835], ["M9", 214.400, 31.835], ["M9", 214.400, 35.835], ["M9", 221.600, 81.435], ["M9", 221.600, 85.435], ["M9", 221.600, 89.435], ["M9", 221.600, 93.435], ["M9", 214.400, 81.435], ["M9", 214.400, 85.435], ["M9", 214.400, 89.435], ["M9", 214.400, 93.435], ["M9", 221.600, 139.035], ["M9", 221.600, 143.035], ["M9", 221.600, 147.035], ["M9", 221.600, 151.035], ["M9", 214.400, 139.035], ["M9", 214.400, 143.035], ["M9", 214.400, 147.035], ["M9", 214.400, 151.035], ["M9", 221.600, 196.635], ["M9", 221.600, 200.635], ["M9", 221.600, 204.635], ["M9", 221.600, 208.635], ["M9", 214.400, 196.635], ["M9", 214.400, 200.635], ["M9", 214.400, 204.635], ["M9", 214.400, 208.635], ["M9", 250.400, 52.635], ["M9", 250.400, 56.635], ["M9", 250.400, 60.635], ["M9", 250.400, 64.635], ["M9", 243.200, 52.635], ["M9", 243.200, 56.635], ["M9", 243.200, 60.635], ["M9", 243.200, 64.635], ["M9", 250.400, 110.235], ["M9", 250.400, 114.235], ["M9", 250.400, 118.235], ["M9", 250.400, 122.235], ["M9", 243.200, 110.235], ["M9", 243.200, 114.235], ["M9", 243.200, 118.235], ["M9", 243.200, 122.235], ["M9", 250.400, 167.835], ["M9", 250.400, 171.835], ["M9", 250.400, 175.835], ["M9", 250.400, 179.835], ["M9", 243.200, 167.835], ["M9", 243.200, 171.835], ["M9", 243.200, 175.835], ["M9", 243.200, 179.835]]
+sources.VSS = [["M9", 23.600, 23.835], ["M9", 23.600, 27.835], ["M9", 23.600, 31.835], ["M9", 23.600, 35.835], ["M9", 16.400, 23.835], ["M9", 16.400, 27.835], ["M9", 16.400, 31.835], ["M9", 16.400, 35.835], ["M9", 23.600, 81.435], ["M9", 23.600, 85.435], ["M9", 23.600, 89.435], ["M9", 23.600, 93.435], ["M9", 16.400, 81.435], ["M9", 16.400, 85.435], ["M9", 16.400, 89.435], ["M9", 16.400, 93.435], ["M9", 23.600, 139.035], ["M9", 23.600, 143.035], ["M9", 23.600, 147.035], ["M9", 23.600, 151.035], ["M9", 16.400, 139.035], ["M9", 16.400, 143.035], ["M9", 16.400, 147.035], ["M9", 16.400, 151.035], ["M9", 23.600, 196.635], ["M9", 23.600, 200.635], ["M9", 23.600, 204.635], ["M9", 23.600, 208.635], ["M9", 16.400, 196.635], ["M9", 16.400, 200.635], ["M9", 16.400, 204.635], ["M9", 16.400, 208.635], ["M9", 52.400, 52.635], ["M9", 52.400, 56.635], ["M9", 52.400, 60.635], ["M9", 52.400, 64.635], ["M9", 45.200, 52.635], ["M9", 45.200, 56.635], ["M9", 45.200, 60.635], ["M9", 45.200, 64.635], ["M9", 52.400, 110.235], ["M9", 52.400, 114.235], ["M9", 52.400, 118.235], ["M9", 52.400, 122.235], ["M9", 45.200, 110.235], ["M9", 45.200, 114.235], ["M9", 45.200, 118.235], ["M9", 45.200, 122.235], ["M9", 52.400, 167.835], ["M9", 52.400, 171.835], ["M9", 52.400, 175.835], ["M9", 52.400, 179.835], ["M9", 45.200, 167.835], ["M9", 45.200, 171.835], ["M9", 45.200, 175.835], ["M9", 45.200, 179.835], ["M9", 81.200, 23.835], ["M9", 81.200, 27.835], ["M9", 81.200, 31.835], ["M9", 81.200, 35.835], ["M9", 74.000, 23.835], ["M9", 74.000, 27.835], ["M9", 74.000, 31.835], ["M9", 74.000, 35.835], ["M9", 81.200, 81.435], ["M9", 81.200, 85.435], ["M9", 81.200, 89.435], ["M9", 81.200, 93.435], ["M9", 74.000, 81.435], ["M9", 74.000, 85.435], ["M9", 74.000, 89.435], ["M9", 74.000, 93.435], ["M9", 81.200, 139.035], ["M9", 81.200, 143.035], ["M9", 81.200, 147.035], ["M9", 81.200, 151.035], ["M9", 74.000, 139.035], ["M9", 74.000, 143.035], ["M9", 74.000, 147.035], ["M9", 74.000, 151.035], ["M9", 81.200, 196.635], ["M9", 81.200, 200.635], ["M9", 81.200, 204.635], ["M9", 81.200, 208.635], ["M9", 74.000, 196.635], ["M9", 74.000, 200.635], ["M9", 74.000, 204.635], ["M9", 74.000, 208.635], ["M9", 110.000, 52.635], ["M9", 110.000, 56.635], ["M9", 110.000, 60.635], ["M9", 110.000, 64.635], ["M9", 102.800, 52.635], ["M9", 102.800, 56.635], ["M9", 102.800, 60.635], ["M9", 102.800, 64.635], ["M9", 110.000, 110.235], ["M9", 110.000, 114.235], ["M9", 110.000, 118.235], ["M9", 110.000, 122.235], ["M9", 102.800, 110.235], ["M9", 102.800, 114.235], ["M9", 102.800, 118.235], ["M9", 102.800, 122.235], ["M9", 110.000, 167.835], ["M9", 110.000, 171.835], ["M9", 110.000, 175.835], ["M9", 110.000, 179.835], ["M9", 102.800, 167.835], ["M9", 102.800, 171.835], ["M9", 102.800, 175.835], ["M9", 102.800, 179.835], ["M9", 138.800, 23.835], ["M9", 138.800, 27.835], ["M9", 138.800, 31.835], ["M9", 138.800, 35.835], ["M9", 131.600, 23.835], ["M9", 131.600, 27.835], ["M9", 131.600, 31.835], ["M9", 131.600, 35.835], ["M9", 138.800, 81.435], ["M9", 138.800, 85.435], ["M9", 138.800, 89.435], ["M9", 138.800, 93.435], ["M9", 131.600, 81.435], ["M9", 131.600, 85.435], ["M9", 131.600, 89.435], ["M9", 131.600, 93.435], ["M9", 138.800, 139.035], ["M9", 138.800, 143.035], ["M9", 138.800, 147.035], ["M9", 138.800, 151.035], ["M9", 131.600, 139.035], ["M9", 131.600, 143.035], ["M9", 131.600, 147.035], ["M9", 131.600, 151.035], ["M9", 138.800, 196.635], ["M9", 138.800, 200.635], ["M9", 138.800, 204.635], ["M9", 138.800, 208.635], ["M9", 131.600, 196.635], ["M9", 131.600, 200.635], ["M9", 131.600, 204.635], ["M9", 131.600, 208.635], ["M9", 167.600, 52.635], ["M9", 167.600, 56.635], ["M9", 167.600, 60.635], ["M9", 167.600, 64.635], ["M9", 160.400, 52.635], ["M9", 160.400, 56.635], ["M9", 160.400, 60.635], ["M9", 160.400, 64.635], ["M9", 167.600, 110.235], ["M9", 167.600, 114.235], ["M9", 167.600, 118.235], ["M9", 167.600, 122.235], ["M9", 160.400, 110.235], ["M9", 160.400, 114.235], ["M9", 160.400, 118.235], ["M9", 160.400, 122.235], ["M9", 167.600, 167.835], ["M9", 167.600, 171.835], ["M9", 167.600, 175.835], ["M9", 167.600, 179.835], ["M9", 160.400, 167.835], ["M9", 160.400, 171.835], ["M9", 160.400, 175.835], ["M9", 160.400, 179.835], ["M9", 196.400, 23.835], ["M9", 196.400, 27.835], ["M9", 196.400, 31.835], ["M9", 196.400, 35.835], ["M9", 189.200, 23.835], ["M9", 189.200, 27.835], ["M9", 189.200, 31.835], ["M9", 189.200, 35.835], ["M9", 196.400, 81.435], ["M9", 196.400, 85.435], ["M9", 196.400, 89.435], ["M9", 196.400, 93.435], ["M9", 189.200, 81.435], ["M9", 189.200, 85.435], ["M9", 189.200, 89.435], ["M9", 189.200, 93.435], ["M9", 196.400, 139.035], ["M9", 196.400, 143.035], ["M9", 196.400, 147.035], ["M9", 196.400, 151.035], ["M9", 189.200, 139.035], ["M9", 189.200, 143.035], ["M9", 189.200, 147.035], ["M9", 189.200, 151.035], ["M9", 196.400, 196.635], ["M9", 196.400, 200.635], ["M9", 196.400, 204.635], ["M9", 196.400, 208.635], ["M9", 189.200, 196.635], ["M9", 189.200, 200.635], ["M9", 189.200, 204.635], ["M9", 189.200, 208.635], ["M9", 225.200, 52.635], ["M9", 225.200, 56.635], ["M9", 225.200, 60.635], ["M9", 225.200, 64.635], ["M9", 218.000, 52.635], ["M9", 218.000, 56.635], ["M9", 218.000, 60.635], ["M9", 218.000, 64.635], ["M9", 225.200, 110.235], ["M9", 225.200, 114.235], ["M9", 225.200, 118.235], ["M9", 225.200, 122.235], ["M9", 218.000, 110.235], ["M9", 218.000, 114.235], ["M9", 218.000, 118.235], ["M9", 218.000, 122.235], ["M9", 225.200, 167.835], ["M9", 225.200, 171.835], ["M9", 225.200, 175.835], ["M9", 225.200, 179.835], ["M9", 218.000, 167.835], ["M9", 218.000, 171.835], ["M9", 218.000, 175.835], ["M9", 218.000, 179.835], ["M9", 254.000, 23.835], ["M9", 254.000, 27.835], ["M9", 254.000, 31.835], ["M9", 254.000, 35.835], ["M9", 246.800, 23.835], ["M9", 246.800, 27.835], ["M9", 246.800, 31.835], ["M9", 246.800, 35.835], ["M9", 254.000, 81.435], ["M9", 254.000, 85.435], ["M9", 254.000, 89.435], ["M9", 254.000, 93.435], ["M9", 246.800, 81.435], ["M9", 246.800, 85.435], ["M9", 246.800, 89.435], ["M9", 246.800, 93.435], ["M9", 254.000, 139.035], ["M9", 254.000, 143.035], ["M9", 254.000, 147.035], ["M9", 254.000, 151.035], ["M9", 246.800, 139.035], ["M9", 246.800, 143.035], ["M9", 246.800, 147.035], ["M9", 246.800, 151.035], ["M9", 254.000, 196.635], ["M9", 254.000, 200.635], ["M9", 254.000, 204.635], ["M9", 254.000, 208.635], ["M9", 246.800, 196.635], ["M9", 246.800, 200.635], ["M9", 246.800, 204.635], ["M9", 246.800, 208.635]]
 
 # ----------------------------------------------------------------------------
 # Modes
