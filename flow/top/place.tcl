@@ -23,15 +23,30 @@ run_hook place
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
-# Lane output registers
+# Lane port registers
 # ----------------------------------------------------------------------------
-# The top's side of a lane output must stay within the lane's share of the
+# The top's side of a lane pin must stay within the lane's share of the
 # period, which the top's own timing does not hold it to. Each register at
 # a lane output pin, and the gates between them (at most three deep), is
-# moved to the pin before legalization, and so are the buffers and
-# inverters ahead of each lane input.
+# moved to the pin before legalization, and so is each register that drives
+# a lane input, with the buffers and inverters between them.
 proc is_register {inst} {
     return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc signal_inputs {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs $iterm
+        }
+    }
+    return $inputs
+}
+
+proc is_repeater {inst} {
+    return [expr {![is_register $inst] && ![[$inst getMaster] isBlock]
+                  && [llength [signal_inputs $inst]] == 1}]
 }
 
 proc input_loads {net driver} {
@@ -44,22 +59,36 @@ proc input_loads {net driver} {
     return $loads
 }
 
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
 # Cells from a load of the pin up to the registers that it reaches within
-# depth gates, buffers not counted, or nothing where it reaches none
+# depth gates, buffers not counted, or nothing where it reaches none. A
+# buffer after the last gate, which timing-driven placement may insert, is
+# passed too.
 proc register_cone {cell depth} {
     if {[is_register $cell]} {
         return [list $cell]
     }
-    if {$depth == 0 || [[$cell getMaster] isBlock]} {
+    if {[[$cell getMaster] isBlock]} {
         return {}
     }
     if {![string match BUF* [[$cell getMaster] getName]]} {
+        if {$depth == 0} {
+            return {}
+        }
         incr depth -1
     }
     set cone {}
-    foreach output [$cell getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach next [input_loads [$output getNet] $cell] {
+    foreach net [output_nets $cell] {
+        foreach next [input_loads $net $cell] {
             lappend cone {*}[register_cone $next $depth]
         }
     }
@@ -70,32 +99,94 @@ proc register_cone {cell depth} {
 }
 
 # Buffers and inverters between a lane input pin and the register or gate
-# that drives it. Pins that a top port drives (scan, scan enable) are left
-# to the port's own buffer.
+# that drives it, and that register last. Pins that a top port drives
+# (scan, scan enable) are left to the port's own buffer.
 proc driver_chain {net} {
     set chain {}
     while {1} {
-        set driver [$net getFirstOutput]
         if {[llength [$net getBTerms]]} {
             return {}
         }
+        set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set cell [$driver getInst]
-        if {[is_register $cell] || [[$cell getMaster] isBlock]} break
-        set inputs {}
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs $iterm
-            }
+        if {[is_register $cell]} {
+            lappend chain $cell
+            break
         }
-        if {[llength $inputs] != 1} break
+        if {![is_repeater $cell]} break
         lappend chain $cell
-        set net [[lindex $inputs 0] getNet]
+        set net [[lindex [signal_inputs $cell] 0] getNet]
     }
     return $chain
 }
 
-set moved 0
+# The gate and the buffers after it, where all that it drives is the
+# register, or nothing where it drives anything else
+proc register_feed {cell register} {
+    set feed {}
+    set cells [list $cell]
+    while {[llength $cells]} {
+        set cells [lassign $cells cell]
+        lappend feed $cell
+        foreach net [output_nets $cell] {
+            if {[llength [$net getBTerms]]} {
+                return {}
+            }
+            foreach load [input_loads $net $cell] {
+                if {$load eq $register} continue
+                if {![is_repeater $load]} {
+                    return {}
+                }
+                lappend cells $load
+            }
+        }
+    }
+    return $feed
+}
+
+# What a register drives through buffers and inverters, lane pins aside:
+# gates that feed only the register itself (the hold multiplexer of an
+# enabled register, with its buffers), and other logic
+proc register_loads {register} {
+    set own {}
+    set other {}
+    set cells [list $register]
+    while {[llength $cells]} {
+        set cells [lassign $cells cell]
+        foreach net [output_nets $cell] {
+            if {[llength [$net getBTerms]]} {
+                lappend other [$net getName]
+            }
+            foreach load [input_loads $net $cell] {
+                if {$load eq $register || [[$load getMaster] getName] eq $::lane_master} continue
+                if {[is_repeater $load]} {
+                    lappend cells $load
+                    continue
+                }
+                set feed {}
+                if {![is_register $load]} {
+                    set feed [register_feed $load $register]
+                }
+                if {[llength $feed]} {
+                    lappend own {*}$feed
+                } else {
+                    lappend other [$load getName]
+                }
+            }
+        }
+    }
+    return [list [lsort -unique $own] [lsort -unique $other]]
+}
+
+# Pin centres that each cell is aimed at. A cell aimed at several pins (a
+# register that drives more than one lane pin, or one that both captures a
+# lane output and drives a lane input) goes to the centre of their bounding
+# box, which evens out its wire to each.
+set targets {}
+set output_cells 0
+set input_registers {}
+set kept_registers {}
 foreach lane [[block_of_design] getInsts] {
     if {[[$lane getMaster] getName] ne $lane_master} continue
     foreach pin [$lane getITerms] {
@@ -103,24 +194,53 @@ foreach lane [[block_of_design] getInsts] {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         if {[$pin getIoType] eq "INPUT"} {
             set cells [driver_chain $net]
+            set register [lindex $cells end]
+            if {$register ne "" && [is_register $register]} {
+                lassign [register_loads $register] own other
+                if {[llength $other]} {
+                    set cells [lrange $cells 0 end-1]
+                    lappend kept_registers [$register getName]
+                } else {
+                    lappend cells {*}$own
+                    lappend input_registers $register
+                }
+            }
         } else {
             set cells {}
             foreach load [input_loads $net $lane] {
                 lappend cells {*}[register_cone $load 3]
             }
+            incr output_cells [llength $cells]
         }
         set box [$pin getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         foreach cell [lsort -unique $cells] {
-            $cell setLocation $x $y
-            incr moved
+            dict lappend targets $cell $point
         }
     }
 }
-puts "cells moved to lane output pins: $moved"
-if {$moved == 0} {
+
+dict for {cell points} $targets {
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    $cell setLocation [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] \
+        [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+}
+
+# A register that also drives other logic of the top stays where the
+# placer put it, between its loads, and is named here.
+set input_registers [lsort -unique $input_registers]
+set kept_registers [lsort -unique $kept_registers]
+puts "cells moved to lane pins: [dict size $targets], registers at lane inputs\
+      [llength $input_registers], left in place [llength $kept_registers]"
+foreach name $kept_registers {
+    puts "lane input register left in place: $name"
+}
+if {$output_cells == 0} {
     error "no register found at a lane output pin"
+}
+if {![llength $input_registers]} {
+    error "no register found at a lane input pin"
 }
 
 # ----------------------------------------------------------------------------
