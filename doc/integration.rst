@@ -660,3 +660,66 @@ Scan capture                     Not timed, since ``scan_en`` is constant in
                                  ``scan_en`` at 0 only.
 Power activity                   Zero delay, without glitches (section 7.3).
 ===============================  =============================================
+
+11 Write response latency
+-------------------------
+
+The AXI master keeps at most OUTSTANDING bursts waiting for a response
+(AXI_CTRL bits 7:4, 1 to 15, where 0 acts as 1, reset value 8). A block
+writes its payload as one burst of 1 to 15 beats, or as two where its slot
+crosses a 4 KB boundary and the payload reaches past it. Its header is a
+one-beat burst of its own, and its address is issued only after the
+response of the block's last payload burst. Payload and header bursts both
+count against OUTSTANDING, so a block holds one place from its payload's
+address to its header's response. The NoC's response latency R is counted
+here from the edge that takes a burst's last W beat to the edge that takes
+its response.
+
+A block holds its place for about 2.2R + 64 cycles, and the input is
+accepted at full rate while OUTSTANDING places cover that time, one block
+every 96 cycles at the 8K60 grade and every 48 cycles at the 8K120 grade.
+The constant is larger than the plan's 16 to 31 cycles because the
+payload's address is issued when the writer takes the block's header,
+before its words leave the lane. Its beats then follow at two cycles a beat
+from the lane (one 64-bit word a cycle) or at two beats in five cycles from
+the burst SRAM, so a full payload takes 30 to 38 cycles to its last beat,
+and the header's beat can wait behind payload beats. The factor holds 2R
+for the payload and header, up to 0.06R for the second burst of a split
+slot (one block in 17 at most), and the cycles in which a freed place waits
+for the next block's header to be taken.
+
+The largest R at which the input keeps its full rate is given in the table
+below for each OUTSTANDING value. These figures are derived, not simulated
+by the testbench, because its run options set neither the response
+latency nor AXI_CTRL, and its throughput runs answer after 4 cycles. A
+simulation outside sign-off, on a copy of the testbench with the response
+delay and AXI_CTRL set for each run, kept the full rate at the workload
+with between 0 and 31 cycles more R than the table gives at every value
+(run 45).
+
+===========  ===================  ====================
+OUTSTANDING  R, 8K60 (96 cycles)  R, 8K120 (48 cycles)
+===========  ===================  ====================
+1            14                   none
+2            58                   14
+3            101                  36
+4            145                  58
+5            189                  80
+6            232                  101
+7            276                  123
+8 (reset)    320                  145
+9            363                  167
+10           407                  189
+11           450                  210
+12           494                  232
+13           538                  254
+14           581                  276
+15           625                  298
+===========  ===================  ====================
+
+The 8K120 grade's throughput of one block every 48 cycles therefore holds
+with the reset value for a NoC that answers within 145 cycles, and with
+OUTSTANDING = 15 within 298 cycles. A NoC that answers in 200 cycles needs
+OUTSTANDING = 11 or more at that grade. Near these limits the first beat of
+a block can wait for a place, so the latency bound of the specification
+holds only with some margin below them.
