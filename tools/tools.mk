@@ -40,6 +40,11 @@ SIM_RUN         = $(SIM_TOOL) sim
 SIM_NETLIST     = $(SIM_RUN) -nospecify --threads $(THREADS)
 # Unit benches, $(1) threads, $(2) the seed of the simulator's random numbers
 SIM_SEEDED      = $(SIM_RUN) --threads $(1) --seed $(2)
+# Bench built once as a program for many runs, one simulation thread each.
+# $(1) build jobs, $(2) build folder, which holds the program as bench
+SIM_PROGRAM     = $(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps --threads 1 \
+                  --build-jobs $(1) --Mdir $(2) -o bench \
+                  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT
 EQUIV_RUN       = $(EQUIV_TOOL) --config
 
 export FLOW_HOOKS
