@@ -179,10 +179,58 @@ proc register_loads {register} {
     return [list [lsort -unique $own] [lsort -unique $other]]
 }
 
+# Lane output pins that reach a net within depth gates, buffers not
+# counted, with the gates between them
+proc lane_feed {net depth} {
+    if {[llength [$net getBTerms]]} {
+        return {{} {}}
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {{} {}}
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getName] eq $::lane_master} {
+        return [list [list $driver] {}]
+    }
+    if {[is_register $cell] || [[$cell getMaster] isBlock]} {
+        return {{} {}}
+    }
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+        if {$depth == 0} {
+            return {{} {}}
+        }
+        incr depth -1
+    }
+    set pins {}
+    set cells {}
+    foreach input [signal_inputs $cell] {
+        lassign [lane_feed [$input getNet] $depth] found feed
+        if {[llength $found]} {
+            lappend pins {*}$found
+            lappend cells {*}$feed
+        }
+    }
+    if {[llength $pins]} {
+        lappend cells $cell
+    }
+    return [list $pins $cells]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Pin centres that each cell is aimed at. A cell aimed at several pins (a
 # register that drives more than one lane pin, or one that both captures a
 # lane output and drives a lane input) goes to the centre of their bounding
-# box, which evens out its wire to each.
+# box, which evens out its wire to each. A register that drives a lane input
+# and is itself fed from a lane output (the credit registers, from
+# out_valid to out_ready) takes the gates between along, since both ends
+# are held to a lane share. Six gates take in the credit logic of both
+# grades.
+set feed_depth 6
 set targets {}
 set output_cells 0
 set input_registers {}
@@ -192,6 +240,7 @@ foreach lane [[block_of_design] getInsts] {
     foreach pin [$lane getITerms] {
         set net [$pin getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set point [pin_centre $pin]
         if {[$pin getIoType] eq "INPUT"} {
             set cells [driver_chain $net]
             set register [lindex $cells end]
@@ -203,6 +252,15 @@ foreach lane [[block_of_design] getInsts] {
                 } else {
                     lappend cells {*}$own
                     lappend input_registers $register
+                    foreach input [signal_inputs $register] {
+                        lassign [lane_feed [$input getNet] $feed_depth] found feed
+                        lappend cells {*}$feed
+                        foreach source $found {
+                            foreach cell [lsort -unique [concat $register $feed]] {
+                                dict lappend targets $cell [pin_centre $source]
+                            }
+                        }
+                    }
                 }
             }
         } else {
@@ -212,8 +270,6 @@ foreach lane [[block_of_design] getInsts] {
             }
             incr output_cells [llength $cells]
         }
-        set box [$pin getBBox]
-        set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         foreach cell [lsort -unique $cells] {
             dict lappend targets $cell $point
         }
