@@ -123,6 +123,9 @@ Input registers over 10 um from the pin     419               0                 
 Cells (cell area, um2)                      33,834 (4,668)    33,371 (4,626)    33,900 (4,647)    33,618 (4,637)
 ==========================================  ================  ================  ================  ================
 
+The router left no marker after the ECO stage in any of the four builds,
+and run 50's global route ended with no gcell edge short of tracks.
+
 The 8K120 top was built from commit e418f79 (run 50b) by another flow run,
 and judged here by sign-off and the check. Its figures are given in the
 table below, in ps. Run 50 was not built at this grade.
@@ -181,7 +184,8 @@ commit d51922f had changed the synthesis stamps, so they were held old::
         CHECKS=build/signoff_budget/after3/checks
     signoff run signoff/rfc_lane.toml --only parasitics \
         --out build/signoff_budget/lane/rfc_lane -j 4
-    make check-flat-timing CHECK_SIGNOFF=build/signoff_budget/after3 \
+    make check-flat-timing-func-slow check-flat-timing-func-fast \
+        CHECK_SIGNOFF=build/signoff_budget/after3 \
         CHECKS=build/signoff_budget/after3/checks \
         CHECK_LANE_NETLIST=build/signoff_budget/lane/rfc_lane/layout/final.v \
         CHECK_LANE_SPEF_SLOW=build/signoff_budget/lane/rfc_lane/parasitics/SS.spef \
@@ -195,12 +199,12 @@ figures were read from a copy of the check that lists every pin.
 6 Not run
 ---------
 
-Run 50 was not built at the 8K120 grade, whose build folder another
-engineer owns. On that grade's placed database of run 50b, a dry run of the
-committed selection (nothing saved) took all 828 input registers, left none
-in place, and took the four credit gates of each lane to its pins, but the
-grade's figures after the fix are not measured. Of sign-off only parasitics
+Run 50 was not built at the 8K120 grade. On that grade's placed database
+of run 50b, a dry run of the committed selection (nothing saved) took all
+828 input registers, left none in place, and took the four credit gates of
+lane 2 to its pins, but the grade's figures after the fix are not
+measured. Of sign-off only parasitics
 and slack ran, at the top alone, and the lane's parasitics for flat timing.
-The lane was not rebuilt, and the shift mode's flat timing and the
-8K120 grade's flat timing were not run. Run 50a was not judged by flat
-timing.
+The lane was not rebuilt. Flat timing ran in both modes on the before
+layout and run 50b, in the functional mode alone on run 50, and not on run
+50a or the 8K120 grade.
