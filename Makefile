@@ -114,6 +114,7 @@ include scripts/cell_table.mk
 include scripts/ci.mk
 include scripts/unit.mk
 include scripts/equiv_release.mk
+include scripts/axi_latency.mk
 
 # ============================================================================
 # Sign-off of both levels
