@@ -692,10 +692,15 @@ The largest R at which the input keeps its full rate is given in the table
 below for each OUTSTANDING value. These figures are derived, not simulated
 by the testbench, because its run options set neither the response
 latency nor AXI_CTRL, and its throughput runs answer after 4 cycles. A
-simulation outside sign-off, on a copy of the testbench with the response
-delay and AXI_CTRL set for each run, kept the full rate at the workload
-with between 0 and 31 cycles more R than the table gives at every value
-(run 45).
+simulation outside sign-off (``make axi-latency``, run 53), on a copy of
+the testbench patched to take the response delay and AXI_CTRL as run
+options, kept the full rate at the workload with 0 to 18 cycles more R
+than the table gives at every value of the 8K120 grade, and with 4 to 27
+cycles more at eight values of the 8K60 grade. At OUTSTANDING 1, 2, 3, 6,
+7, 10 and 11 of the 8K60 grade it showed the full rate only up to an R 1
+to 38 cycles below the table's, because above that at least 20 blocks miss
+the latency bound and the testbench stops at its 20th error before it
+measures the interval (at 11 the output interval itself misses).
 
 ===========  ===================  ====================
 OUTSTANDING  R, 8K60 (96 cycles)  R, 8K120 (48 cycles)

@@ -123,13 +123,14 @@ only once the block's last payload burst is answered, and OUTSTANDING
 counts both. The plan's constant of 16 to 31 cycles a block is too small,
 because the payload's address is issued when its header is taken and its
 beats follow at two cycles a beat from the lane or two beats in five
-cycles from the burst SRAM. To measure the constant, a copy of the
-testbench in ``build/8k120/bench_dr19`` took the response delay and
-AXI_CTRL from two added plusargs and was built with the simulator at each
-grade. This copy is not the sign-off testbench and was not committed. For
-each OUTSTANDING value, the largest delay at which the workload kept its
-input interval (48.000 or 96.000 cycles in, at most 0.05 more out) was
-found by bisection. Stress at 8K120 gave 155 and 320 cycles at 8 and 15.
+cycles from the burst SRAM. To measure the constant, ``make axi-latency``
+(run 53) patches a copy of the testbench with two run options, the
+response delay and AXI_CTRL, and builds it with the simulator at each
+grade. This copy is not the sign-off testbench. For each OUTSTANDING
+value, the largest delay at which the workload kept its input interval
+(48.000 or 96.000 cycles in, at most 0.05 more out) was found by
+bisection, a run that the testbench stops at its 20th error counting as a
+miss. Stress at 8K120 gave 155 and 320 cycles at 8 and 15.
 The results are given in the table below, with R counted from the edge
 that takes WLAST to the edge that takes the response.
 
@@ -137,9 +138,9 @@ that takes WLAST to the edge that takes the response.
 OUTSTANDING  8K60     8K60          8K60      8K120    8K120         8K120
              plan     derived       copy      plan     derived       copy
 ===========  =======  ============  ========  =======  ============  ========
-1            n/a      14            27        n/a      none          2
+1            n/a      14            8         n/a      none          2
 4            n/a      145           157       n/a      58            62
-8            about    320           344       about    145           151
+8            about    320           341       about    145           151
              360                              180
 12           n/a      494           501       n/a      232           250
 15           about    625           637       about    298           315
@@ -148,9 +149,10 @@ OUTSTANDING  8K60     8K60          8K60      8K120    8K120         8K120
 
 The integration notes (section 11) give the derived figure for every value,
 from 2.2R + 64 cycles a block, which lies at or below every measured
-figure. At OUTSTANDING = 8 and R = 150 the workload kept its interval at
-8K120, but its worst latency rose to 243 cycles against the bound of 216,
-so the latency bound holds only below the table's figures.
+figure but that of the 8K60 grade at OUTSTANDING = 1. At OUTSTANDING = 8
+and R = 150 the workload kept its interval at 8K120, but its worst latency
+rose to 243 cycles against the bound of 216, so the latency bound holds
+only below the table's figures.
 
 4 Not run
 ---------
