@@ -16,3 +16,6 @@ CASES         := tests/cases
 
 # Bump array pitch, in M9 strap pitches of 7.2 um
 BUMP_PITCH    := 4
+
+# Layout picture of the README
+PICTURE       := doc/layout.png
