@@ -102,6 +102,61 @@ def near_doubling_components(rng, mv_x, mv_y, thresholds, spc):
     raise SystemExit("no stripe amplitude puts motion %d %d at a threshold" % (mv_x, mv_y))
 
 
+def paused_unit(beat, spc):
+    # The sample SRAM holds six samples a word, so a pass that waits for a
+    # beat resumes at the first unit of the word that the beat completes.
+    sample = 6 * (8 * beat // 6)
+    sample -= sample % spc
+    for name, width, height in model.COMPONENTS:
+        if sample < width * height:
+            return name, sample // width, sample % width
+        sample -= width * height
+
+
+def top_left_decides(samples, width, height, spc, step, unit):
+    # True where setting bit 1 of the top 2x2 block's top-left reconstruction
+    # changes the unit's direction and one of its coded values
+    name, y, x0 = unit
+    if not model.uses_direction(y, x0) or y < 2:
+        return False
+    units = []
+    rec, _ = model.code_component(samples, width, height, spc, step, True, "lossy", name,
+                                  model.BitWriter(), units)
+    trace = next(item for item in units if (item.y, item.x0) == (y, x0))
+    changed = [line[:] for line in rec]
+    changed[y - 2][min(x0, width - 2)] |= 2
+    direction = model.unit_direction(rec, y, x0, width)
+    other = model.unit_direction(changed, y, x0, width)
+    if other == direction:
+        return False
+    for x in range(x0, x0 + trace.coded):
+        value, _ = model.quantize(samples[y][x], model.predict(rec, y, x, x0, width, direction), step)
+        moved, _ = model.quantize(samples[y][x], model.predict(changed, y, x, x0, width, other), step)
+        if value != moved:
+            return True
+    return False
+
+
+def paused_chroma_components(rng, spc, mv_x, mv_y, thresholds):
+    # Noise keeps the lossless stream out of the slot. Each chroma plane is
+    # drawn until the unit after the pause before its row 3 turns on bit 1.
+    luma = noise_components(rng)[0]
+    step = model.step_of(model.edge_energy(luma, mv_x, mv_y)[2], thresholds)
+    chroma = []
+    for number, (name, width, height) in enumerate(model.COMPONENTS[1:]):
+        unit = paused_unit(32 + 8 * number + 3, spc)
+        for _ in range(4000):
+            phase = rng.uniform(0, 2 * math.pi)
+            samples = plane(width, height, lambda y, x: 512 + 100 * math.sin(phase + 0.4 * x)
+                            * math.cos(0.57 * y) + rng.gauss(0, 10))
+            if top_left_decides(samples, width, height, spc, step, unit):
+                chroma.append(samples)
+                break
+        else:
+            raise SystemExit("no %s plane turns on its top-left sample at %s" % (name, unit))
+    return [luma] + chroma
+
+
 def cut_block(planes, col, row):
     luma, cb, cr = planes
     return [[line[16 * col:16 * col + 16] for line in luma[16 * row:16 * row + 16]],
@@ -334,15 +389,24 @@ def mixed_case(spc):
         lambda: textured_components(rng, 300, 200, 25),
     ]
     motions = [(0, 0), (12, -4), (-2048, 2047), (300, 300), (-9, 9), (64, -128)]
+    thresholds = (0x20000, 0x400000, 0x10000000)
     blocks = []
     for index in range(24):
         components = makers[(index * 5) % len(makers)]()
         mv_x, mv_y = motions[(index * 7) % len(motions)]
+
+        # Blocks 8 and 16 go to lane 0 after every reset. At two samples a
+        # cycle they are stored lossy, and the unit at which the stalls run's
+        # pause before chroma row 3 stops the pass turns on bit 1 of its top
+        # block's top-left sample, which the lossy path reads from a tap of
+        # its own when no unit is ahead.
+        if spc == 2 and index in (8, 16):
+            components = paused_chroma_components(random.Random(6006 + index), spc,
+                                                  mv_x, mv_y, thresholds)
         position = (index * 37) % (row_blocks * 6)
         blocks.append(model.Block(components, position % row_blocks, position // row_blocks,
                                   mv_x, mv_y, start=(index == 0)))
-    config = model.Config(row_blocks, 0x0050_0040, 0x0005_0010,
-                          (0x20000, 0x400000, 0x10000000), spc)
+    config = model.Config(row_blocks, 0x0050_0040, 0x0005_0010, thresholds, spc)
     return Case("mixed", config, blocks, "varied blocks for resets and stalls",
                 reserved_random=True)
 

@@ -698,6 +698,22 @@ class CaseReachTest(unittest.TestCase):
                 self.assertEqual({lane for a, v, lane in reached if (a, v) == (axis, value)},
                                  {0, 1, 2, 3}, (axis, value))
 
+    def test_chroma_unit_after_pause(self):
+        # Blocks 8 and 16 of the mixed case go to lane 0 after every reset
+        stem = os.path.join(CASE_DIR, "spc2", "mixed")
+        _, beats = read_hex(stem + ".beats.hex")
+        _, expect = read_hex(stem + ".expect.hex")
+        blocks = blocks_from_beats(beats)
+        units = [gen_cases.paused_unit(32 + 8 * index + 3, 2) for index in (0, 1)]
+        self.assertEqual(units, [("Cb", 2, 4), ("Cr", 2, 6)])
+        for number in (8, 16):
+            fields = model.header_fields(expect[number] >> 1920)
+            self.assertEqual(fields["lossy"], 1, number)
+            for index, (name, width, height) in enumerate(model.COMPONENTS[1:]):
+                samples = blocks[number].components[index + 1]
+                self.assertTrue(gen_cases.top_left_decides(samples, width, height, 2, fields["step"],
+                                                           units[index]), (number, name))
+
     def test_ecc_injection_before_last_block_of_first_picture(self):
         # The testbench also sends the ecc case with the injection armed only
         # before the last block of the first picture, and expects the same
