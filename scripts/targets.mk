@@ -237,13 +237,14 @@ check-scan-top: $(SCAN_MODELS)
 # Each such mutant of the design review is proved equal to the RTL under
 # conditions that the rest of the design holds, and each condition is proved
 # on the units that produce it. A proof that fails or gives no answer within
-# its limit fails the check.
+# its limit fails the check. The grade's file lists give the sizing package.
 MUTANT_PROOFS         := $(GRADE_BUILD)/mutant_proofs
 MUTANT_PROOF          := tests/formal/mutant_proof.py
 
 .PHONY: check-mutant-proofs
 check-mutant-proofs:
-	$(call run_check,mutant_proofs,$(MUTANT_PROOF) --out $(MUTANT_PROOFS))
+	$(call run_check,mutant_proofs,$(MUTANT_PROOF) --lane-files $(LANE_FILES) --top-files $(TOP_FILES) \
+	    --out $(MUTANT_PROOFS))
 
 check-targets-bad: $(SCAN_MODELS)
 

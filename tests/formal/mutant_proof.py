@@ -16,8 +16,8 @@ import time
 FORMAL = pathlib.Path(__file__).resolve().parent
 ROOT = FORMAL.parent.parent
 
-PACKAGES = ["rtl/common/rfc_params_pkg.sv", "rtl/lane/coder_pkg.sv", "tests/formal/icg_model.sv",
-            "rtl/common/clock_gate.sv"]
+# The sizing package comes from the grade's lane list, ahead of these
+PACKAGES = ["rtl/lane/coder_pkg.sv", "tests/formal/icg_model.sv", "rtl/common/clock_gate.sv"]
 MACROS = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "macros").glob("*.sv"))
 LANE_CODER_SOURCES = ["rtl/lane/lossless_path.sv", "rtl/lane/lossy_path.sv", "rtl/lane/bit_packer.sv",
                       "rtl/lane/packer_fifo.sv", "rtl/lane/candidate_ram.sv", "rtl/lane/select_header.sv",
@@ -77,12 +77,13 @@ TOP_RESET_CUT = ["input_distributor", "drift_control", "register_port", "block_w
                  "edge_estimator", "lane_coder"]
 
 # Properties of the surrounding design that the proofs above assume, each
-# proved on the unit that produces it
+# proved on the unit that produces it. Lists name the grade's lane or top
+# file list.
 CONDITIONS = {
     "top_resets": dict(
-        lists=["rtl/breda_rfc.f"], harness="top_resets.sv", cut=TOP_RESET_CUT),
+        lists=["top"], harness="top_resets.sv", cut=TOP_RESET_CUT),
     "top_resets_from_zero": dict(
-        lists=["rtl/breda_rfc.f"], harness="top_resets.sv", cut=TOP_RESET_CUT, zero_start=True,
+        lists=["top"], harness="top_resets.sv", cut=TOP_RESET_CUT, zero_start=True,
         parameters={"UNIT_FROM": 0, "LANE_FROM": 0}),
     "coder_valid_reset": dict(
         sources=LANE_CODER_SOURCES,
@@ -93,7 +94,7 @@ CONDITIONS = {
         cut=["lossless_path", "bit_packer", "packer_fifo", "candidate_ram", "select_header", "clock_gate"],
         engine="smtbmc yices", depth=2),
     "lane_front": dict(
-        lists=["rtl/rfc_lane.f"], harness="lane_front.sv", clock="\\dut.clk", tried=True,
+        lists=["lane"], harness="lane_front.sv", clock="\\dut.clk", tried=True,
         cut=["lane_coder", "fakeregfile_128x64", "clock_gate"]),
 }
 
@@ -113,6 +114,14 @@ def list_sources(path):
         else:
             files.append(line)
     return files
+
+
+def sizing_package(lane_list):
+    """The one rfc_params_pkg that a grade's lane list names."""
+    found = [path for path in list_sources(lane_list) if pathlib.Path(path).name == "rfc_params_pkg.sv"]
+    if len(found) != 1:
+        raise ValueError(f"{lane_list} names {len(found)} sizing packages")
+    return found[0]
 
 
 # ----------------------------------------------------------------------------
@@ -347,14 +356,15 @@ def run(command, log, cwd, limit):
             raise
 
 
-def prove(name, spec, out, drop, limit):
+def prove(name, spec, out, drop, limit, grade_lists):
     work = out / name
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
 
     copies = [make_copy(*copy, work) for copy in spec.get("copies", [])]
-    listed = [path for file_list in spec.get("lists", []) for path in list_sources(file_list)]
-    files = [ROOT / path for path in PACKAGES + MACROS + listed + spec.get("sources", [])]
+    listed = [path for key in spec.get("lists", []) for path in list_sources(grade_lists[key])]
+    packages = [sizing_package(grade_lists["lane"])] + PACKAGES
+    files = [ROOT / path for path in packages + MACROS + listed + spec.get("sources", [])]
     files += copies + [FORMAL / spec["harness"]]
     top = spec["harness"].removesuffix(".sv")
     cut = spec.get("cut", [])
@@ -416,7 +426,10 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--drop", action="append", default=[], help="assumption left out")
     parser.add_argument("--limit", type=int, default=600, help="seconds a proof may take")
+    parser.add_argument("--lane-files", default="rtl/rfc_lane.f", help="the grade's lane file list")
+    parser.add_argument("--top-files", default="rtl/breda_rfc.f", help="the grade's top file list")
     arguments = parser.parse_args()
+    grade_lists = {"lane": arguments.lane_files, "top": arguments.top_files}
 
     everything = {**{f"mutant_{key}": value for key, value in PROOFS.items()},
                   **{f"condition_{key}": value for key, value in CONDITIONS.items()}}
@@ -429,7 +442,7 @@ def main():
             continue
         try:
             verdict, text, seconds = prove(name, everything[name], arguments.out.resolve(),
-                                           arguments.drop, arguments.limit)
+                                           arguments.drop, arguments.limit, grade_lists)
         except (ValueError, OSError, subprocess.SubprocessError) as error:
             verdict, text, seconds = "error", str(error), 0
         state = "PASS" if verdict == "proved" else "FAIL"
