@@ -173,40 +173,55 @@ The findings and their covers are listed in the table below.
 -------------------------------
 
 The mutants check of sign-off changes one bit of the RTL at a time and
-expects a testbench run to fail. The changes listed here leave every port of
-the block unchanged under every input that the interface allows, so no test
-can catch them. A lane change holds for every lane, since the lanes are
-identical. A change that a run does catch is not listed.
+expects a testbench run to fail. The changes listed here survived a mutant
+run of one grade or both. All but one leave every port of the block
+unchanged under every input that the interface allows, so no test can catch
+them. A lane change holds for every lane, since the lanes are identical. A
+change that a run catches is not listed, except ``lossy_path.sv:122``,
+which the 8K120 grade's cases reached only from run 52 on.
 
-Each change is given in the table below with the reason why no input
-reaches it. The conditions C1 to C5 and the proofs are given in 2.1.
+The 8K60 grade's survivors are those of the release sign-off (run 43). The
+8K120 grade ran its mutants on both levels in run 45, and on the lane alone
+again in run 52. Each change is given in the table below with the runs in
+which it survived, the reason why no input reaches it, and how it stands at
+two samples a cycle (SPC = 2). The conditions C1 to C5 and the proofs are
+given in 2.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 17 20 11 34 18
 
    * - Place
      - Change
+     - Survived in
      - Reason
+     - At SPC = 2
    * - rtl/top/strip_registers.sv:76
      - ``in_valid`` held high as the enable of ``lane_in_data <= in_data``
+     - run 43
      - lane_in_data then also changes in cycles in which lane_in_valid is
        low. The lane registers it beside beat_valid, and the sample buffer
        and the edge estimator read beat_data only while beat_valid is set.
        The enable saves power alone.
+     - set aside by the mutants check itself in run 45, argued as at 8K60
    * - rtl/top/block_writer.sv:66
      - ``por_rst_n`` held high in ``rst_n && por_rst_n``
+     - runs 43 and 45
      - rst_n is unit_rst_n here, which is low whenever por_rst_n is low
        (C1), so the product equals rst_n. Proved equal to the RTL under C1.
+     - proved under C1 (run 52)
    * - rtl/lane/pass_reader.sv:158
      - ``pass_go`` held low as the condition of ``units_left <= 9'(UNITS)``
+     - runs 43 and 45
      - The load matters only where no unit is loaded in the cycle of
        pass_go, because unit_load writes units_left in the same cycle. A
        pass starts with its first unit ready in the word buffer (C4), so a
        unit is always loaded then. Proved equal to the RTL under C4, which
        the testbench checks and no proof covers.
+     - proved under C4 (run 52)
    * - rtl/lane/lossy_path.sv:206
      - reset of ``s2_valid`` lost
+     - runs 43, 45 and 52
      - s2_valid then follows s1_valid in reset too. s1_valid is reset and a
        lane reset lasts two edges or more (C2), so s2_valid is low when the
        reset ends. In reset it can shift one more sample into the
@@ -215,18 +230,34 @@ reaches it. The conditions C1 to C5 and the proofs are given in 2.1.
        written after the reset (C5). Still argued, because the equivalence
        proof gave no answer (2.1). That the stage-2 and stage-3 logic reads
        no other tap is taken from the RTL.
+     - argued, and C5 is not proved at SPC = 2
    * - rtl/lane/bit_packer.sv:53
      - reset of ``c1_valid`` lost
+     - runs 43, 45 and 52
      - c1_valid then follows in_valid in reset too. in_valid is low after
        a reset edge (C3), and c1_valid drives only c2_valid, which is reset
        as well. A lane reset lasts two edges or more (C2), so both are low
        when it ends. Proved equal to the RTL under C2 and C3.
+     - proved under C2 and C3 (run 52)
    * - rtl/lane/edge_estimator.sv:385
      - ``step_take`` held low as the condition that clears ``limit_seen``
+     - runs 43, 45 and 52
      - limit_seen then stays set after a step is taken. The limit of every
        block arrives no later than its last luma beat (assertion
        limit_before_last_luma), and its step is known only after that beat,
        so limit_seen is set again before it is read.
+     - argued as at 8K60
+   * - rtl/lane/lossy_path.sv:122
+     - bit 1 of the chroma tap ``history[15]`` held high
+     - run 45
+     - The tap is the top-left sample of a chroma unit's top 2x2 block, read
+       only when no unit is ahead of it in stage 2, which is the first unit
+       after the coding pass has waited for samples. No run of run 45 met
+       such a unit, in a stored lossy block, whose direction turns on that
+       bit. At two samples a cycle, blocks 8 and 16 of the ``mixed`` case
+       now have one after the ``stalls`` run's pause before each chroma
+       row 3.
+     - caught by the ``stalls`` run (run 52)
 
 2.1 Proofs
 ~~~~~~~~~~
@@ -243,11 +274,13 @@ change while they are not valid. The pass reader's clock gates are modelled
 as a latch and an AND gate, with both clock edges.
 
 ``make check-mutant-proofs`` runs the proofs that succeed and the proofs of
-their conditions, in about a minute on one core. A proof that fails or
+their conditions, in about a minute and a half on one core. The grade's
+file lists give the sizing package, so ``make GRADE=8k120
+check-mutant-proofs`` runs the same proofs at SPC = 2. A proof that fails or
 gives no answer within 10 minutes fails the check. Without C2 the bit
 packer's proof ends in a counterexample, in which a reset of one edge lets
 c1_valid through and the copy reports a pass end that the RTL does not
-(``make check-targets-bad``).
+(``make check-targets-bad``, at the 8K60 grade).
 
 Each proof holds under conditions that the rest of the design meets. They
 are listed in the table below with the units that hold them and how they
@@ -292,8 +325,9 @@ are shown.
      - Every valid unit of the lossy path has every earlier sample of its
        own component in the history written since the last coder reset.
      - the position counters of lane_coder and the lossy path's pipeline
-     - proved by induction on lane_coder, with the lossless path cut out
-       as well
+     - proved by induction on lane_coder at SPC = 1, with the lossless
+       path cut out as well. Its harness counts one sample a unit and
+       stops at any other size.
 
 C1 holds from the first clock edge after power-up and C2 from the sixth,
 whatever the flops hold at power-up. Both hold from the first edge when every
@@ -302,41 +336,52 @@ from any other state is not covered in its first five edges. The testbench
 judges C4, as every assertion, once the lane's reset has been low on four
 edges in a row.
 
-The proofs gave the results in the table below, each on one core.
+The proofs gave the results in the table below, each on one core. All come
+from run 52 but the lossy path's, which was tried once, at SPC = 1 only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 12 24
+   :widths: 20 36 10 17 17
 
    * - Change
      - Method
      - Conditions
-     - Result
+     - SPC = 1
+     - SPC = 2
    * - block_writer.sv:66
      - property-directed reachability, with the burst stager, header
        stager and AXI master cut out
      - C1
-     - proved in 27 s
+     - proved in 26 s
+     - proved in 30 s
    * - pass_reader.sv:158
      - property-directed reachability, with both clock edges
      - C4
-     - proved in 10 s
+     - proved in 11 s
+     - proved in 14 s
    * - lossy_path.sv:206
      - induction in two steps on the lane coder, with lemmas that bound
        the history read by each unit's position
      - C2
      - no answer in 30 minutes
+     - not run
    * - bit_packer.sv:53
      - property-directed reachability
      - C2, C3
-     - proved in 15 s
+     - proved in 26 s
+     - proved in 38 s
+
+The proofs of C1, C2 and C3 passed at both grades in under 3 s each, and
+that of C5 at SPC = 1 in 2 s. At SPC = 2 the C5 harness stops when it is
+read, so ``make GRADE=8k120 check-mutant-proofs`` fails on it while every
+change that it proves is proved.
 
 The block writer and bit packer changes are thereby proved for every input
-that the design gives them. The pass reader change rests on C4, which the
-testbench checks and no proof covers. The lossy path change stays argued.
-Its lemmas hold in the base case, but the induction step over both copies of
-the datapath gave no answer, and no test can catch a change that leaves
-every port unchanged.
+that the design gives them, at both grades. The pass reader change rests on
+C4, which the testbench checks and no proof covers. The lossy path change
+stays argued. Its lemmas hold in the base case, but the induction step over
+both copies of the datapath gave no answer, and no test can catch a change
+that leaves every port unchanged.
 
 The reason once given here for ``queue_count == 3'd0`` held true in
 ``load_from_ram`` (rtl/lane/select_header.sv:192) was wrong, because the
