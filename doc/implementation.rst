@@ -905,3 +905,160 @@ the last ``make signoff``: for each mode at SS and FF the summary, the ten
 worst setup and hold paths, and the worst paths by class
 (``paths_MODE_CORNER.txt``, section 11), with their hashes.
 
+
+13 The 8K120 grade
+------------------
+
+The 8K120 grade is the same design at two samples a lane cycle. It takes
+one block every 48 cycles, enough for 8K at 120 frames a second, and has its
+own hardened lane and its own outline. The make variable ``GRADE`` selects
+it (``GRADE=8k120``, with ``8k60`` the default). The grade changes only the
+items in the table below. The RTL, the constraints, the stage scripts, the
+pin plans, the SRAM places and the clock plan are shared, and every
+floorplan figure is found by query as in sections 2 to 5.
+
+=========================  ==============================  ====================================
+Item                       8K60 (release 1.1)              8K120
+=========================  ==============================  ====================================
+Sizing package             rtl/common/rfc_params_pkg.sv    rtl/grades/8k120/rfc_params_pkg.sv
+File lists                 rtl/rfc_lane.f, breda_rfc.f     rtl/grades/8k120/rfc_lane.f,
+                                                           breda_rfc.f
+Design descriptions        designs/rfc_lane.json,          designs/rfc_lane_8k120.json,
+                           design.json                     designs/breda_rfc_8k120.json
+Bench cases                tests/cases                     tests/cases/spc2
+Build folder               build/flow                      build/8k120/flow
+Sign-off configurations    signoff/rfc_lane.toml,          signoff/rfc_lane_8k120.toml,
+                           breda_rfc.toml                  breda_rfc_8k120.toml
+Bump array                 28.8 um                         28.8 um
+=========================  ==============================  ====================================
+
+The module, instance and macro names do not change, so both grades cannot be
+loaded into one session. The 8K60 netlists of both levels are proved equal
+to release 1.1's RTL by ``make equiv-release`` (run 46).
+
+13.1 Outline
+~~~~~~~~~~~~
+
+The lane's height is set by the spine and stays 109.08 um. The floorplan
+stage computes the width from the netlist at 56% utilization, as section
+2.2 gives, so the lane grows only at its outer (SRAM) edge. The figures of
+the 8K120 lane are given in the table below, from the synthesis and
+floorplan reports of run 47.
+
+=============================================  ==================
+Figure                                         Value
+=============================================  ==================
+Cells at synthesis, SRAMs left out             24,347
+Registers                                      7,410
+Cell area at synthesis                         4,009.7 um2
+Scan swap, 7,410 flops of 0.0729 um2           540.2 um2
+Cell area after the scan swap                  4,549.9 um2
+SRAMs, 16.72 x 42.0 and 8.36 x 33.6            983.1 um2
+Taps, 2,264 of 0.108 x 0.27                    66.0 um2
+Sum                                            5,599.1 um2
+Core width, 5,599.1 / (0.56 x 108.0)           92.578, 92.610 on
+                                               the 0.054 um site
+Lane die, core width + 2 x 1.08                94.77 x 109.08 um
+Lane die area                                  10,338 um2
+=============================================  ==================
+
+The plan expected about 94.4 um. It took the cell area as the synthesis
+report's total less the SRAMs' drawn area (3,989.8 um2), but that total
+counts the SRAMs by their Liberty area, which is 20.0 um2 smaller than
+their outlines. The floorplan stage counts every cell by its LEF size.
+
+The top's die is two lanes and the 85.16 um spine of section 2.3, 2 x
+94.77 + 85.16 = 274.70 um, or 274.752 um on the site, by the same 232.47
+um: 63,872 um2. The channels between the lanes stay 9.768 um, and the lanes
+stand flush with the die's west and east edges, so the sample stream's pins
+and the strips keep their places relative to the spine. The top's own
+logic is 20,992 cells at synthesis against the plan's 21,000, with the
+same 5,903 registers as the 8K60 top. The SPC = 2 lane is 21% larger than
+the SPC = 1 lane (24,347 against 20,132 cells at synthesis) and within 3%
+of the plan's 25,000. The growth lies where two samples a unit widen the
+datapath: the lossy path (+1,545 cells), the two packers (+1,330), the
+packer FIFO (+772, its registers from 1,213 to 2,005), the candidate SRAM's
+wrapper (+378) and the lossless path (+276). The edge estimator and the
+sample buffer take the input at its own rate and do not change.
+
+The tables of ``make cell-table`` for this grade are kept in
+``doc/cell_table_8k120.rst``, written from the stage databases of run 47.
+Layout adds 2,973 cells to the lane (12.2%), 999 of them for hold, and
+11,476 to the top (55%), 2,219 of them for hold.
+
+13.2 Placement and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were placed on their own outlines with scan flops swapped in,
+the chains stitched, clock gates inferred, 5% OCV and 30 ps of setup
+uncertainty, the top with the 8K120 lane's abstract. The setup slack at SS
+on the stitched placement (``make placed-timing``, ideal clocks and
+placement estimates) is given in the table below, with the later stages of
+the same run.
+
+==============================  ============  ============  ============  ============
+Figure (run 47)                 Lane, func    Lane, shift   Top, func     Top, shift
+==============================  ============  ============  ============  ============
+Placed setup WNS, TNS at SS     0.0, 0.0      0.0, 0.0      0.0, 0.0      0.0, 0.0
+Placed worst setup slack        +39.3 ps      +6,069.2 ps   +35.7 ps      +828.5 ps
+Before the setup repair         +9.9 ps                     -130.3 ps
+Setup after the tree, SS        +33.3 ps                    +2.9 ps
+Setup at global route, SS       +30.6 ps                    +41.0 ps
+Hold at global route, FF        +5.3 ps                     +3.2 ps
+Global route overflow           0                           0
+==============================  ============  ============  ============  ============
+
+The lane's worst placed path is in the lossy path, from ``s2_valid`` into
+the candidate registers of stage 2, and after the tree the lossy
+reconstruction loop itself (``history`` to ``history``) is worst, at
++30.6 ps at global route. The frozen RTL therefore meets at two samples a
+lane cycle, and no retiming was needed. The top's worst placed path runs
+from the register port's input ``reg_addr`` to its read data registers,
+with 500 ps of the period outside the block, as in release 1.1. Before the
+stitch stage's setup repair, a strip's credit path was worst (-130.3 ps):
+its two registers stand at the lane's ``out_valid`` and ``out_ready``
+pins, but four of its gates decode the strip's word count, which also
+drives the word buffer's write enables, and stay among the word buffer's
+registers in the spine, so the path crosses about 80 um twice.
+
+The top's global route ends with no overflow. After the repair on the
+global routes, the incremental route leaves 11 gcell edges one track over
+the capacity that it keeps back for the detailed router, none over its
+real tracks, around the register port's pins above the west map. The
+8K60 top shows the same. Both levels were routed to the end in the same
+run, with no router violation.
+
+13.3 Static drop
+~~~~~~~~~~~~~~~~
+
+The top's static drop was measured by the sign-off command's drop check
+on the routed top of run 47, with each lane at the 20.76 mW of the 8K120
+lane's own sign-off run and the top's activity from the grade's workload,
+one block every 48 cycles (run 48). The results are given in the table
+below.
+
+=============================  ===============  ===============  ===============
+Figure                         Release 1.1      8K120, 28.8 um   8K120, 21.6 um
+=============================  ===============  ===============  ===============
+Lane power, workload, TT       19.0 mW          20.76 mW         20.76 mW
+Whole power, TT                112.0 mW         119.85 mW        119.85 mW
+Top drop, VDD and VSS          1.640%, 1.437%   1.773%, 1.529%   1.352%, 1.006%
+Lane drop, VDD and VSS         0.195%, 0.200%   0.371%, 0.200%   0.371%, 0.200%
+=============================  ===============  ===============  ===============
+
+The top stays under the 1.9% at which the grade would take its own bump
+array or lane-pin via stacks, so it keeps release 1.1's 28.8 um array and
+two-bar stacks. The lanes drew 9% more power than at one sample a cycle,
+well below the 25 to 30 mW that the plan had feared. A 21.6 um array (three
+M9 strap pitches, 121 bumps) reads 0.42 points less at the top and stands
+ready should the lane's power grow. The lane and the top together drop
+2.144% against the 3% per rail.
+
+13.4 What was not run
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's whole sign-off at the top, its record in ``runs/signoff.csv``
+and its die-area goals are not yet done, since the outline joins the
+specification's limits only now. The lane's whole sign-off passed every
+check but the record (run 48). The SRAM views are typical only, so every
+slack through an SRAM, the power and the drop are estimates.
