@@ -29,7 +29,7 @@ Registers                              7,410           5,903
 Cell area at synthesis                 4,009.7 um2     3,108.4 um2
 Outline                                94.770 x        274.752 x
                                        109.080 um      232.470 um
-Die area                               10,337 um2      63,872 um2
+Die area                               10,338 um2      63,872 um2
 Plan (design review DR-22)             about 94.4 um   about 274.0 um
 =====================================  ==============  ==============  ========
 
