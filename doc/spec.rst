@@ -87,6 +87,17 @@ against the 102,000 of the requirements. The lane outline of 80.68 x 109.08
 um and the die of 246.56 x 232.47 um stay within the specification's area
 goals of 8,810 um2 and 57,400 um2.
 
+The 8K120 grade is the same RTL at SPC 2, set in its own sizing package
+(``rtl/grades/8k120/rfc_params_pkg.sv``) and chosen at build time, since
+the lane is hardened. A lane then codes a block in 192 cycles, the four
+lanes take one block every 48 cycles (8.5 Gsample/s, enough for 8K at 120
+frames a second), and the latency bound becomes 192 + 24 = 216 cycles. The
+specification's goal for the block interval at this grade is 48 cycles,
+and its cell ceilings are 50,000 a lane and 28,000 at the top. The grade's
+lane is 24,347 cells at synthesis on a 94.77 x 109.08 um outline, and its
+top is 20,992 cells on 274.752 x 232.47 um (BREDA-RFC Implementation,
+section 13).
+
 3 Coding rules
 --------------
 
@@ -796,3 +807,9 @@ starts only while its first unit is ready in the word buffer. It states
 the condition under which a surviving mutant was proved equal to the RTL
 (BREDA-RFC Design Review, section 2.1), so that every bench run checks it.
 It changes no logic.
+
+The 8K120 grade placed this RTL at SPC 2 without a change. Its lane met
+setup at SS on the stitched placement with +39.3 ps, and the lossy
+reconstruction loop, the path that the plan expected to bind at two
+samples a unit, met with +30.6 ps at global route (run 47). No retiming
+was needed, and the coding rules are unchanged.
