@@ -13,7 +13,9 @@ cases through it. Each finding below is kept with its failing case, its
 severity, the fix taken into the specification and the test or run that
 covers it. A bench run is named by its ``+test`` value in the top-level
 testbench (tb/breda_rfc_tb.sv). Rows R2-1 to R2-4 come from a second review
-of the plan, which also worked cases by reading alone.
+of the plan, which also worked cases by reading alone. Rows DR-18 to DR-22
+come from the review of the 8K120 grade's plan against the requirements,
+the plan and the release 1.1 implementation.
 
 The findings and their covers are listed in the table below.
 
@@ -168,6 +170,65 @@ The findings and their covers are listed in the table below.
      - The assertion of rst_n is synchronized. The ready outputs fall on a
        clock edge, and the units enter reset one edge later.
      - bench ``reset``; four-state reset simulation
+   * - DR-18
+     - Release 1.1 reads 1.640% at the top with 19.0 mW lanes, and the
+       router's estimate does not see lane current. With lanes of 25 to
+       30 mW and the top switching twice as often, the 8K120 top can read
+       about 2.2% against its 2.0% share.
+     - serious
+     - The top's drop is measured by the sign-off drop check at the
+       grade's own lane power and a workload of one block every 48
+       cycles, and a reading above 1.9% gives the grade its own bumps or
+       stacks. It read 1.773% with 20.76 mW lanes, so the 28.8 um array
+       stays. A 21.6 um array reads 1.352%.
+     - run 48 (drop check at the grade's lane power, both arrays);
+       ``check-ir-sum`` 2.144% in run 48
+   * - DR-19
+     - Each block keeps a burst open for about 2R + 16 to 2R + 31 cycles.
+       At 48 cycles a block and OUTSTANDING = 8, a NoC that answers in 200
+       cycles stalls the input, and the throughput runs answer in 4
+       cycles.
+     - serious
+     - The integration notes give the response latency R that each
+       OUTSTANDING value sustains at both grades. The reset value stays
+       0x380. A block holds its place for about 2.2R + 64 cycles, since
+       the payload's address leaves with the header, ahead of the words,
+       so the reset value holds the 8K120 rate to R = 145, and R = 200
+       needs OUTSTANDING = 11.
+     - BREDA-RFC Integration, section 11, derived and not simulated by
+       the testbench, whose run options set neither R nor AXI_CTRL;
+       ``make axi-latency`` on a patched copy of the testbench (run 53)
+   * - DR-20
+     - The wavefront fallback for the lossy loop needs the order k and a
+       sub-block's bit count before they are known, so it changes the
+       mode 1 bitstream, the model and every decoder.
+     - serious
+     - The frozen RTL is placed at SPC = 2 first. It met (lane placed
+       +39.3 ps, lossy loop +30.6 ps at global route, +36.8 ps at the
+       lane's sign-off), so neither the RTL nor the rules changed.
+     - run 47 (placed timing of both levels and modes); run 48 (lane
+       sign-off); ``make equiv-release`` of the 8K60 netlists (run 46)
+   * - DR-21
+     - ``make ci`` takes 14 to 16 minutes for the 8K60 grade alone. The
+       same checks for both grades take about 30, and a CI that keeps
+       GRADE = 8k60 never elaborates the SPC = 2 branches.
+     - serious
+     - A reduced 8K120 set (lock, design, the workload and stress runs,
+       the lane's synthesis and its early check) runs beside the 8K60
+       jobs. The full set runs in the grade's sign-off.
+     - ``make ci`` on fresh clones with an empty HOME: 14 min 16 s, and
+       21 min 22 s under a load of up to 31 from other jobs (run 51)
+   * - DR-22
+     - The floorplan formula gives a lane about 94.4 um wide and a top of
+       about 274.0 x 232.47 um, not 93 um and 63,000 um2. The lanes grow
+       at their outer edge, so the lane's tree to its SRAMs and the top's
+       clock to the west channel grow, not the trunk.
+     - minor
+     - Figures corrected in the plan. The floorplan stage gave 94.77 x
+       109.08 um and 274.752 x 232.47 um, because the plan took the SRAMs
+       at their Liberty area. Die-area goals follow from this outline.
+     - run 47 (floorplan); insertion delay 435.3 ps and skew 69.4 ps on
+       the flat database (run 48)
 
 2 Mutants that no input reaches
 -------------------------------
