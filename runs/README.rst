@@ -14,45 +14,60 @@ without taps. The SRAM views are typical only, so every slack here is an
 estimate. From the clock tree on, clocks are propagated, hold is the worst
 hold slack at FF, and cell counts leave out fillers and decaps too. A final
 row comes from the flow's own extraction, or from sign-off's slack check
-where the stage says so.
+where the stage says so. A ``slack only`` row comes from sign-off's
+parasitics and slack checks alone. Levels named with ``_8k120`` are the
+8K120 grade (two samples a lane cycle), the others the 8K60 grade.
 
-====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
-Run   Level      Stage        WNS    TNS      Hold    Overflow  DRC    Cells      Cell area (um2)
-====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
-01    rfc_lane   6_stitch     0.0    0.0      n/a     n/a       n/a    34,509     5,576
-02    breda_rfc  5_place      -48.6  -522.0   n/a     n/a       n/a    24,296     3,705
-02    breda_rfc  6_stitch     0.0    0.0      n/a     n/a       n/a    23,835     3,676
-10    rfc_lane   7_cts        0.0    0.0      +5.8    n/a       n/a    29,637     5,123
-10    rfc_lane   7_cts        0.0    0.0      +6.2    n/a       n/a    26,971     4,870
-10    rfc_lane   final        0.0    0.0      +6.9    0         0      22,774     3,985
-11    rfc_lane   7_cts        0.0    0.0      +5.5    n/a       n/a    28,045     5,036
-11    rfc_lane   final        0.0    0.0      +5.3    0         0      21,785     3,903
-12    rfc_lane   sign-off     0.0    0.0      +4.4    0         0      26,848     4,843
-12    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,948     3,915
-13    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
-14    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
-30    breda_rfc  final        0.0    0.0      +0.0    0         0      30,012     4,209
-31    breda_rfc  8_grt        0.0    0.0      +9.3    0         n/a    30,722     4,269
-32    breda_rfc  final        0.0    0.0      +2.3    0         0      31,852     4,358
-33    breda_rfc  final        0.0    0.0      +9.3    0         0      32,949     4,451
-33    breda_rfc  sign-off     0.0    0.0      +9.4    0         0      32,949     4,451
-34    breda_rfc  final        0.0    0.0      +9.8    0         0      32,725     4,412
-34    breda_rfc  sign-off     0.0    0.0      +9.6    0         0      32,725     4,412
-35    breda_rfc  sign-off     0.0    0.0      +9.1    0         0      32,532     4,404
-36    breda_rfc  final        0.0    0.0      +9.5    0         0      32,532     4,404
-37    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
-37    breda_rfc  sign-off     0.0    0.0      +9.1    0         0      32,532     4,404
-38    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
-38    breda_rfc  sign-off     0.0    0.0      +9.1    0         0      32,532     4,404
-40    breda_rfc  final        0.0    0.0      +10.6   0         0      33,003     4,451
-40    breda_rfc  sign-off     0.0    0.0      +10.2   0         0      33,003     4,451
-42    rfc_lane   sign-off     0.0    0.0      +6.9    0         0      21,928     3,914
-42    breda_rfc  sign-off     0.0    0.0      +10.2   0         0      33,003     4,451
-43    rfc_lane   sign-off     0.0    0.0      +6.6    0         0      22,766     3,983
-43    breda_rfc  sign-off     0.0    0.0      +9.5    0         0      33,834     4,668
-44    rfc_lane   sign-off     0.0    0.0      +6.6    0         0      22,766     3,983
-44    breda_rfc  sign-off     0.0    0.0      +9.5    0         0      33,834     4,668
-====  =========  ===========  =====  =======  ======  ========  =====  =========  ==================
+====  ===============  ===========  ======  =======  ======  ========  =====  =========  ==================
+Run   Level            Stage        WNS     TNS      Hold    Overflow  DRC    Cells      Cell area (um2)
+====  ===============  ===========  ======  =======  ======  ========  =====  =========  ==================
+01    rfc_lane         6_stitch     0.0     0.0      n/a     n/a       n/a    34,509     5,576
+02    breda_rfc        5_place      -48.6   -522.0   n/a     n/a       n/a    24,296     3,705
+02    breda_rfc        6_stitch     0.0     0.0      n/a     n/a       n/a    23,835     3,676
+10    rfc_lane         7_cts        0.0     0.0      +5.8    n/a       n/a    29,637     5,123
+10    rfc_lane         7_cts        0.0     0.0      +6.2    n/a       n/a    26,971     4,870
+10    rfc_lane         final        0.0     0.0      +6.9    0         0      22,774     3,985
+11    rfc_lane         7_cts        0.0     0.0      +5.5    n/a       n/a    28,045     5,036
+11    rfc_lane         final        0.0     0.0      +5.3    0         0      21,785     3,903
+12    rfc_lane         sign-off     0.0     0.0      +4.4    0         0      26,848     4,843
+12    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,948     3,915
+13    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
+14    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
+30    breda_rfc        final        0.0     0.0      +0.0    0         0      30,012     4,209
+31    breda_rfc        8_grt        0.0     0.0      +9.3    0         n/a    30,722     4,269
+32    breda_rfc        final        0.0     0.0      +2.3    0         0      31,852     4,358
+33    breda_rfc        final        0.0     0.0      +9.3    0         0      32,949     4,451
+33    breda_rfc        sign-off     0.0     0.0      +9.4    0         0      32,949     4,451
+34    breda_rfc        final        0.0     0.0      +9.8    0         0      32,725     4,412
+34    breda_rfc        sign-off     0.0     0.0      +9.6    0         0      32,725     4,412
+35    breda_rfc        sign-off     0.0     0.0      +9.1    0         0      32,532     4,404
+36    breda_rfc        final        0.0     0.0      +9.5    0         0      32,532     4,404
+37    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
+37    breda_rfc        sign-off     0.0     0.0      +9.1    0         0      32,532     4,404
+38    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
+38    breda_rfc        sign-off     0.0     0.0      +9.1    0         0      32,532     4,404
+40    breda_rfc        final        0.0     0.0      +10.6   0         0      33,003     4,451
+40    breda_rfc        sign-off     0.0     0.0      +10.2   0         0      33,003     4,451
+42    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
+42    breda_rfc        sign-off     0.0     0.0      +10.2   0         0      33,003     4,451
+43    rfc_lane         sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
+43    breda_rfc        sign-off     0.0     0.0      +9.5    0         0      33,834     4,668
+44    rfc_lane         sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
+44    breda_rfc        sign-off     0.0     0.0      +9.5    0         0      33,834     4,668
+46    rfc_lane         1_synth      n/a     n/a      n/a     n/a       n/a    20,132     3,262
+46    breda_rfc        1_synth      n/a     n/a      n/a     n/a       n/a    21,027     3,106
+47    rfc_lane_8k120   6_stitch     0.0     0.0      n/a     n/a       n/a    25,612     4,675
+47    rfc_lane_8k120   8_grt        0.0     0.0      +5.3    0         n/a    27,198     4,869
+47    rfc_lane_8k120   final        0.0     0.0      +8.0    0         0      27,320     4,878
+47    breda_rfc_8k120  5_place      -130.3  -130.3   n/a     n/a       n/a    25,811     3,977
+47    breda_rfc_8k120  6_stitch     0.0     0.0      n/a     n/a       n/a    24,845     3,931
+47    breda_rfc_8k120  8_grt        0.0     0.0      +3.2    0         n/a    31,571     4,490
+47    breda_rfc_8k120  final        0.0     0.0      +10.2   0         0      32,468     4,558
+48    rfc_lane_8k120   sign-off     0.0     0.0      +6.8    0         0      27,320     4,878
+48    breda_rfc_8k120  slack only   0.0     0.0      +10.1   0         n/a    32,468     4,558
+50    breda_rfc        final        0.0     0.0      +6.5    0         0      33,618     4,637
+50    breda_rfc        slack only   0.0     0.0      +4.7    0         n/a    33,618     4,637
+====  ===============  ===========  ======  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
 
@@ -136,3 +151,37 @@ The records below give what each run decided.
 ``44_release_rebuild.rst``
     Release 1.1 rebuilt by ``make signoff`` on a new machine, with every
     figure of run 43, and the release runs of both levels.
+
+``45_8k120_bench.rst``
+    The 8K120 grade's bench, coverage and mutants at two samples a cycle,
+    and the write response latency that each OUTSTANDING value sustains.
+
+``46_8k60_equivalence.rst``
+    The 8K60 netlists of both levels proved equal to release 1.1's RTL
+    after the grade split, and the wrong sizing found different.
+
+``47_8k120_trial.rst``
+    The 8K120 grade from synthesis to routing at both levels: the outline
+    from the netlist, placed timing of both modes, and the early checks.
+
+``48_8k120_drop.rst``
+    The 8K120 lane's whole sign-off, the top's static drop at the grade's
+    lane power with two bump arrays, and the own checks on that layout.
+
+``50_lane_input_registers.rst``
+    The registers that drive lane inputs placed at their pins, and the lane
+    budget margins before and after at the 8K60 grade.
+
+``51_ci_two_grades.rst``
+    The 8K120 grade's reduced set in CI beside the 8K60 jobs, and the time
+    of ``make ci`` on fresh clones.
+
+``52_8k120_survivors.rst``
+    The 8K120 lane survivor ``lossy_path.sv:122`` caught by two lossy
+    blocks of the mixed case in the stalls run, and the mutant proofs at
+    both grades.
+
+``53_axi_response_latency.rst``
+    Write response latency that each OUTSTANDING value sustains at both
+    grades, rebuilt by ``make axi-latency`` on a patched copy of the
+    testbench.
