@@ -3,15 +3,11 @@
 // ============================================================================
 
 // Every valid unit of the lossy path has every earlier sample of its own
-// component in the history written since the last coder reset. The lane is
-// built for one sample a cycle, which the depth count below assumes.
+// component in the history written since the last coder reset. Each unit
+// writes SPC samples into the history.
 module coder_history_reach;
 
   localparam int SPC = rfc_params_pkg::SAMPLES_PER_CYCLE;
-
-  if (SPC != 1) begin : g_one_sample
-    $error("the depth count assumes one sample a cycle");
-  end
 
   // Packers, FIFO, candidate SRAM and header are cut out, so their outputs
   // are free in every cycle, as are the coder's inputs.
@@ -31,8 +27,18 @@ module coder_history_reach;
                                : 9'({position.row, 4'd0}) + 9'(position.column);
   endfunction
 
+  // Written units cover the samples before a position. The product takes
+  // twelve bits, so that the count, which saturates at 511 units, cannot
+  // overflow at up to four samples a unit.
+  function automatic logic reaches(input logic [9:0] units, input position_t position);
+    reaches = 12'(SPC) * 12'(units) >= 12'(depth_of(position));
+  endfunction
+
+  // A unit starts on a multiple of SPC columns. From any other column the
+  // counter passes the row end and leaves the component.
   function automatic logic in_component(input position_t position);
-    in_component = !position.chroma || ((position.row <= 4'd7) && (position.column <= 4'd7));
+    in_component = (!position.chroma || ((position.row <= 4'd7) && (position.column <= 4'd7)))
+                   && ((int'(position.column) % SPC) == 0);
   endfunction
 
   logic       reset_seen = 1'b0;
@@ -69,10 +75,10 @@ module coder_history_reach;
   // Written history covers every valid unit's component
   logic check_history_reach;
   assign check_history_reach = !reset_seen
-    || ((!s2_valid || (10'(written) >= 10'(depth_of(position_s2))))
-        && (!s1_valid || (10'(written) + 10'(s2_valid) >= 10'(depth_of(position_s1))))
-        && (!s0_valid || (10'(written) + 10'(s2_valid) + 10'(s1_valid) >= 10'(depth_of(position_s0))))
-        && (10'(written) + 10'(s2_valid) + 10'(s1_valid) + 10'(s0_valid) >= 10'(depth_of(position_next))));
+    || ((!s2_valid || reaches(10'(written), position_s2))
+        && (!s1_valid || reaches(10'(written) + 10'(s2_valid), position_s1))
+        && (!s0_valid || reaches(10'(written) + 10'(s2_valid) + 10'(s1_valid), position_s0))
+        && reaches(10'(written) + 10'(s2_valid) + 10'(s1_valid) + 10'(s0_valid), position_next));
 
   // Stage flags of a valid unit follow its position
   logic check_flags;
