@@ -433,9 +433,9 @@ from run 52 but the lossy path's, which was tried once, at SPC = 1 only.
      - proved in 38 s
 
 The proofs of C1, C2 and C3 passed at both grades in under 3 s each, and
-that of C5 at SPC = 1 in 2 s. At SPC = 2 the C5 harness stops when it is
-read, so ``make GRADE=8k120 check-mutant-proofs`` fails on it while every
-change that it proves is proved.
+that of C5 at SPC = 1 in 2 s. At SPC = 2 that of C5 passed in 2 s, with
+each unit held to a column that is a multiple of two, so ``make GRADE=8k120
+check-mutant-proofs`` passes whole.
 
 The block writer and bit packer changes are thereby proved for every input
 that the design gives them, at both grades. The pass reader change rests on

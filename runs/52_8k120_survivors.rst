@@ -112,3 +112,39 @@ lossy_path.sv:206 rests there on the RTL alone. A scratch copy of its
 harness that counts two samples a unit was tried once and was not inductive
 in two steps, and it was not committed. The lossy path's own proof was not
 tried in this run.
+
+5 Condition C5 at two samples a cycle
+-------------------------------------
+
+The C5 harness (tests/formal/coder_history_reach.sv) now reads the sample
+count from the sizing package, and the induction in two steps closes at both
+grades without more depth. A copy that only counted two samples a unit first
+failed for two reasons. The product of the saturated unit count (511) and
+two overflows ten bits, and the induction starts from a chroma counter at
+column 7, which at two samples a cycle never meets the row end at column 6
+and steps to column 9::
+
+    failed assertion coder_history_reach._witness_.assert_formal_check_positions_5
+
+The harness now forms the product in twelve bits and holds every position
+(the counter and stages 0 to 2) to a column that is a multiple of the
+sample count, which the counter keeps from reset on. At one sample a cycle
+this adds nothing. The lossy path and lane coder are unchanged. Counting one
+sample a unit at two samples a cycle fails from reset in two steps, so the
+harness does reach those states.
+
+The results of the two make runs are given in the table below.
+
+===============================  ===================  ===================
+Command                          C5                   Whole check
+===============================  ===================  ===================
+make check-mutant-proofs         proved, 1.7 s        7 of 7, 68 s
+make GRADE=8k120 ...             proved, 1.8 s        7 of 7, 85 s
+make GRADE=8k120 ... (before)    error, 0.0 s         6 of 7
+===============================  ===================  ===================
+
+The bad input of ``check-targets-bad`` (the bit packer's proof without
+C2) still ends in ``check_outputs fails at step 3`` with the lists of both
+grades. Only that command of ``check-targets-bad`` was run. The lossy
+path's own proof was not tried at two samples a cycle, so its change stays
+argued there, now on C2 and a proved C5.
