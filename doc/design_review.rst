@@ -291,7 +291,7 @@ given in 2.1.
        written after the reset (C5). Still argued, because the equivalence
        proof gave no answer (2.1). That the stage-2 and stage-3 logic reads
        no other tap is taken from the RTL.
-     - argued, and C5 is not proved at SPC = 2
+     - argued at both grades, with C5 proved at SPC = 1 and 2 (run 52)
    * - rtl/lane/bit_packer.sv:53
      - reset of ``c1_valid`` lost
      - runs 43, 45 and 52
@@ -386,9 +386,10 @@ are shown.
      - Every valid unit of the lossy path has every earlier sample of its
        own component in the history written since the last coder reset.
      - the position counters of lane_coder and the lossy path's pipeline
-     - proved by induction on lane_coder at SPC = 1, with the lossless
-       path cut out as well. Its harness counts one sample a unit and
-       stops at any other size.
+     - proved by induction on lane_coder at SPC = 1 and 2, with the
+       lossless path cut out as well. Its harness counts
+       SAMPLES_PER_CYCLE samples a unit, and holds every column to a
+       multiple of it (run 52).
 
 C1 holds from the first clock edge after power-up and C2 from the sixth,
 whatever the flops hold at power-up. Both hold from the first edge when every

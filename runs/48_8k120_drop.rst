@@ -38,9 +38,8 @@ Figure                                   8K120 lane (this run)   8K60 lane (run 
 =======================================  ======================  ==================
 Setup slack, SS                          +36.8 ps                +43.4 ps
 Hold slack, FF                           +6.8 ps                 +6.6 ps
-Worst setup path                         lossy path, ``s2_valid``
-                                         to stage 2
-Clock latency (mean), skew, SS           225.8 ps, 19.6 ps
+Worst setup path                         lossy path, stage 2
+Clock latency (mean), skew, SS           225.8 ps, 19.6 ps       222.9 ps, 29.6 ps
 Power at the workload, TT                20.76 mW                19.0 mW
 Static drop, VDD and VSS                 0.371%, 0.200%          0.195%, 0.200%
 Coverage, lines and branches             96.0%, 95.8%            97.0%, 96.3%

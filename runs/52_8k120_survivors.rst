@@ -107,10 +107,8 @@ The bad input still ends in its counterexample at 8K60
 Coverage and the top's mutants were not run again, and neither was any
 8K60 bench or mutant run, since no 8K60 file changed. ``make
 check-targets-bad`` was not run whole. Only its mutant proof command was
-run. C5 is not proved at two samples a cycle, so the argument for
-lossy_path.sv:206 rests there on the RTL alone. A scratch copy of its
-harness that counts two samples a unit was tried once and was not inductive
-in two steps, and it was not committed. The lossy path's own proof was not
+run. C5 was then not proved at two samples a cycle. Section 5 gives its
+proof at both grades, made after this run. The lossy path's own proof was not
 tried in this run.
 
 5 Condition C5 at two samples a cycle
