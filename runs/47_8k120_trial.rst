@@ -91,6 +91,15 @@ outside the block, as in release 1.1. The builds from the two earlier
 placement steps read -60.5 ps and -185.3 ps on the same credit path before
 repair, and +32.8 ps and +55.3 ps after it.
 
+A second, incremental pass of the global placement, with the moved cells
+held, was tried on a scratch copy of this build so that the logic between
+the moved registers could follow them. It gave -79.5 ps before repair,
+then on the header credit path of ``g_lane_port[1]``, whose count gates sit
+in the west strip beside the stagers that read the header buffer, and
++42.8 ps after the stitch stage. It was not taken, since the stitch
+stage's repair closes these paths either way and the pass would change
+the 8K60 top, whose lane budgets run 50 has just measured.
+
 The top's global route ends with no overflow. After the repair on the
 global routes, its incremental route leaves 8 gcell edges a track over the
 capacity that it keeps back for the detailed router (11 edges), none
