@@ -94,8 +94,9 @@ repair, and +32.8 ps and +55.3 ps after it.
 A second, incremental pass of the global placement, with the moved cells
 held, was tried on a scratch copy of this build so that the logic between
 the moved registers could follow them. It gave -79.5 ps before repair,
-then on the header credit path of ``g_lane_port[1]``, whose count gates sit
-in the west strip beside the stagers that read the header buffer, and
+then on the header credit path of ``g_lane_port[1]``, whose count gates
+the placer put in the west strip, about 70 um west and 80 um south of the
+lane's pins, and
 +42.8 ps after the stitch stage. It was not taken, since the stitch
 stage's repair closes these paths either way and the pass would change
 the 8K60 top, whose lane budgets run 50 has just measured.
