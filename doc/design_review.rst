@@ -216,8 +216,9 @@ The findings and their covers are listed in the table below.
      - A reduced 8K120 set (lock, design, the workload and stress runs,
        the lane's synthesis and its early check) runs beside the 8K60
        jobs. The full set runs in the grade's sign-off.
-     - ``make ci`` on fresh clones with an empty HOME: 14 min 16 s, and
-       21 min 22 s under a load of up to 31 from other jobs (run 51)
+     - ``make ci`` on fresh clones with an empty HOME: 12 min 33 s and
+       14 min 16 s, and 21 min 22 s under a load of up to 31 from other
+       jobs (run 51)
    * - DR-22
      - The floorplan formula gives a lane about 94.4 um wide and a top of
        about 274.0 x 232.47 um, not 93 um and 63,000 um2. The lanes grow

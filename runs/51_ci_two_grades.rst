@@ -69,6 +69,12 @@ Run  Time        Load, start   8K120 set    Also running
                                             drop runs of a bump pitch
 ===  ==========  ============  ===========  ==================================
 
+A third run, on a fresh clone of commit 3be0e4b with an empty HOME, took
+12 min 33 s and passed (``ci: 8K60 set exit 0, 8K120 set exit 0``). The
+load stayed under 6, with one four-thread placement job for 45 s of it.
+That commit holds the later model, case and proof changes of runs 52 and
+53, and later commits changed only documents and records.
+
 Before this change, ``make ci`` took 16 minutes on commit 957767f (run 44).
 The 8K120 set ended well before the 8K60 set both times. Most of the time
 went to the 8K60 set's bench, coverage and mutants, which took 8 minutes
