@@ -68,6 +68,11 @@ equiv-release-bad-lane`` ran once as well and passed in 5 minutes 12
 seconds: the lane's first difference is at the read enable of the sample
 RAM, after 164 ticks.
 
+``make equiv-release`` passed again at commit 1f9354c, after every change
+of this series, in 18 seconds: ``EQUIV rfc_lane PASS`` and ``EQUIV
+breda_rfc PASS``. No file under ``rtl`` or ``macros`` changed after
+commit d51922f.
+
 4 Not checked
 -------------
 
