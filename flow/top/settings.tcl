@@ -175,7 +175,10 @@ set grt_iterations    100
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set route_bottom_layer M1
+# Signal wires start at M2, as in the lane. Pin access stays on the cells'
+# own M1, since the router's short M1 jogs at pins left V0 narrower than
+# the M1 around it (V0.M1.AUX.3), which the DRC deck found at the 8K60 top.
+set route_bottom_layer M2
 set route_top_layer    M7
 set route_iterations   64
 
