@@ -658,6 +658,11 @@ and hold to 2 ps in hand after the tree and again in the ECO stage; at
 global route hold is only mended where it misses, since the repair
 otherwise pads every end that meets hold narrowly.
 
+Signal wires start at M2 in the detailed route, as in the lane, and the
+router reaches the cells' M1 pins by vias from M2. Up to run 50 the top was
+routed from M1, and about 15,000 short M1 segments at pins widened the M1
+around a cell's V0, which the DRC deck reads as V0.M1.AUX.3 (run 54).
+
 In the tree stage, once the scan chains are stitched again, every port
 that meets a logic cell with no buffer between is given a buffer of its own
 at the port, which the repairs keep, because sign-off wants a buffer at
@@ -1026,7 +1031,9 @@ global routes, the incremental route leaves 11 gcell edges one track over
 the capacity that it keeps back for the detailed router, none over its
 real tracks, around the register port's pins above the west map. The
 8K60 top shows the same. Both levels were routed to the end in the same
-run, with no router violation.
+run, with no router violation. Routed again from M2 (run 54), the top's
+sign-off slack reads +42.1 ps setup at SS and +9.6 ps hold at FF, and its
+DRC passes on the windows that the sign-off command samples.
 
 13.3 Static drop
 ~~~~~~~~~~~~~~~~

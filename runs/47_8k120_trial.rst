@@ -117,6 +117,9 @@ exceptions, constrained, sdc) on both stitched placements::
     SIGNOFF PARTIAL rfc_lane_8k120 (not signed off): 5 passed
     SIGNOFF PARTIAL breda_rfc_8k120 (not signed off): 5 passed
 
+The top is now routed from M2 (run 54). Its stages up to global route are
+unchanged by that, and its figures after the route are in run 54.
+
 4 Not run
 ---------
 

@@ -118,6 +118,9 @@ of ``u_lane1`` (366.0 ps) and the latest a register port flop (435.3 ps).
 The lanes grew at their outer edge, and the insertion delay rose from
 409.6 ps (run 43) to 435.3 ps, within the 595 ps limit.
 
+Run 54 routed the top again from M2. Its drop, flat timing and own checks
+were measured again there, and the drop did not change.
+
 4 Not run
 ---------
 
