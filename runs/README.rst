@@ -67,6 +67,9 @@ Run   Level            Stage        WNS     TNS      Hold    Overflow  DRC    Ce
 48    breda_rfc_8k120  slack only   0.0     0.0      +10.1   0         n/a    32,468     4,558
 50    breda_rfc        final        0.0     0.0      +6.5    0         0      33,618     4,637
 50    breda_rfc        slack only   0.0     0.0      +4.7    0         n/a    33,618     4,637
+54    rfc_lane         sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
+54    breda_rfc        sign-off     0.0     0.0      +6.7    0         0      33,649     4,640
+54    breda_rfc_8k120  slack only   0.0     0.0      +9.6    0         0      32,496     4,561
 ====  ===============  ===========  ======  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -185,3 +188,8 @@ The records below give what each run decided.
     Write response latency that each OUTSTANDING value sustains at both
     grades, rebuilt by ``make axi-latency`` on a patched copy of the
     testbench.
+
+``54_8k60_rebuild.rst``
+    The 8K60 grade's whole sign-off after the placement change, the top's
+    DRC marker from M1 jogs at pins, the top routed from M2 at both
+    grades, and the 8K60 grade signed off again in one run.

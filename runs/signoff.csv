@@ -1,19 +1,19 @@
 name,figure,value
 breda_rfc,bench_cycles_per_block,96
 breda_rfc,bench_latency_cycles,398
-breda_rfc,cell_area_um2,4667.85
+breda_rfc,cell_area_um2,4639.62
 breda_rfc,core_area_um2,56253.6
 breda_rfc,die_area_um2,57318.7
 breda_rfc,excepted_endpoints,12
 breda_rfc,exceptions,6
-breda_rfc,hold_slack_ns,0.009531
+breda_rfc,hold_slack_ns,0.006652
 breda_rfc,max_delays_ns,0.943
 breda_rfc,period_ns,0.943
-breda_rfc,power_mw,111.981
-breda_rfc,setup_slack_ns,0.014686
+breda_rfc,power_mw,111.984
+breda_rfc,setup_slack_ns,0.007392
 breda_rfc,synth_cells,21027
 breda_rfc,timed_endpoints,26652
-breda_rfc,wire_length_um,343948
+breda_rfc,wire_length_um,341608
 rfc_lane,bench_cycles_per_block,96
 rfc_lane,bench_latency_cycles,398
 rfc_lane,cell_area_um2,3983.11
