@@ -277,7 +277,10 @@ proc group_adjust {lanes view} {
 # every group that is more than the tolerance early, and takes the last one
 # off every group that is late by more than a cell less the tolerance, so
 # that every group ends between the tolerance early and a cell's delay less
-# the tolerance late.
+# the tolerance late. A gate's delay cells stand beside the gate, so that
+# the branch buffer drives the wire to it and the gate sees a sharp edge:
+# from a chain at the branch, the gate's clock slew reached 73 ps and its
+# enable setup 79 ps.
 proc group_arrival {pins group adjust weight} {
     set slow [lindex [arrival_spread $pins slow] 0]
     set fast [lindex [arrival_spread $pins fast] 0]
@@ -330,6 +333,9 @@ proc balance_groups {lanes adjust weight cell tolerance {rounds 60}} {
             if {$error < -$tolerance} {
                 lassign $head net loads
                 lassign [[net_driver $net] getLocation] x y
+                if {[string match gate* $group]} {
+                    lassign [[[lindex $loads 0] getInst] getLocation] x y
+                }
                 set output [clock_buffer clock_delay_${group}_[expr {[llength $chain] + 1}] $cell $net \
                                 [microns $x] [microns $y]]
                 move_sinks $loads $output

@@ -117,20 +117,34 @@ foreach gate $gates {
     [lindex $gate 0] disconnect
 }
 
-# Each clock gate moves to the centre of its registers. Placement leaves the
-# gates by the register port that enables them, up to 150 um from their
-# registers, and the gate's own tree would then set the latest group.
+# Each clock gate moves between the centre of its registers and the driver
+# of its enable, kept inside the registers' bounding box. Placement leaves
+# the gates by the register port that enables them, up to 150 um from
+# their registers, and the gate's own tree would then set the latest group.
+# At the registers' centre alone, the register port's program gate stood
+# 44 um from its enable's driver at the reg_addr pins, and that wire was
+# part of the top's worst path.
 foreach gate $gates {
     set inst [[lindex $gate 0] getInst]
     set registers [sinks_below [net_loads [clock_output $inst]]]
-    set x 0.0
-    set y 0.0
+    set xs {}
+    set ys {}
     foreach iterm $registers {
         lassign [[$iterm getInst] getLocation] register_x register_y
-        set x [expr {$x + $register_x}]
-        set y [expr {$y + $register_y}]
+        lappend xs $register_x
+        lappend ys $register_y
     }
-    $inst setLocation [expr {round($x / [llength $registers])}] [expr {round($y / [llength $registers])}]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set enable_x $centre_x
+    set enable_y $centre_y
+    set enable [[[$inst findITerm ENA] getNet] getFirstOutput]
+    if {$enable ne "NULL"} {
+        lassign [[$enable getInst] getLocation] enable_x enable_y
+    }
+    set x [expr {min(max(($centre_x + $enable_x) / 2.0, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set y [expr {min(max(($centre_y + $enable_y) / 2.0, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
 }
 
 global_connect
