@@ -179,33 +179,62 @@ proc register_loads {register} {
     return [list [lsort -unique $own] [lsort -unique $other]]
 }
 
-# Lane output pins that reach a net within depth gates, buffers not
-# counted, with the gates between them
+# Lane output pins that reach a net within depth gates, buffers and
+# inverters not counted, with the gates between them, and whether another
+# lane's output register reaches it too. A register that captures one of
+# feed_lane's outputs (output_registers, register -> pins) stands for its
+# pin. Logic that another lane's register reaches (the input distributor's
+# control, shared by the lanes) is left out, as is all that it drives.
 proc lane_feed {net depth} {
-    if {[llength [$net getBTerms]]} {
-        return {{} {}}
+    global feed_memo feed_lane
+    set key [$net getName],$depth,$feed_lane
+    if {[info exists feed_memo($key)]} {
+        return $feed_memo($key)
     }
+    set found {{} {} 0}
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return {{} {}}
+    if {![llength [$net getBTerms]] && $driver ne "NULL"} {
+        set found [cell_feed [$driver getInst] $driver $depth]
     }
-    set cell [$driver getInst]
+    set feed_memo($key) $found
+    return $found
+}
+
+proc cell_feed {cell driver depth} {
+    global output_registers feed_lane
     if {[[$cell getMaster] getName] eq $::lane_master} {
-        return [list [list $driver] {}]
+        return [list [list $driver] {} 0]
     }
-    if {[is_register $cell] || [[$cell getMaster] isBlock]} {
-        return {{} {}}
+    if {[is_register $cell]} {
+        set pins {}
+        set foreign 0
+        if {[dict exists $output_registers $cell]} {
+            foreach pin [dict get $output_registers $cell] {
+                if {[$pin getInst] eq $feed_lane} {
+                    lappend pins $pin
+                } else {
+                    set foreign 1
+                }
+            }
+        }
+        return [list $pins {} $foreign]
     }
-    if {![string match BUF* [[$cell getMaster] getName]]} {
+    if {[[$cell getMaster] isBlock]} {
+        return {{} {} 0}
+    }
+    if {![is_repeater $cell]} {
         if {$depth == 0} {
-            return {{} {}}
+            return {{} {} 0}
         }
         incr depth -1
     }
     set pins {}
     set cells {}
     foreach input [signal_inputs $cell] {
-        lassign [lane_feed [$input getNet] $depth] found feed
+        lassign [lane_feed [$input getNet] $depth] found feed foreign
+        if {$foreign} {
+            return {{} {} 1}
+        }
         if {[llength $found]} {
             lappend pins {*}$found
             lappend cells {*}$feed
@@ -214,7 +243,7 @@ proc lane_feed {net depth} {
     if {[llength $pins]} {
         lappend cells $cell
     }
-    return [list $pins $cells]
+    return [list [lsort -unique $pins] [lsort -unique $cells] 0]
 }
 
 proc pin_centre {iterm} {
@@ -228,15 +257,40 @@ proc pin_centre {iterm} {
 # box, which evens out its wire to each. A register that drives a lane input
 # and is itself fed from a lane output (the credit registers, from
 # out_valid to out_ready) takes the gates between along, since both ends
-# are held to a lane share. Six gates take in the credit logic of both
-# grades.
-set feed_depth 6
+# are held to a lane share. That holds also where the path starts at the
+# register that captures the output: at two samples a cycle the strip's
+# word count gates, between word_stage_valid and lane_out_ready, were left
+# among the word buffer's registers 80 um away, and the path crossed that
+# distance twice (-130 ps before repair). Eight gates, inverters not
+# counted, take in the credit logic of both grades.
+set feed_depth 8
 set targets {}
 set output_cells 0
 set input_registers {}
 set kept_registers {}
+set output_registers {}
+set feed_points {}
+set feed_registers {}
+set lanes {}
 foreach lane [[block_of_design] getInsts] {
-    if {[[$lane getMaster] getName] ne $lane_master} continue
+    if {[[$lane getMaster] getName] eq $lane_master} {
+        lappend lanes $lane
+    }
+}
+foreach lane $lanes {
+    foreach pin [$lane getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$pin getIoType] eq "INPUT"} continue
+        foreach load [input_loads $net $lane] {
+            foreach cell [register_cone $load 3] {
+                if {[is_register $cell]} {
+                    dict lappend output_registers $cell $pin
+                }
+            }
+        }
+    }
+}
+foreach lane $lanes {
     foreach pin [$lane getITerms] {
         set net [$pin getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -252,12 +306,19 @@ foreach lane [[block_of_design] getInsts] {
                 } else {
                     lappend cells {*}$own
                     lappend input_registers $register
+                    set feed_lane $lane
                     foreach input [signal_inputs $register] {
                         lassign [lane_feed [$input getNet] $feed_depth] found feed
-                        lappend cells {*}$feed
                         foreach source $found {
-                            foreach cell [lsort -unique [concat $register $feed]] {
-                                dict lappend targets $cell [pin_centre $source]
+                            dict lappend targets $register [pin_centre $source]
+                            foreach cell $feed {
+                                dict set feed_points $lane $cell [pin_centre $source] 1
+                            }
+                        }
+                        if {[llength $found]} {
+                            dict set feed_registers $lane $register $point
+                            foreach cell $feed {
+                                dict set feed_points $lane $cell $point 1
                             }
                         }
                     }
@@ -275,6 +336,119 @@ foreach lane [[block_of_design] getInsts] {
         }
     }
 }
+
+# Credit logic. The gates between a lane's outputs and a register that
+# drives one of its inputs go to that lane's pins. A gate that also serves
+# other logic (the word count decode, which enables the word buffer's
+# registers in the spine, or the input distributor's control shared by the
+# lanes) is copied: the copy serves the lane's register at the pins and the
+# original the rest where the placer put it, so that neither path crosses
+# the strip twice. A gate that drives a copied gate is copied too.
+proc copy_gate {original index} {
+    set block [block_of_design]
+    set copy [odb::dbInst_create $block [$original getMaster] credit_copy_$index]
+    foreach iterm [$original getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set output [odb::dbNet_create $block credit_copy_${index}_$pin]
+            [$copy findITerm $pin] connect $output
+        } else {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
+proc gate_loads {cell} {
+    set loads {}
+    foreach net [output_nets $cell] {
+        lappend loads {*}[input_loads $net $cell]
+    }
+    return $loads
+}
+
+# The copy's net in place of the original's, for an input driven by a
+# copied gate
+proc follow_copy {iterm copy_of} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $copy_of [$driver getInst]]} return
+    set copy [dict get $copy_of [$driver getInst]]
+    set source [[$copy findITerm [[$driver getMTerm] getName]] getNet]
+    $iterm disconnect
+    $iterm connect $source
+}
+
+set copied_gates 0
+set moved_gates 0
+dict for {lane cells} $feed_points {
+    set members [dict keys $cells]
+    set cone [concat $members [dict keys [dict get $feed_registers $lane]]]
+    set copied {}
+    foreach cell $members {
+        foreach load [gate_loads $cell] {
+            if {$load ni $cone} {
+                dict set copied $cell 1
+                break
+            }
+        }
+    }
+    set growing 1
+    while {$growing} {
+        set growing 0
+        foreach cell $members {
+            if {[dict exists $copied $cell]} continue
+            foreach load [gate_loads $cell] {
+                if {[dict exists $copied $load]} {
+                    dict set copied $cell 1
+                    set growing 1
+                    break
+                }
+            }
+        }
+    }
+
+    # The copies take their inputs from the copies upstream, and the
+    # lane's cone moves from each copied original onto its copy.
+    set copy_of {}
+    foreach cell [dict keys $copied] {
+        dict set copy_of $cell [copy_gate $cell [incr copied_gates]]
+    }
+    foreach cell [dict keys $copied] {
+        set copy [dict get $copy_of $cell]
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                follow_copy $iterm $copy_of
+            }
+        }
+    }
+    set kept [dict keys [dict get $feed_registers $lane]]
+    foreach member $members {
+        if {![dict exists $copied $member]} {
+            lappend kept $member
+        }
+    }
+    foreach cell $kept {
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                follow_copy $iterm $copy_of
+            }
+        }
+    }
+
+    dict for {cell points} $cells {
+        set placed [expr {[dict exists $copy_of $cell] ? [dict get $copy_of $cell] : $cell}]
+        if {![dict exists $copy_of $cell]} {
+            incr moved_gates
+        }
+        foreach point [dict keys $points] {
+            dict lappend targets $placed $point
+        }
+    }
+}
+puts "credit gates moved to lane pins: $moved_gates, copied: $copied_gates"
 
 dict for {cell points} $targets {
     set xs [lsort -integer [lmap point $points {lindex $point 0}]]
