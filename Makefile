@@ -10,7 +10,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        := build
 # Grade of the design: 8k60 (one sample a lane cycle, release 1.1) or 8k120
 # (two). It picks the sizing package, the design descriptions, the build
-# folders and the sign-off configurations.
+# folders and the sign-off configurations. Without GRADE, make signoff
+# signs off both grades, and every other target takes 8k60.
+ifeq ($(origin GRADE),undefined)
+ALL_GRADES   := 1
+endif
 GRADE        ?= 8k60
 KLAYOUT      ?= klayout
 OPENROAD     ?= openroad
@@ -115,6 +119,7 @@ include scripts/ci.mk
 include scripts/unit.mk
 include scripts/equiv_release.mk
 include scripts/axi_latency.mk
+include scripts/hold_classes.mk
 
 # ============================================================================
 # Sign-off of both levels
@@ -125,16 +130,36 @@ include scripts/axi_latency.mk
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-grade signoff-lane signoff-top
 SIGNOFF_CHECKS := check-targets check-reset check-scan check-bumps check-mutant-proofs flat-paths
+
+# Both grades side by side, each in a make of its own with its own build
+# folder, threads and sign-off cores. Each grade's log is printed when both
+# have ended, and the target fails when either grade does.
+ifdef ALL_GRADES
+signoff:
+	@mkdir -p $(BUILD)/8k120
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory GRADE=8k120 signoff-grade > $(BUILD)/8k120/signoff.log 2>&1 & grade_8k120=$$!; \
+	$(MAKE) --no-print-directory GRADE=8k60 signoff-grade > $(BUILD)/signoff.log 2>&1; status_8k60=$$?; \
+	wait $$grade_8k120; status_8k120=$$?; \
+	echo "8K60 grade ($(BUILD)/signoff.log):"; cat $(BUILD)/signoff.log; \
+	echo "8K120 grade ($(BUILD)/8k120/signoff.log):"; cat $(BUILD)/8k120/signoff.log; \
+	grep -h '^SIGNOFF ' $(BUILD)/signoff.log $(BUILD)/8k120/signoff.log; \
+	echo "sign-off of both grades: 8K60 exit $$status_8k60, 8K120 exit $$status_8k120 (0 passes),\
+	      $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	test $$status_8k60 -eq 0 && test $$status_8k120 -eq 0
+else
+signoff: signoff-grade
+endif
 
 # Every part runs even where an earlier one fails, and the target fails at
 # the end if any did.
-signoff: flow-lane abstract-lane flow-top
+signoff-grade: flow-lane abstract-lane flow-top
 	$(SIGNOFF) run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); lane=$$?; \
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); top=$$?; \
 	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
-	echo "sign-off: lane $$lane, top $$top, own checks $$checks (0 passes)"; \
+	echo "sign-off of $(GRADE): lane $$lane, top $$top, own checks $$checks (0 passes)"; \
 	test $$lane -eq 0 && test $$top -eq 0 && test $$checks -eq 0
 
 signoff-lane: flow-lane abstract-lane
