@@ -121,8 +121,10 @@ $(CI_TOP_DESIGN): $(TOP_DESIGN) FORCE
 	    $< $(CI_TESTS) > $@.new
 	mv $@.new $@
 
+# The grade's goals are left to its sign-off too: the die-area goal needs
+# the routed top, which CI does not build.
 ci-8k120-bench: $(CI_TOP_DESIGN)
-	$(SIGNOFF) run signoff/breda_rfc_8k120_ci.toml --only bench,goals -j $(CI_CORES_8K120) --out $(CI_8K120)/bench_top
+	$(SIGNOFF) run signoff/breda_rfc_8k120_ci.toml --only bench -j $(CI_CORES_8K120) --out $(CI_8K120)/bench_top
 
 # The lane from its synthesized netlist, since CI places no 8K120 lane
 ci-8k120-early: $(LANE)/1_synth.v
