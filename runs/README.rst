@@ -70,6 +70,13 @@ Run   Level            Stage        WNS     TNS      Hold    Overflow  DRC    Ce
 54    rfc_lane         sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
 54    breda_rfc        sign-off     0.0     0.0      +6.7    0         0      33,649     4,640
 54    breda_rfc_8k120  slack only   0.0     0.0      +9.6    0         0      32,496     4,561
+55    breda_rfc        5_place      -31.7   -380.9   n/a     n/a       n/a    27,535     4,142
+55    breda_rfc        final        0.0     0.0      +6.4    0         0      33,119     4,604
+55    breda_rfc_8k120  5_place      0.0     0.0      n/a     n/a       n/a    25,897     3,985
+55    breda_rfc_8k120  final        0.0     0.0      +9.9    0         0      32,817     4,585
+58    rfc_lane         final        0.0     0.0      +8.1    0         0      21,928     3,914
+58    rfc_lane         final        0.0     0.0      +8.1    0         0      22,766     3,983
+58    rfc_lane         final        0.0     0.0      +8.1    0         0      22,766     3,983
 ====  ===============  ===========  ======  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -193,3 +200,21 @@ The records below give what each run decided.
     The 8K60 grade's whole sign-off after the placement change, the top's
     DRC marker from M1 jogs at pins, the top routed from M2 at both
     grades, and the 8K60 grade signed off again in one run.
+
+``55_top_gates_and_credit.rst``
+    The top's clock gates placed toward their enables with their delay
+    cells beside them, and the credit logic at the lane pins, copied where
+    it also serves the spine, at both grades.
+
+``56_hold_buffer_classes.rst``
+    The lane's hold buffers of both grades counted by the endpoints they
+    serve, with hold at FF with and without them, and the cause of each
+    class.
+
+``57_strip_fifth_entry.rst``
+    Why the top-level testbench cannot fill the strip's fifth word entry,
+    the coverage of both grades, and the spine unit bench that fills it.
+
+``58_lane_drop_cause.rst``
+    The lane's VDD drop from 0.26% to 0.195% traced to the clock buffers at
+    one row end, on rebuilds of runs 42 and 43 and a build with two cuts.
