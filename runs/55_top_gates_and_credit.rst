@@ -106,9 +106,9 @@ stitch stage's repair closes both (+61.8 ps at 8K60, +36.2 ps at 8K120).
 3 Figures
 ---------
 
-The placed figures before and after are given in the table below, in ps
-at SS with ideal clocks. Before is run 54's flow for 8K60 and run 47 for
-8K120.
+The figures up to global route before and after are given in the table
+below, in ps at SS, with ideal clocks up to ``6_stitch``. Before is run
+54's flow for 8K60 and run 47 for 8K120.
 
 =====================================  ============  ============  ============  ============
 Figure                                 8K60 before   8K60 after    8K120 before  8K120 after
@@ -116,6 +116,8 @@ Figure                                 8K60 before   8K60 after    8K120 before 
 Setup at ``5_place``, before repair    -0.5          -31.7         -130.3        +1.3
 TNS at ``5_place``                     not read      -380.9        -130.3        0.0
 Setup at ``6_stitch``                  not read      +61.8         +35.7         +36.2
+Setup at ``7_cts``                     not read      +10.3         +2.9          +1.4
+Setup at ``8_grt``                     not read      +42.9         +41.0         +8.1
 Cells at ``5_place``                   not read      27,535        25,811        25,897
 =====================================  ============  ============  ============  ============
 
@@ -148,7 +150,9 @@ the release run (run 60).
 ---------
 
 Sign-off, flat timing, the lane budget check and the own target checks
-were not run on either top of this run. The lanes were not rebuilt. The
-8K120 worst path now rests on the register port's 500 ps input budget and
-its hold padding, and how it moves between builds is not known. The SRAM
+were not run on either top of this run. The lanes were not rebuilt. At
+8K120 the top's setup at global route fell from +41.0 to +8.1 ps, and
+after routing it reads +14.2 ps, where run 54's sign-off read +42.1 ps,
+on the register port's ``reg_addr`` input with its hold padding. Why it fell
+was not traced. The SRAM
 views are typical only, so every slack through an SRAM is an estimate.
