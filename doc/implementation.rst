@@ -199,7 +199,8 @@ cells and 54% of their area, and the two write FIFOs hold two fifths of them
 2,634 cells (13.1%), mostly buffers: 1,188 for hold, 670 from timing-driven
 placement, 403 in the clock tree and 308 at the ports. The hold buffers grew
 from 273 in run 42, mainly with the hold budgets at the ports (section 6.2),
-which the lane now meets itself. They were not counted by path.
+which the lane now meets itself. Section 2.7 counts them by the endpoints
+that they serve.
 
 The top's netlist is mostly registers, 5,903 of them, 2,548 in the four lane
 strips. The top infers no clock gates, so every register that holds its
@@ -219,6 +220,86 @@ The planned size of each level follows from these tables. A lane is about
 20,100 cells at synthesis and 22,800 as placed, 4,000 um2 of cells. The top
 is about 21,000 cells at synthesis and 33,800 as placed, 4,670 um2 of cells.
 The four lanes and the top are about 125,000 cells as placed.
+
+2.7 Hold buffers by class
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every hold buffer of the lane is classed by the endpoints that it reaches
+through the logic after it, and, where those are registers, by the starts
+of the logic before it. ``make hold-classes``
+(``scripts/hold_buffer_classes.tcl``) then times each class's endpoints at
+FF on the final database with extracted wires. It also takes every hold
+buffer out, joins its loads to its input net and times the same endpoints
+again on placement estimates, because the joined wires are not routed.
+Placement estimates read the slack with the buffers up to 3 ps away from
+extraction. An endpoint is counted as missing where it fails hold at FF
+without the buffers. The figures of the final lane databases of both
+grades (run 56) are given in the table below, in ps and um2.
+
+=======================  ==========  ===========  ============  ============  =========  =========
+Class                    Buffers     Area         Slack, FF     Slack, FF     Missing    Missing
+                         8K60,       8K60,        8K60, 8K120   without       8K60       8K120
+                         8K120       8K120                      buffers
+=======================  ==========  ===========  ============  ============  =========  =========
+Lane inputs              395, 401    30.9, 32.0   +8.2, +8.7    -18.4, -12.9  206/209    204/205
+SRAM pins                240, 133    18.6, 10.3   +13.0, +14.7  -13.1, -8.0   103/147    13/104
+Register to register     64, 70      4.7, 5.1     +13.0, +14.3  +2.0, +5.0    0/66       0/71
+Scan shift (SI pins)     405, 310    29.6, 22.6   +12.9, +12.0  -2.9, -4.0    2/405      3/310
+Lane outputs             82, 84      6.0, 6.1     +16.6, +8.8   +4.9, -3.7    0/82       61/84
+SRAM pins and registers  2, 1        0.1, 0.1     +15.6, +20.6  +5.1, +8.3    0/4        0/2
+Total                    1,188, 999  89.8, 76.3
+=======================  ==========  ===========  ============  ============  =========  =========
+
+The hold requirement of each class's worst endpoint without buffers is
+split in the table below, in ps at FF. Skew is the capture clock less the
+launch clock and the reconvergence credit, and the 8 ps hold uncertainty
+applies to every class. The outside figure is the input's minimum delay
+with its driver, or the output's hold, and is taken off the need.
+
+=======================  ============  ============  ============  ============  ============
+Class                    Skew          End hold      Outside       Needed        Data delay
+                         8K60, 8K120   8K60, 8K120   8K60, 8K120   8K60, 8K120   8K60, 8K120
+=======================  ============  ============  ============  ============  ============
+Lane inputs              27.1, 18.5    6.0, 6.1      +10.9, +11.2  30.2, 21.4    11.8, 8.5
+SRAM pins                4.9, 0.5      50.0, 50.0    none          62.9, 58.5    49.8, 50.5
+Register to register     20.9, 19.7    6.8, 5.8      none          35.7, 33.5    37.6, 38.5
+Scan shift (SI pins)     22.7, 21.2    6.7, 6.0      none          37.4, 35.3    34.5, 31.3
+Lane outputs             21.1, 25.0    none          -20.0, -20.0  49.1, 53.0    54.0, 49.3
+=======================  ============  ============  ============  ============  ============
+
+The lane inputs' buffers are at their cause, the 10 ps of hold that the
+top guarantees at each input (section 6.2). The guarantee counts from the
+budget reference pin's early arrival, while the input register is clocked
+at its late arrival, and a port path gets no reconvergence credit for the
+tree that the two share. The reference pin alone spans 20.9 ps (8K60) and
+22.8 ps (8K120) between early and late arrival at FF, so nearly every
+input fails hold without its buffers at both grades.
+
+The SRAM pins' buffers are at their cause, the 50 ps hold that the SRAMs'
+typical-only views apply at FF. The SRAM clock pins are built ahead of the
+registers (section 5.2), but the write data registers stand behind clock
+gates and are clocked as early at FF. That leaves 0.5 to 4.9 ps of skew
+against the SRAM, so the data path must cover the whole hold. At 8K120
+only 13 of the 104 SRAM endpoints fail without buffers, and the rest of
+the class's 133 buffers keep the repair's margin.
+
+The register to register and scan shift buffers have no failing cause of
+their own. Without them every such endpoint meets hold at FF, except 2
+(8K60) and 3 (8K120) scan inputs, by at most 4.0 ps. They keep the margin
+that hold repair holds (5 ps after the tree, 8 ps on extracted wires)
+against about 20 ps of skew from an early launch on a gated branch to a
+late capture. The scan shift class holds a third of the buffers at both
+grades.
+
+The lane outputs' buffers are at their cause at 8K120, where 61 of the 84
+outputs fail the 20 ps output hold (section 6.2) without them, because
+the output registers stand behind clock gates and launch ahead of the
+reference's late arrival. At 8K60 the outputs meet by 4.9 ps without
+them, and the buffers keep the margin.
+
+The hold buffers take 2.26% (8K60) and 1.56% (8K120) of the lane's cell
+area, against the 8% limit. The figures without buffers rest on placement
+estimates, and only the functional mode was timed.
 
 3 Pin plan
 ----------
