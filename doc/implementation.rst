@@ -498,8 +498,21 @@ latter scaled by 1.7, and averaged, because the lane's tree slows by a
 larger share than the top's chains from FF to SS. The lanes' latency is the
 mean that each lane publishes for each corner beside its views, or the
 view's own clock tree latency where no such file exists. The SRAM group is
-compared 25 ps late, so its pins end up 25 ps early at SS. The clock gates
-are moved to the centre of their registers before the trees are built.
+compared 25 ps late, so its pins end up 25 ps early at SS.
+
+Before the trees are built, each clock gate is placed midway between the
+centre of its registers and the driver of its enable, held inside the
+registers' bounding box. Placement leaves a gate beside the register port
+that enables it, up to 150 um from its registers, and the gate's own tree
+would then set the latest group. At the centre of its registers alone,
+the register port's program gate stood 44 um from its enable's driver at
+the ``reg_addr`` pins, on the top's worst path. A gate's delay cells stand
+beside the gate, and those of the other groups beside their branch
+buffer. The branch buffer therefore drives the long wire to a gate, and
+the gate sees a sharp edge. With its chain at the spine branch, the
+program gate saw 73 ps of clock slew and 79 ps of setup at its enable, and
+the flow's routed slack on ``reg_addr`` into the gate was -0.2 ps at 8K60.
+It is now +50.3 ps (run 55).
 
 The tree stage balances on placement estimates, which put the trunk about
 40 ps later than extraction does. The ECO stage therefore balances the
@@ -646,6 +659,54 @@ Shift mode, scan_in and scan_out                   3,700        10, -20
 
 ``scan_en`` is held at 0 in the functional mode and 1 in the shift mode. The
 flow leaves it free, so that shift paths get hold repair.
+
+6.3 Top cells at the lane pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own timing does not hold the top's side of a lane pin to the
+lane's share of section 6.2, so the placement step moves the cells of
+every boundary path to the lane pins after global placement and before
+legalization:
+
+- each register that captures a lane output, with the gates between the
+  pin and the register, at most three deep;
+- each register that drives a lane input, with the buffers and inverters
+  between it and the pin and the gates that feed only that register (run
+  50);
+- the credit logic, the gates between a lane's outputs (its pins or the
+  registers that capture them) and a register that drives one of its
+  inputs (run 55).
+
+A credit gate that also serves other logic, such as the word count decode
+that enables the word buffer in the spine, is copied (``credit_copy_N``).
+The copy serves the lane's register at the pins, and the original serves
+the rest where the placer put it, so that neither path crosses the strip
+twice. Logic that another lane's register reaches, the input distributor's
+control, stays in place with all that it drives, because it serves every
+lane. A register that drives several lane pins goes to the centre of
+their bounding box.
+
+The step's counts and the setup at SS of the placement before the stitch
+stage's repair (``5_place``, ideal clocks) are given in the table below,
+from run 55.
+
+=====================================  ============  ============
+Figure                                 8K60          8K120
+=====================================  ============  ============
+Registers at lane inputs               828           828
+Credit gates moved to the pins         31            30
+Credit gates copied                    92            78
+Cells moved to the pins                3,390         3,146
+Setup at ``5_place``, before repair    -31.7 ps      +1.3 ps
+TNS at ``5_place``                     -380.9 ps     0.0 ps
+Setup at ``6_stitch``, after repair    +61.8 ps      +36.2 ps
+=====================================  ============  ============
+
+Both grades stay within 5% of the period (-47 ps) before repair. The 8K60
+figure lies on the word count decode of ``g_lane_port[1]``, whose original
+gates drive the word buffer's enables through repair buffers, and the
+stitch stage's repair closes it. Without the credit rule the 8K60 top read
+-0.5 ps and the 8K120 top -130.3 ps at this stage.
 
 7 Scan
 ------
