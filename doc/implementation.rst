@@ -1141,19 +1141,22 @@ the chains stitched, clock gates inferred, 5% OCV and 30 ps of setup
 uncertainty, the top with the 8K120 lane's abstract. The setup slack at SS
 on the stitched placement (``make placed-timing``, ideal clocks and
 placement estimates) is given in the table below, with the later stages of
-the same run.
+the same run. The top was placed again in run 55 with the credit logic at
+the lane pins (section 6.3), and its functional figures of that run are
+given beside those of run 47. The lane did not change.
 
-==============================  ============  ============  ============  ============
-Figure (run 47)                 Lane, func    Lane, shift   Top, func     Top, shift
-==============================  ============  ============  ============  ============
-Placed setup WNS, TNS at SS     0.0, 0.0      0.0, 0.0      0.0, 0.0      0.0, 0.0
-Placed worst setup slack        +39.3 ps      +6,069.2 ps   +35.7 ps      +828.5 ps
-Before the setup repair         +9.9 ps                     -130.3 ps
-Setup after the tree, SS        +33.3 ps                    +2.9 ps
-Setup at global route, SS       +30.6 ps                    +41.0 ps
-Hold at global route, FF        +5.3 ps                     +3.2 ps
-Global route overflow           0                           0
-==============================  ============  ============  ============  ============
+==============================  ============  ============  ============  ============  ============
+Figure                          Lane, func    Lane, shift   Top, func     Top, shift    Top, func
+                                (run 47)      (run 47)      (run 47)      (run 47)      (run 55)
+==============================  ============  ============  ============  ============  ============
+Placed setup WNS, TNS at SS     0.0, 0.0      0.0, 0.0      0.0, 0.0      0.0, 0.0      0.0, 0.0
+Placed worst setup slack        +39.3 ps      +6,069.2 ps   +35.7 ps      +828.5 ps     +36.2 ps
+Before the setup repair         +9.9 ps                     -130.3 ps                   +1.3 ps
+Setup after the tree, SS        +33.3 ps                    +2.9 ps                     +1.4 ps
+Setup at global route, SS       +30.6 ps                    +41.0 ps                    +8.1 ps
+Hold at global route, FF        +5.3 ps                     +3.2 ps                     +10.5 ps
+Global route overflow           0                           0                           0
+==============================  ============  ============  ============  ============  ============
 
 The lane's worst placed path is in the lossy path, from ``s2_valid`` into
 the candidate registers of stage 2, and after the tree the lossy
@@ -1162,11 +1165,11 @@ reconstruction loop itself (``history`` to ``history``) is worst, at
 lane cycle, and no retiming was needed. The top's worst placed path runs
 from the register port's input ``reg_addr`` to its read data registers,
 with 500 ps of the period outside the block, as in release 1.1. Before the
-stitch stage's setup repair, a strip's credit path was worst (-130.3 ps):
-its two registers stand at the lane's ``out_valid`` and ``out_ready``
-pins, but four of its gates decode the strip's word count, which also
-drives the word buffer's write enables, and stay among the word buffer's
-registers in the spine, so the path crosses about 80 um twice.
+stitch stage's setup repair, the top now meets with +1.3 ps, on lane 3's
+credit path from ``in_ready`` to ``lane_in_data`` beside its pins (run
+55). Run 47 read -130.3 ps there, on a strip's credit path whose word
+count gates stayed among the word buffer's registers in the spine, about
+80 um from the lane's pins.
 
 The top's global route ends with no overflow. After the repair on the
 global routes, the incremental route leaves 11 gcell edges one track over
@@ -1175,7 +1178,12 @@ real tracks, around the register port's pins above the west map. The
 8K60 top shows the same. Both levels were routed to the end in the same
 run, with no router violation. Routed again from M2 (run 54), the top's
 sign-off slack reads +42.1 ps setup at SS and +9.6 ps hold at FF, and its
-DRC passes on the windows that the sign-off command samples.
+DRC passes on the windows that the sign-off command samples. With the
+clock gates and credit logic of run 55, the flow's routed top reads
++14.2 ps setup at SS, on the register port's ``reg_addr[3]`` into its read
+data with four hold buffers on the input path, and +9.9 ps hold at FF,
+with 2,326 hold buffers (4.16% of the cell area) and no router marker.
+Sign-off has not yet judged that layout.
 
 13.3 Static drop
 ~~~~~~~~~~~~~~~~
