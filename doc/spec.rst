@@ -797,10 +797,15 @@ first AXI write beat grew from 397 to 398 cycles (205 to 206 at two samples
 a cycle, 109 to 110 at four). Two assertions were added: no word reaches
 the pins while the pin register holds one (``word_stage_free``), and the
 header buffer and its pin register together hold at most two headers
-(``header_stage_bound``). The bench's stall runs fill at most four of the
-five word entries, so the pin register never holds a word in them. The
-bench, coverage, mutants and both equivalence checks (``equiv`` and
-``rtl``) ran again on the changed RTL, in run 43 as well.
+(``header_stage_bound``). The top-level testbench cannot fill the fifth
+entry at either grade, whatever its run options, because AXI
+back-pressure stops a strip only between blocks and the lane's read-out
+opens each block with one unbroken run of at most four words (run 57).
+The entry's hold and ``word_stage_free`` therefore rest on that credit
+argument and on the spine unit bench, whose stand-in lane sends a word on
+every cycle of credit and fills it. The bench, coverage, mutants and both
+equivalence checks (``equiv`` and ``rtl``) ran again on the changed RTL,
+in run 43 as well.
 
 The pass reader holds an assertion (``first_unit_at_go``) that a pass
 starts only while its first unit is ready in the word buffer. It states
@@ -813,3 +818,8 @@ setup at SS on the stitched placement with +39.3 ps, and the lossy
 reconstruction loop, the path that the plan expected to bind at two
 samples a unit, met with +30.6 ps at global route (run 47). No retiming
 was needed, and the coding rules are unchanged.
+
+The 8K120 RTL, the sizing package ``rtl/grades/8k120/rfc_params_pkg.sv``
+with the shared RTL, is frozen as the 8K60 RTL is, from commit cd7b973 on.
+A change to it needs a reason from a report, a review or a failing test,
+written in this section.
