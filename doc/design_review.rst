@@ -44,7 +44,8 @@ The findings and their covers are listed in the table below.
        the FIFO holds 23 words or more, which the worst case at full
        read-out rate (22) never reaches, so an output stall cannot
        overflow it.
-     - bench ``stress`` and ``workload``
+     - bench ``stress`` and ``workload``, whose write FIFO peaks at 7 of
+       14 words (8K60) and 18 of 23 (8K120) (run 57)
    * - DR-03
      - At SPC = 1 a block waits a whole pass inside its lane, and at SPC = 2
        one idle cycle a pass gives 48.25 cycles a block.
@@ -105,13 +106,15 @@ The findings and their covers are listed in the table below.
      - minor
      - A lane clock pin and its strip registers share a branch point. Hold
        delay goes on the top side.
-     - flat timing at FF (scripts/flat_timing.tcl, runs 34 and 38)
+     - flat timing at FF (scripts/flat_timing.tcl, runs 34 and 38); the
+       lane's input hold buffers by class (run 56)
    * - DR-12
      - The SRAMs' 50 ps hold against about 52 ps clock-to-output leaves
        about -9 ps on about 1,030 SRAM pins.
      - minor
      - SRAM clock pins are clocked about 25 ps early.
-     - sign-off hold at FF (run 38); hold-buffer share script
+     - sign-off hold at FF (run 38); hold-buffer share script; the lane's
+       SRAM pin hold buffers by class (run 56)
    * - DR-13
      - Source 2, prediction 3 and l = 3 give a reconstruction of -5.
      - minor
@@ -182,7 +185,8 @@ The findings and their covers are listed in the table below.
        stacks. It read 1.773% with 20.76 mW lanes, so the 28.8 um array
        stays. A 21.6 um array reads 1.352%.
      - run 48 (drop check at the grade's lane power, both arrays);
-       ``check-ir-sum`` 2.144% in run 48
+       ``check-ir-sum`` 2.144% in run 48; the lane drop's dependence on
+       the clock buffers at one row end (run 58)
    * - DR-19
      - Each block keeps a burst open for about 2R + 16 to 2R + 31 cycles.
        At 48 cycles a block and OUTSTANDING = 8, a NoC that answers in 200
@@ -207,7 +211,9 @@ The findings and their covers are listed in the table below.
        +39.3 ps, lossy loop +30.6 ps at global route, +36.8 ps at the
        lane's sign-off), so neither the RTL nor the rules changed.
      - run 47 (placed timing of both levels and modes); run 48 (lane
-       sign-off); ``make equiv-release`` of the 8K60 netlists (run 46)
+       sign-off); ``make equiv-release`` of the 8K60 netlists (run 46);
+       run 55 (top placed at +1.3 ps before repair with the credit logic
+       at the lane pins)
    * - DR-21
      - ``make ci`` takes 14 to 16 minutes for the 8K60 grade alone. The
        same checks for both grades take about 30, and a CI that keeps
