@@ -231,8 +231,8 @@ of the logic before it. ``make hold-classes``
 FF on the final database with extracted wires. It also takes every hold
 buffer out, joins its loads to its input net and times the same endpoints
 again on placement estimates, because the joined wires are not routed.
-Placement estimates read the slack with the buffers up to 3 ps away from
-extraction. An endpoint is counted as missing where it fails hold at FF
+Placement estimates read the slack with the buffers up to 2.7 ps away
+from extraction. An endpoint is counted as missing where it fails hold at FF
 without the buffers. The figures of the final lane databases of both
 grades (run 56) are given in the table below, in ps and um2.
 
