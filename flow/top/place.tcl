@@ -340,10 +340,11 @@ foreach lane $lanes {
 # Credit logic. The gates between a lane's outputs and a register that
 # drives one of its inputs go to that lane's pins. A gate that also serves
 # other logic (the word count decode, which enables the word buffer's
-# registers in the spine, or the input distributor's control shared by the
-# lanes) is copied: the copy serves the lane's register at the pins and the
-# original the rest where the placer put it, so that neither path crosses
-# the strip twice. A gate that drives a copied gate is copied too.
+# registers in the spine) is copied: the copy serves the lane's register at
+# the pins and the original the rest where the placer put it, so that
+# neither path crosses the strip twice. A gate that drives a copied gate is
+# copied too. Logic that another lane's register reaches is not in the
+# cone (lane_feed) and stays in place.
 proc copy_gate {original index} {
     set block [block_of_design]
     set copy [odb::dbInst_create $block [$original getMaster] credit_copy_$index]
