@@ -20,6 +20,7 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
+read_timed_sdc
 report_corners 10_eco_before
 
 # ----------------------------------------------------------------------------

@@ -3,19 +3,31 @@
 # ============================================================================
 
 # Both corners, the constraints read as they are once the tree stands, and
-# the enable left free so that shift paths keep their hold repair
+# the enable left free so that shift paths keep their hold repair. The port
+# budgets count from the register nearest the tree's mean arrival, which
+# the constraints pick as they are read, so the wires are estimated first.
+# Read without parasitics, they took an SRAM clock pin 47 ps earlier than
+# the register that sign-off takes, and the top's reg_addr paths read
+# +14.2 ps in the flow against -23.9 ps in sign-off.
 proc open_timed_stage {name} {
     global top_srams lane_views sdc_func signal_layers clock_estimate_layer
     read_platform $top_srams {slow fast} $lane_views
     open_stage $name
-    set ::clock_tree_built 1
-    read_sdc $sdc_func
-    unset_case_analysis [get_ports scan_en]
-    set_propagated_clock [all_clocks]
     set_cell_choice
     set_wires $signal_layers
     set_wire_rc -clock -layer $clock_estimate_layer
     run_hook place
+    estimate_parasitics -placement
+    read_timed_sdc
+}
+
+# The constraints again, after the parasitics changed
+proc read_timed_sdc {} {
+    global sdc_func
+    set ::clock_tree_built 1
+    read_sdc $sdc_func
+    unset_case_analysis [get_ports scan_en]
+    set_propagated_clock [all_clocks]
 }
 
 # Slack at each corner with the hold buffers (report_hold), and the worst
