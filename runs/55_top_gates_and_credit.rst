@@ -144,7 +144,24 @@ The flow and sign-off extract differently, so the two columns of each
 grade are not a like comparison. Sign-off figures of both tops come from
 the release run (run 60).
 
-.. sign-off figures: run 60
+Sign-off of commit 027e684 (run 59) then failed the 8K120 top's setup by
+23.9 ps on those ``reg_addr`` paths, because the flow's timed stages had
+picked the port budgets' reference pin before any parasitics. Commit
+cc00a77 corrects that, and the release run of that commit (run 60) gives
+the sign-off figures in the table below, in ps.
+
+=====================================  ============  ============  ============  ============
+Figure                                 8K60 run 54   8K60 run 60   8K120 run 54  8K120 run 60
+=====================================  ============  ============  ============  ============
+Setup at SS, worst                     +7.4          +14.8         +42.1         +29.8
+Program gate enable at SS              +7.4          +39.9 or      +45.9         +31.3 or
+                                                     more                        more
+Hold at FF                             +6.7          +9.9          +9.6          +8.3
+=====================================  ============  ============  ============  ============
+
+In run 60 the program gate's path is not among the five worst of either
+top's setup report, so its slack is at least that of the fifth. The worst
+path of both tops is now ``reg_addr`` into the register port's read data.
 
 4 Not run
 ---------
@@ -153,6 +170,7 @@ Sign-off, flat timing, the lane budget check and the own target checks
 were not run on either top of this run. The lanes were not rebuilt. At
 8K120 the top's setup at global route fell from +41.0 to +8.1 ps, and
 after routing it reads +14.2 ps, where run 54's sign-off read +42.1 ps,
-on the register port's ``reg_addr`` input with its hold padding. Why it fell
-was not traced. The SRAM
+on the register port's ``reg_addr`` input with its hold padding. Run 59
+traced the gap between the flow and sign-off to the reference pin of the
+port budgets. The SRAM
 views are typical only, so every slack through an SRAM is an estimate.
