@@ -213,7 +213,8 @@ The findings and their covers are listed in the table below.
      - run 47 (placed timing of both levels and modes); run 48 (lane
        sign-off); ``make equiv-release`` of the 8K60 netlists (run 46);
        run 55 (top placed at +1.3 ps before repair with the credit logic
-       at the lane pins)
+       at the lane pins); run 60 (both levels of the grade signed off,
+       lane +36.8 ps, top +29.8 ps)
    * - DR-21
      - ``make ci`` takes 14 to 16 minutes for the 8K60 grade alone. The
        same checks for both grades take about 30, and a CI that keeps

@@ -1179,11 +1179,11 @@ real tracks, around the register port's pins above the west map. The
 run, with no router violation. Routed again from M2 (run 54), the top's
 sign-off slack reads +42.1 ps setup at SS and +9.6 ps hold at FF, and its
 DRC passes on the windows that the sign-off command samples. With the
-clock gates and credit logic of run 55, the flow's routed top reads
-+14.2 ps setup at SS, on the register port's ``reg_addr[3]`` into its read
-data with four hold buffers on the input path, and +9.9 ps hold at FF,
-with 2,326 hold buffers (4.16% of the cell area) and no router marker.
-Sign-off has not yet judged that layout.
+clock gates and credit logic of run 55, and the port budgets' reference
+pin picked after the parasitics (run 59), the release run of both grades
+(run 60) signed the 8K120 lane off at +36.8 ps setup at SS and +6.8 ps hold
+at FF, and the top at +29.8 ps and +8.3 ps, on the register port's
+``reg_addr`` into its read data, with no router marker.
 
 13.3 Static drop
 ~~~~~~~~~~~~~~~~
@@ -1214,8 +1214,8 @@ ready should the lane's power grow. The lane and the top together drop
 13.4 What was not run
 ~~~~~~~~~~~~~~~~~~~~~
 
-The grade's whole sign-off at the top, its record in ``runs/signoff.csv``
-and its die-area goals are not yet done, since the outline joins the
-specification's limits only now. The lane's whole sign-off passed every
-check but the record (run 48). The SRAM views are typical only, so every
-slack through an SRAM, the power and the drop are estimates.
+Both levels of the grade were signed off in run 60, with their record in
+``runs/signoff.csv`` and the outline's die-area goals met (lane 10,337.5
+um2 against 10,350, top 63,871.6 um2 against 63,950). CI runs only a
+reduced set at this grade. The SRAM views are typical only, so every slack
+through an SRAM, the power and the drop are estimates.
