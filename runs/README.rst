@@ -77,6 +77,10 @@ Run   Level            Stage        WNS     TNS      Hold    Overflow  DRC    Ce
 58    rfc_lane         final        0.0     0.0      +8.1    0         0      21,928     3,914
 58    rfc_lane         final        0.0     0.0      +8.1    0         0      22,766     3,983
 58    rfc_lane         final        0.0     0.0      +8.1    0         0      22,766     3,983
+60    rfc_lane         sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
+60    breda_rfc        sign-off     0.0     0.0      +9.9    0         0      33,412     4,617
+60    rfc_lane_8k120   sign-off     0.0     0.0      +6.8    0         0      27,320     4,878
+60    breda_rfc_8k120  sign-off     0.0     0.0      +8.3    0         0      32,627     4,572
 ====  ===============  ===========  ======  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -218,3 +222,14 @@ The records below give what each run decided.
 ``58_lane_drop_cause.rst``
     The lane's VDD drop from 0.26% to 0.195% traced to the clock buffers at
     one row end, on rebuilds of runs 42 and 43 and a build with two cuts.
+
+``59_record_and_release.rst``
+    The record and release flags refused in one run, and the sign-off of
+    both grades at commit 027e684, whose 8K120 top missed setup by 23.9 ps
+    because the flow picked the port budgets' reference pin before any
+    parasitics.
+
+``60_release_2_0.rst``
+    Release 2.0: both grades rebuilt and signed off at all four levels in
+    one run on a fresh clone, the release runs, the equivalence with
+    release 1.1 and the hand-off views.
