@@ -9,39 +9,66 @@ BREDA-RFC Integration
 --------
 
 BREDA-RFC is delivered as one hard block, ``breda_rfc``, which holds four
-instances of the hardened lane ``rfc_lane`` and twelve SRAMs. The chip
-places ``breda_rfc`` alone. The lane's own views are handed over as well,
+instances of the hardened lane ``rfc_lane`` and twelve SRAMs. Release 2.0
+hands the block over in two grades, which differ in the samples that a lane
+codes a cycle (BREDA-RFC Implementation, section 13). The 8K60 grade takes
+one sample a lane cycle and one block every 96 cycles. The 8K120 grade
+takes two, and one block every 48 cycles, which is the rate of the
+requirements (8K at 120 frames a second). Both grades keep the same module,
+instance, port and macro names, so the chip places one grade of
+``breda_rfc`` and never both. The lane's own views are handed over as well,
 because the block's netlist instantiates the lane and a flat analysis of
 the block needs the lane's netlist and parasitics. The block runs on one
 clock, ``clk``, at 943 ps in the functional mode and at 10,000 ps (100 MHz)
 in the scan shift mode. Its ports and their behaviour are given in
 BREDA-RFC Interface, section 1, and its floorplan, grid and clock plan in
-BREDA-RFC Implementation, sections 2 to 5.
+BREDA-RFC Implementation, sections 2 to 5 and 13.
 
-Every measured figure below comes from run 43, the whole sign-off of
-release 1.1, and from the views that ``make handoff`` then wrote in the same
-checkout. Run 43 built both levels from their RTL on a fresh clone of
-commit 6f65b24 with an empty build folder. Both levels were signed off in
-that one run. The lane passed all 28 of its checks that apply and the top
-all 29, the project's scripts in ``make signoff`` all passed, and the
-pending list is empty. The testbench measured one block every 96 cycles,
-and 398 cycles from the last input sample of a block to its first AXI
-write beat.
+Every measured figure below comes from run 60, the whole sign-off of
+release 2.0, and from the views that ``make handoff`` then wrote in the same
+checkout for each grade. Run 60 built both grades from their RTL, side by
+side, on a fresh clone of commit cc00a77. All four levels were signed off
+in that one run. The results are given in the table below.
 
-Release 1.1 changes three things that the chip sees against release 1.0
-(run 42). The lane's grid draws new via landings on the SRAMs' supply pins
-(section 9). The lane's port budgets changed, and the top now holds to them
-(section 5.2). The strip ends every lane output at one register beside the
-lane's pins, which adds one cycle of latency (BREDA-RFC Specification,
-section 10).
+===================================  ===============  ===============
+Figure                               8K60 (run 60)    8K120 (run 60)
+===================================  ===============  ===============
+Lane sign-off                        PASS, 28 checks  PASS, 28 checks
+Top sign-off                         PASS, 29 checks  PASS, 29 checks
+Own checks of ``make signoff``       passed           passed
+Cycles a block, testbench            96 cycles        48 cycles
+Last input sample to first AXI beat  398 cycles       206 cycles
+Die area, top                        57,319 um2       63,872 um2
+Setup slack at SS, top               +14.8 ps         +29.8 ps
+Hold slack at FF, top                +9.9 ps          +8.3 ps
+===================================  ===============  ===============
+
+The 8K60 lane did not change since run 54, and every one of its rows in
+``runs/signoff.csv`` is equal to the figure of run 60.
+
+Release 2.0 changes the following for the chip against release 1.1
+(run 43):
+
+- The 8K120 grade is new. Its lane and its top are wider (section 3.1), and
+  its lane publishes its own clock latency (section 4.2).
+- At the 8K60 grade the RTL, the constraints, the outline, the pins and the
+  budgets are those of release 1.1, and the netlists of both levels were
+  proved equal to release 1.1's RTL (run 46). The top's layout is new. Its
+  placement puts the registers that drive lane inputs, the credit logic and
+  the clock gates beside the pins that they serve (runs 50 and 55), and its
+  detailed route starts at M2 (run 54), so its GDS, timing and drop differ
+  from release 1.1.
 
 2 Views
 -------
 
 ``make handoff`` writes each level's views into ``build/handoff/rfc_lane``
-and ``build/handoff/breda_rfc`` of the checkout that runs it. Views,
-parasitics and budgets are written from the final database, one corner a
-session, with the functional constraints read without their port drivers.
+and ``build/handoff/breda_rfc`` of the checkout that runs it, and ``make
+GRADE=8k120 handoff`` writes those of the 8K120 grade into
+``build/8k120/handoff``. Both grades have the same files under the same
+names. Views, parasitics and budgets are written from the final database,
+one corner a session, with the functional constraints read without their
+port drivers.
 The files are listed in the table below, where NAME is the level, CORNER
 is slow, typical or fast, and MODE is func or shift.
 
@@ -66,9 +93,9 @@ File                                Levels     Content                          
 ==================================  =========  =================================  ==============================
 
 ``make handoff`` also copies the flat timing of the last ``make signoff``
-in the same checkout into ``build/handoff/flat``. The reports link both
-routed netlists with the parasitics that sign-off extracted and read the
-top's constraints, in both modes at SS and FF. The port budgets count from
+in the same checkout into the ``flat`` folder of the grade. The reports
+link both routed netlists with the parasitics that sign-off extracted and
+read the top's constraints, in both modes at SS and FF. The port budgets count from
 the register that the top's own sign-off took as their reference, read
 from the constraints that sign-off wrote for the same mode and corner, and
 not from a mean over the registers of both levels. The target times nothing
@@ -88,20 +115,20 @@ File                        Content                                          Wri
 ``SHA256SUMS``              hash of every file of the folder                 ``flow/handoff.mk``
 ==========================  ===============================================  ============================
 
-The worst slacks of the flat summaries of run 43 are given in the table
+The worst slacks of the flat summaries of run 60 are given in the table
 below, in ps. No path has negative slack.
 
-=====  ======  =======  =====
-Mode   Corner  Setup    Hold
-=====  ======  =======  =====
-func   SS      +14.3    +23.0
-func   FF      +186.6   +6.9
-shift  SS      +855.7   +23.0
-shift  FF      +898.6   +6.9
-=====  ======  =======  =====
+=====  ======  ===========  ==========  ============  ===========
+Mode   Corner  Setup, 8K60  Hold, 8K60  Setup, 8K120  Hold, 8K120
+=====  ======  ===========  ==========  ============  ===========
+func   SS      +14.9        +23.0       +29.7         +23.4
+func   FF      +193.6       +6.9        +192.7        +6.9
+shift  SS      +855.2       +23.0       +808.1        +23.4
+shift  FF      +898.6       +6.9        +876.9        +6.9
+=====  ======  ===========  ==========  ============  ===========
 
 The corners of the views are given in the table below, as the Liberty
-views of run 43 state them.
+views of run 60 state them. They are the same at both grades.
 
 =======  ======  =======  ===========
 CORNER   Name    Supply   Temperature
@@ -111,16 +138,16 @@ typical  TT      0.70 V   25 C
 fast     FF      0.77 V   0 C
 =======  ======  =======  ===========
 
-The layouts of run 43 are identified by the hashes of their GDS files, of
+The layouts of run 60 are identified by the hashes of their GDS files, of
 which the first 16 digits are given in the table below. ``SHA256SUMS``
 holds the full hashes of every view.
 
-=========  ====================
-Level      GDS hash (run 43)
-=========  ====================
-rfc_lane   ``1dcf44fb03010fbf``
-breda_rfc  ``cf6f1876bb6f06fa``
-=========  ====================
+=========  ====================  ====================
+Level      8K60 (run 60)         8K120 (run 60)
+=========  ====================  ====================
+rfc_lane   ``a0633ac0f0094ed4``  ``8b128cd3dc66e834``
+breda_rfc  ``0f0bbb58b63e135e``  ``fb4de3e44ae3b470``
+=========  ====================  ====================
 
 3 Physical
 ----------
@@ -129,43 +156,47 @@ breda_rfc  ``cf6f1876bb6f06fa``
 ~~~~~~~~~~~~
 
 The block is a rectangle with its four lanes flush with its west and east
-edges and the spine between them. Its outline and the places of the lanes
-are given in the table below, in um, as the routed DEF of run 43 gives
+edges and the spine between them. The 8K120 lane is wider at its outer
+(SRAM) edge, and the spine, the heights and the channels are the same at
+both grades. The outlines and the places of the lanes are given in the
+table below, in um, as sign-off's report and the routed DEF of run 60 give
 them. A lane's place is the lower left corner of its outline as placed.
 
-=====================  ===========================  ===========
-Item                   Place or size                Orientation
-=====================  ===========================  ===========
-``breda_rfc`` die      246.564 x 232.47
-``breda_rfc`` core     246.564 x 228.15
-``rfc_lane`` die       80.676 x 109.08
-Spine                  85.16 wide from x = 80.702
-Channel between lanes  9.768 high on either side
-``u_lane0``            (0, 121.152)                 R0
-``u_lane1``            (165.888, 121.152)           MY
-``u_lane2``            (0, 2.304)                   R0
-``u_lane3``            (165.888, 2.304)             MY
-=====================  ===========================  ===========
+=====================  ===========================  ===========================  ===========
+Item                   8K60                         8K120                        Orientation
+=====================  ===========================  ===========================  ===========
+``breda_rfc`` die      246.564 x 232.47             274.752 x 232.47
+``breda_rfc`` core     246.564 x 228.15                     274.752 x 228.15
+``rfc_lane`` die       80.676 x 109.08              94.77 x 109.08
+Spine                  85.16 wide from x = 80.702   85.16 wide from x = 94.796
+Channel between lanes  9.768 high on either side    9.768 high on either side
+``u_lane0``            (0, 121.152)                 (0, 121.152)                 R0
+``u_lane1``            (165.888, 121.152)           (179.982, 121.152)           MY
+``u_lane2``            (0, 2.304)                   (0, 2.304)                   R0
+``u_lane3``            (165.888, 2.304)             (179.982, 2.304)             MY
+=====================  ===========================  ===========================  ===========
 
 3.2 Pins
 ~~~~~~~~
 
 The pins of each level are given in the table below, as the LEF views of
-run 43 place them. Spans are in um along the edge. The east lanes are
-mirrored, and every lane's pins face the spine.
+run 60 place them. Spans are in um along the edge. The east lanes are
+mirrored, and every lane's pins face the spine. Both grades have the same
+pins on the same layers, and only the top's spans along its north and
+south edges move with the wider 8K120 die.
 
-=========  =====  ====================================  =====  ===============  =====================
-Level      Edge   Ports                                 Pins   Layers           Span
-=========  =====  ====================================  =====  ===============  =====================
-breda_rfc  west   ``smp_*``                             195    M4 98, M6 97     y 113.232 to 119.376
-breda_rfc  north  ``reg_*``                             75     M5 38, M7 37     x 81.996 to 122.028
-breda_rfc  north  ``clk``                               1      M5               x 123.276
-breda_rfc  north  ``rst_n``, ``por_n``, ``scan_*``      43     M5 22, M7 21     x 124.764 to 164.412
-breda_rfc  south  ``axi_*``                             226    M5 113, M7 113   x 81.9 to 164.688
-breda_rfc  none   ``VDD``, ``VSS``                             M9               straps (section 7.1)
-rfc_lane   east   every signal port                     317    M4 159, M6 158   y 1.104 to 107.82
-rfc_lane   none   ``VDD``, ``VSS``                             M6               straps (section 7.1)
-=========  =====  ====================================  =====  ===============  =====================
+=========  =====  ================================  ====  ==============  ====================  ====================
+Level      Edge   Ports                             Pins  Layers          Span, 8K60            Span, 8K120
+=========  =====  ================================  ====  ==============  ====================  ====================
+breda_rfc  west   ``smp_*``                         195   M4 98, M6 97    y 113.232 to 119.376  y 113.232 to 119.376
+breda_rfc  north  ``reg_*``                         75    M5 38, M7 37    x 81.996 to 122.028   x 96.06 to 136.092
+breda_rfc  north  ``clk``                           1     M5              x 123.276             x 137.388
+breda_rfc  north  ``rst_n``, ``por_n``, ``scan_*``  43    M5 22, M7 21    x 124.764 to 164.412  x 138.828 to 178.476
+breda_rfc  south  ``axi_*``                         226   M7 113, M5 113  x 81.9 to 164.688     x 95.964 to 178.768
+breda_rfc  none   ``VDD``, ``VSS``                        M1, M2, M8, M9  straps (section 7.1)
+rfc_lane   east   every signal port                 317   M4 159, M6 158  y 1.104 to 107.82     y 1.104 to 107.82
+rfc_lane   none   ``VDD``, ``VSS``                        M6              straps (section 7.1)
+=========  =====  ================================  ====  ==============  ====================  ====================
 
 The sample stream enters in the west channel between the two west lanes,
 because the top has no horizontal signal layer over the lanes.
@@ -175,18 +206,19 @@ because the top has no horizontal signal layer over the lanes.
 
 The lane uses M1 to M6 alone, and its abstract blocks those layers over
 the whole lane. The top's use of the layers above is given in the table
-below, from the routed DEF of run 43.
+below, from sign-off's routing reports of run 60.
 
 =====  ==========  ========================================================
 Layer  Direction   Use at the top
 =====  ==========  ========================================================
-M7     vertical    signals, 28,612.4 um of wire, the only signal layer over
-                   the lanes, and the landing pads of the stacked vias onto
-                   the lanes' M6 supply pins. No supply strap.
+M7     vertical    signals, 39,106.0 um of wire at 8K60 and 32,562.8 um
+                   at 8K120, the only signal layer over the lanes, and the
+                   landing pads of the stacked vias onto the lanes' M6
+                   supply pins. No supply strap.
 M8     horizontal  supply straps over the whole die (section 7.1). No
                    signal wire.
-M9     vertical    supply straps over the whole die (section 7.1), which
-                   are the block's supply pins. No signal wire.
+M9     vertical    supply straps over the whole die (section 7.1), on
+                   which the chip's supply lands. No signal wire.
 =====  ==========  ========================================================
 
 The top's abstract blocks every layer from M1 to M9 over the whole
@@ -209,18 +241,17 @@ in the table below. The first three rows are the project's own checks on
 both routed netlists with sign-off's parasitics, at SS, and they count the
 driving BUFx2. The others are sign-off's clock check of the top.
 
-==================================================  ========  ===============
-Figure                                              Limit     Run 43
-==================================================  ========  ===============
-Insertion, ``clk`` pin to the latest sink, flat     595 ps    409.6 ps
-Insertion to the earliest sink (a lane SRAM), flat            337.1 ps
-Skew over the flat design                           100 ps    72.5 ps
-Mean arrival at the top's registers, SS, TT, FF               356.1, 266.0,
-                                                              214.3 ps
-Skew of the top's registers, SS                               38.2 ps
-Port registers from the mean arrival, SS            47.2 ps   24.5 ps
-Clock slew at the top's registers, TT               60 ps     23.0 ps
-==================================================  ========  ===============
+==================================================  =======  ======================  ======================
+Figure                                              Limit    8K60 (run 60)           8K120 (run 60)
+==================================================  =======  ======================  ======================
+Insertion, ``clk`` pin to the latest sink, flat     595 ps   419.0 ps                449.7 ps
+Insertion to the earliest sink (a lane SRAM), flat           343.8 ps                373.9 ps
+Skew over the flat design                           100 ps   75.1 ps                 75.8 ps
+Mean arrival at the top's registers, SS, TT, FF              371.6, 277.1, 222.9 ps  403.0, 299.9, 240.8 ps
+Skew of the top's registers, SS                              37.5 ps                 36.7 ps
+Port registers from the mean arrival, SS            47.2 ps  18.8 ps                 19.8 ps
+Clock slew at the top's registers, TT               60 ps    22.8 ps                 23.9 ps
+==================================================  =======  ======================  ======================
 
 The Liberty views of the top carry the minimum and maximum clock tree
 path from the ``clk`` pin, and a chip-level analysis on them counts the
@@ -235,30 +266,35 @@ Each lane publishes the latency of its tree from its clock pin, measured
 with a sharp edge at the pin and extracted wires. The top balances its own
 clock groups to the latency at each lane's clock pin plus the lane's
 published register mean, at SS and at FF (BREDA-RFC Implementation,
-section 5.1). The published latency of run 43 is given in the table
-below, in ps.
+section 5.1). The published latency of run 60 is given in the table
+below for each grade, in ps, from ``rfc_lane_clock_latency.txt`` of its
+hand-off.
 
-======  =============  ==============  =============  ==================
-Corner  Register mean  First register  Last register  Earliest SRAM pin
-======  =============  ==============  =============  ==================
-SS      179.3          157.0           188.3          145.9
-TT      134.2          116.8           141.1          111.7
-FF      109.1          94.5            115.3          92.6
-======  =============  ==============  =============  ==================
+======  =====  =============  ==============  =============  ==================
+Corner  Grade  Register mean  First register  Last register  Earliest SRAM pin
+======  =====  =============  ==============  =============  ==================
+SS      8K60   179.3          157.0           188.3          145.9
+        8K120  212.0          200.1           221.0          178.1
+TT      8K60   134.2          116.8           141.1          111.7
+        8K120  158.4          149.3           165.7          135.4
+FF      8K60   109.1          94.5            115.3          92.6
+        8K120  128.4          119.8           135.1          111.6
+======  =====  =============  ==============  =============  ==================
 
 The top's groups after the ECO stage's balance on extracted parasitics
-are given in the table below, as mean latencies in ps from the ``clk``
+of run 60 are given in the table below, as mean latencies in ps from the ``clk``
 pin, midway between early and late. A lane's row is its clock pin, which
 the published latency then follows.
 
-================================  =================  =================
-Group                             SS (run 43)        FF (run 43)
-================================  =================  =================
-Lane clock pins, four             164.3 to 170.7     99.5 to 104.3
-Strip registers, four groups      353.9 to 370.5     206.5 to 215.3
-Spine registers                   358.8              205.8
-Spine SRAM clock pins             338.0              197.8
-================================  =================  =================
+==============================  ==============  ==============  ==============  ==============
+Group                           SS, 8K60        FF, 8K60        SS, 8K120       FF, 8K120
+==============================  ==============  ==============  ==============  ==============
+Lane clock pins, four           169.1 to 175.5  101.8 to 105.9  164.3 to 170.7  98.8 to 102.0
+Strip registers, four groups    360.8 to 371.8  208.7 to 216.0  385.8 to 406.5  222.5 to 235.5
+Clock gates, eight groups       359.4 to 384.8  204.5 to 216.5  387.4 to 410.4  220.4 to 232.4
+Spine registers                 379.5           215.7           410.4           232.7
+Spine SRAM clock pins           340.7           199.3           363.0           212.8
+==============================  ==============  ==============  ==============  ==============
 
 4.3 SRAM early clock
 ~~~~~~~~~~~~~~~~~~~~
@@ -283,23 +319,22 @@ The top's budgets are the specification's, as the two SDCs and the top's
 sign-off limits hold them. Each input and output delay counts from the
 mean clock arrival at the block's registers, with a minimum of 0 outside,
 and the clock has 30 ps of setup and 8 ps of hold uncertainty and 5% OCV.
-The budgets outside the block in both modes, and the worst slack left
-inside the block in the functional mode from the budget files of run 43,
-are given in the table below in ps.
+The budgets outside the block in both modes are the same at both grades.
+They are given in the table below in ps, with the worst slack left inside
+the block in the functional mode at each grade, from the budget files of
+run 60.
 
-=====================  ==========  ========  ===============  ===============
-Interface              Functional  Shift     Setup slack      Hold slack
-                       outside     outside   inside, SS       inside, FF
-                                             (run 43)         (run 43)
-=====================  ==========  ========  ===============  ===============
-``smp_*``              380         3,000     +131.2           +20.4
-``axi_*``              470         3,000     +62.0            +18.1
-``reg_*``              500         3,000     +24.9            +6.7
-``scan_in/out``        283         3,000     +134.7           +40.3
-``rst_n``, ``por_n``   943         943       +860.3           not checked
-``scan_en``            held at 0   held at   none             none
-                                   1
-=====================  ==========  ========  ===============  ===============
+====================  ==========  =========  =========  ===========  =========  ===========
+Interface             Functional  Shift      Setup, SS  Hold, FF     Setup, SS  Hold, FF
+                      outside     outside    8K60       8K60         8K120      8K120
+====================  ==========  =========  =========  ===========  =========  ===========
+``smp_*``             380         3,000      +90.1      +5.7         +66.3      +20.2
+``axi_*``             470         3,000      +64.2      +19.3        +37.1      +22.6
+``reg_*``             500         3,000      +27.3      +18.6        +28.6      +17.3
+``scan_in/out``       283         3,000      +130.9     +27.0        +139.9     +21.0
+``rst_n``, ``por_n``  943         943        +861.2     not checked  +811.7     not checked
+``scan_en``           held at 0   held at 1  none       none         none       none
+====================  ==========  =========  =========  ===========  =========  ===========
 
 The resets' figure is a maximum delay from the pin, with clock latency
 ignored. Their hold is not checked because their release is synchronized
@@ -315,8 +350,11 @@ included, against the same outside budgets.
 Every lane port but the scan ports is registered on both sides of the
 boundary. The strip ends every lane output at one register beside the
 lane's pins. The top's placement moves these registers, the gates between
-them and the pins, and the buffers and inverters ahead of each lane input
-to the lane's pins (2,045 cells in run 43). The top's side of each path
+them and the pins, the registers that drive lane inputs with the buffers
+and inverters ahead of them, and the credit logic between a lane's outputs
+and its input registers to the lane's pins. In run 60 it moved 3,390 cells
+at the 8K60 grade and 3,146 at the 8K120 grade, among them the 828
+registers that drive lane inputs at each. The top's side of each path
 takes 377 ps of the period. The top guarantees 10 ps of hold at the lane's
 inputs from the lane's budget reference, and the lane pads the rest of its
 input hold itself. The lane holds every output until 20 ps after the
@@ -324,21 +362,21 @@ reference (a minimum output delay of -20 ps), because the strip's registers
 stand next to the pins. The scan ports run straight to the top's scan
 ports, so their budget is the top's scan budget plus the top's route
 (BREDA-RFC Implementation, section 6.2). Every lane instance shares the
-same budgets. They are given in the table below in ps, with the worst slack
-left inside the lane from its budget files of run 43.
+same budgets, and so do both grades. They are given in the table below in
+ps, with the worst slack left inside the lane at each grade from its budget
+files of run 60.
 
-==========================  =========  =========  ============  ============
-Ports                       Max delay  Min delay  Setup slack   Hold slack
-                                                  inside, SS    inside, FF
-                                                  (run 43)      (run 43)
-==========================  =========  =========  ============  ============
-Inputs                      377        10         +341.3        +8.2
-Outputs                     377        -20        +345.6        +12.8
-``scan_in``                 680        10         +88.7         +4.3
-``scan_out``                640        -20        +93.6         +18.5
+==========================  =========  =========  =========  ========  =========  ========
+Ports                       Max delay  Min delay  Setup, SS  Hold, FF  Setup, SS  Hold, FF
+                                                  8K60       8K60      8K120      8K120
+==========================  =========  =========  =========  ========  =========  ========
+Inputs                      377        10         +341.3     +8.2      +350.6     +6.9
+Outputs                     377        -20        +345.6     +12.8     +330.8     +10.0
+``scan_in``                 680        10         +88.7      +4.3      +93.8      +1.4
+``scan_out``                640        -20        +93.6      +18.5     +83.2      +19.1
 Shift, every port but scan  3,000      10, -20
 Shift, scan ports           3,700      10, -20
-==========================  =========  =========  ============  ============
+==========================  =========  =========  =========  ========  =========  ========
 
 The inputs are ``in_*``, ``lim_*``, ``cfg_thresh``, ``out_ready``,
 ``hdr_ready`` and ``rst_n``, and the outputs ``in_ready``, ``out_*`` and
@@ -348,45 +386,58 @@ The top holds to these budgets. ``make check-lane-budgets`` times the
 routed top with the lane's timing views and sign-off's parasitics, in both
 modes at SS and FF, and measures the top's side of every lane pin from the
 lane's budget reference, which is the lane's clock pin plus the register
-mean that the lane publishes (section 4.2). In run 43 all 844 input pins
-and 412 output pins of the four lanes passed in both modes at both corners.
-The clock and ``scan_en``, which have no budget, and ``out_last``, which
-reaches no top register in the routed top, are not measured. The margin
-left in the functional mode at the pin of least margin of each lane is
-given in the table below, in ps. It is the share less the top's side for
-setup, the arrival less the 10 ps guarantee for input hold, and the 20 ps
-that the lane holds its outputs less the top's need for output hold. Scan
-pins are counted against their own budgets.
+mean that the lane publishes (section 4.2). In run 60 all 844 input pins
+and 412 output pins of the four lanes passed in both modes at both
+corners, at each grade. The clock and ``scan_en``, which have no budget,
+and ``out_last``, which reaches no top register in the routed top, are not
+measured. The margin left in the
+functional mode at the pin of least margin of each lane is given in the
+table below, in ps. It is the share less the top's side for setup, the
+arrival less the 10 ps guarantee for input hold, and the 20 ps that the
+lane holds its outputs less the top's need for output hold. Scan pins are
+counted against their own budgets.
 
-===========  ===========  ==========  ============  ============  ============
-Lane         Input setup  Input hold  Output setup  Output hold   Output hold
-             SS           FF          SS            SS            FF
-===========  ===========  ==========  ============  ============  ============
-``u_lane0``  118.8        20.9        59.4          25.2          29.0
-``u_lane1``  159.2        27.0        280.4         32.6          30.1
-``u_lane2``  64.6         20.1        67.7          31.7          28.7
-``u_lane3``  0.1          31.7        86.1          25.8          25.1
-===========  ===========  ==========  ============  ============  ============
+=====  ===========  ===========  ==========  ============  ===========  ===========
+Grade  Lane         Input setup  Input hold  Output setup  Output hold  Output hold
+                    SS           FF          SS            SS           FF
+=====  ===========  ===========  ==========  ============  ===========  ===========
+8K60   ``u_lane0``  160.5        21.3        204.6         18.0         26.5
+       ``u_lane1``  226.4        21.4        281.9         32.1         28.8
+       ``u_lane2``  82.8         26.5        53.7          36.1         29.4
+       ``u_lane3``  67.8         24.3        122.1         35.8         30.2
+8K120  ``u_lane0``  132.5        16.9        190.4         13.0         18.4
+       ``u_lane1``  208.6        21.2        278.1         37.7         29.7
+       ``u_lane2``  29.1         19.0        95.9          32.1         33.0
+       ``u_lane3``  33.2         21.1        172.9         41.3         33.3
+=====  ===========  ===========  ==========  ============  ===========  ===========
 
-Note that ``lim_valid`` of ``u_lane3`` arrives 376.9 ps after the reference
-at SS against its share of 377 ps, so the top holds to this budget with
-only 0.1 ps in hand. Its strip register is not among the cells that
-placement moves to the pins. The next pin, ``lim_zero`` of the same lane,
-leaves 39.5 ps. The earliest input at FF arrives 30.1 ps after the
-reference (``out_ready`` of ``u_lane2``), and no lane output needs to hold
-later than 5.1 ps before the reference (``out_data[62]`` of ``u_lane3`` at
-FF). The scan pins use at most 615.4 of 680 ps (``scan_in[2]`` of
-``u_lane2``) and 572.3 of 640 ps (``scan_out[0]`` of ``u_lane2``) at SS. In
-the shift mode the hold figures are those of the functional mode, and
-every setup margin is at least 367.6 ps.
+The scan pins take most of their budgets. At SS they use at most 612.2 of
+680 ps (``scan_in[1]`` of ``u_lane3``) and 586.3 of 640 ps (``scan_out[0]``
+of ``u_lane2``) at the 8K60 grade, and 650.9 of 680 ps (``scan_in[0]`` of
+``u_lane2``) and 544.1 of 640 ps (``scan_out[1]`` of ``u_lane2``) at the
+8K120 grade. The earliest input at FF arrives 31.3 ps after the reference
+at 8K60 and 26.9 ps after it at 8K120, both on ``cfg_thresh`` of
+``u_lane0``. The lane output that must hold latest is ``hdr_data`` of
+``u_lane0`` at SS, 2.0 ps after the reference at 8K60 and 7.0 ps after it
+at 8K120, against the 20 ps that the lane holds. In the shift mode the hold
+figures are those of the functional mode, and every setup margin is at
+least 370.8 ps at 8K60 and 332.1 ps at 8K120.
 
 The boundary is also timed in full by the top's sign-off, which reads the
 lane's timing views, and by flat timing. The worst flat boundary paths of
-run 43 have +393.5 ps of setup at SS, from the strip's ``lim_valid``
-register into ``u_lane3``, and +28.1 ps of hold at FF, from
-``out_data[36]`` of ``u_lane3`` into its strip register. Because
-``make signoff`` runs ``check-lane-budgets``, a changed top or a rebuilt
-lane is held to the same budgets.
+run 60 are given in the table below, in ps.
+
+==========  ====================================  ====================================
+Slack       8K60                                  8K120
+==========  ====================================  ====================================
+Setup, SS   +571.4, ``out_valid`` of ``u_lane3``  +573.1, ``out_valid`` of ``u_lane3``
+            into its strip's ``lane_out_ready``   into its strip's ``lane_out_ready``
+Hold, FF    +30.1, ``hdr_data[21]`` of            +13.7, ``hdr_data[16]`` of
+            ``u_lane0`` into its strip register   ``u_lane0`` into its strip register
+==========  ====================================  ====================================
+
+Because ``make signoff`` runs ``check-lane-budgets``, a changed top or a
+rebuilt lane is held to the same budgets.
 
 6 Resets
 --------
@@ -445,38 +496,43 @@ Both levels carry M1 and M2 rails along the cell rows. Above them the lane
 has an M5 and M6 mesh, whose M6 straps are its supply pins, and the top
 has an M5 mesh in the spine and channels and M8 and M9 straps over the
 whole die. Each lane's M6 pins join the top's M9 straps through stacked
-vias. The straps of the routed DEFs of run 43 are given in the table
-below, in um, with the centre line of the first strap of each rail.
+vias. The straps of the routed DEFs of run 60 are given in the table
+below, in um, with the centre line of the first strap of each rail. Both
+grades have the same widths, pitches and first straps, and the wider 8K120
+outlines hold more vertical straps.
 
-=====  =====  ==========  =====  =====  ============  =============
-Level  Layer  Direction   Width  Pitch  Straps, VDD   First, VDD
-                                        and VSS       and VSS
-=====  =====  ==========  =====  =====  ============  =============
-lane   M5     vertical    0.216  2.688  29, 29        x 2.568, 2.28
-lane   M6     horizontal  0.288  5.376  20, 20        y 2.124, 1.74
-top    M5     vertical    0.216  2.688  92, 92        x 1.488, 1.2
-top    M8     horizontal  2.0    7.2    31, 32        y 7.76, 4.16
-top    M9     vertical    2.0    7.2    34, 34        x 5.6, 2.0
-=====  =====  ==========  =====  =====  ============  =============
+=====  =====  ==========  =====  =====  ============  ============  =============
+Level  Layer  Direction   Width  Pitch  Straps, VDD   Straps, VDD   First, VDD
+                                        and VSS,      and VSS,      and VSS
+                                        8K60          8K120
+=====  =====  ==========  =====  =====  ============  ============  =============
+lane   M5     vertical    0.216  2.688  29, 29        34, 35        x 2.568, 2.28
+lane   M6     horizontal  0.288  5.376  20, 20        20, 20        y 2.124, 1.74
+top    M5     vertical    0.216  2.688  92, 92        102, 102      x 1.488, 1.2
+top    M8     horizontal  2.0    7.2    31, 32        31, 32        y 7.76, 4.16
+top    M9     vertical    2.0    7.2    34, 34        38, 38        x 5.6, 2.0
+=====  =====  ==========  =====  =====  ============  ============  =============
 
 Sign-off feeds the top from a square array of bumps over the whole die,
 with the two rails in a checkerboard. Each pad feeds the M9 straps of its
 rail that lie under it, at points 4 um apart along each strap. The array
-is given in the table below, as ``flow/top/bumps.py`` wrote it from the
-routed DEF of run 43. The ``[power]`` table of the top's sign-off
-configuration holds the same points, which ``make signoff`` compares.
+is given in the table below for each grade, as ``flow/top/bumps.py`` wrote
+it from the routed DEF of run 60. The ``[power]`` table of each grade's
+top sign-off configuration holds the same points, which ``make signoff``
+compares.
 
-=========================  ==================================
-Item                       Run 43
-=========================  ==================================
-Pitch, both directions     28.8 um
-Pad                        16 um
-Columns                    9, at x = 3.8 + 28.8 n um
-Rows                       7, at y = 29.835 + 28.8 m um
-Bumps                      31 VDD, 32 VSS
-Centre bump                VDD, at (119.0, 116.235)
-Feed points                236 VDD, 256 VSS
-=========================  ==================================
+=========================  ===========================  ===========================
+Item                       8K60 (run 60)                8K120 (run 60)
+=========================  ===========================  ===========================
+Pitch, both directions     28.8 um                      28.8 um
+Pad                        16 um                        16 um
+Columns                    9, at x = 3.8 + 28.8 n um    9, at x = 18.2 + 28.8 n um
+Rows                       7, at y = 29.835 + 28.8 m    7, at y = 29.835 + 28.8 m
+                           um                           um
+Bumps                      31 VDD, 32 VSS               31 VDD, 32 VSS
+Centre bump                VDD, at (119.0, 116.235)     VDD, at (133.4, 116.235)
+Feed points                236 VDD, 256 VSS             248 VDD, 256 VSS
+=========================  ===========================  ===========================
 
 The static drop below rests on these feed points as ideal supplies. A chip
 that feeds the block otherwise must show the same drop at the M9 straps,
@@ -490,18 +546,25 @@ The requirement of 3% a rail is shared out as 1.0% inside a lane, from its
 M6 pins, and 2.0% at the top, from the bump feed points to the lane pins,
 since the two add. Sign-off takes the drop at the workload's power of
 section 7.3 at the typical corner, and the percentages are of its 0.70 V.
-The drop of run 43 is given in the table below.
+The drop of run 60 is given in the table below for each grade.
 
-==================  =====  =================  =================
-Level               Share  VDD (run 43)       VSS (run 43)
-==================  =====  =================  =================
-Lane                1.0%   0.195%, 1.36 mV    0.200%, 1.4 mV
-Top                 2.0%   1.640%, 11.5 mV    1.437%, 10.1 mV
-Lane and top added  3.0%   1.835%             1.636%
-==================  =====  =================  =================
+=====  ==================  =====  ===============  ===============
+Grade  Level               Share  VDD (run 60)     VSS (run 60)
+=====  ==================  =====  ===============  ===============
+8K60   Lane                1.0%   0.195%, 1.36 mV  0.200%, 1.4 mV
+       Top                 2.0%   1.640%, 11.5 mV  1.437%, 10.1 mV
+       Lane and top added  3.0%   1.835%           1.636%
+8K120  Lane                1.0%   0.371%, 2.6 mV   0.200%, 1.4 mV
+       Top                 2.0%   1.773%, 12.4 mV  1.528%, 10.7 mV
+       Lane and top added  3.0%   2.144%           1.728%
+=====  ==================  =====  ===============  ===============
 
 The top's worst drop lies at the pins of ``u_lane0`` for VDD and of
-``u_lane2`` for VSS.
+``u_lane2`` for VSS at the 8K60 grade, and at those of ``u_lane1`` and
+``u_lane3`` at the 8K120 grade. Both grades stay inside the top's 2.0%
+share and the 3% sum. The 8K120 figures are within 0.001 points of those
+that run 48 measured on the route from M1 (1.773% and 1.529% at the top,
+2.144% added).
 
 7.3 Power
 ~~~~~~~~~
@@ -522,19 +585,19 @@ Master                  Level      Instances    Assumed
 
 The power of the whole design is the top's sign-off run, at TT in the
 functional mode at its period, with the activity of the testbench's
-``workload`` run on the routed netlists. It counts each of the four lanes
-with the power of the lane's own run. The parts are given in the table
-below.
+``workload`` run on the routed netlists of the grade. It counts each of the
+four lanes with the power of the lane's own run. The parts are given in
+the table below.
 
-========================================  ===========
-Part                                      Run 43
-========================================  ===========
-Lane, cells and its SRAMs' views          15.0 mW
-Lane, with its assumed SRAM power         19.0 mW
-Top, cells and its SRAMs' views           23.6 mW
-Whole design, assumed SRAM power added    112.0 mW
-Workload simulated                        9,813 ns
-========================================  ===========
+======================================  =============  ==============
+Part                                    8K60 (run 60)  8K120 (run 60)
+======================================  =============  ==============
+Lane, cells and its SRAMs' views        15.0 mW        16.8 mW
+Lane, with its assumed SRAM power       19.0 mW        20.8 mW
+Top, cells and its SRAMs' views         23.5 mW        24.3 mW
+Whole design, assumed SRAM power added  111.9 mW       119.8 mW
+Workload simulated                      9,813 ns       6,014 ns
+======================================  =============  ==============
 
 The figure rests on the assumed SRAM power and the SRAMs' typical views,
 on activity from a simulation without cell delays, which leaves glitches
@@ -548,33 +611,38 @@ The block has 20 scan chains, four in each lane and four of the top's own.
 Every flop is on a chain but the four flops of the ``rst_n`` and ``por_n``
 synchronizers, and every clock gate's test enable is tied to ``scan_en``.
 Each stage inverts, so a chain's polarity follows its length. The chains
-of run 43 are given in the table below, where n is the lane (0 to 3), with
-the lengths and polarities that its scan flush traced through the routed
-netlists and then confirmed. Every traced length equals that of the stitch
-report.
+of run 60 are given in the table below for each grade, where n is the lane
+(0 to 3), with the lengths and polarities that its scan flush traced
+through the routed netlists and then confirmed. Every traced length
+equals that of the stitch report, 30,247 flops in all at 8K60 and 35,539
+at 8K120.
 
-=====================  =====================  ==========  ========
-Chain                  ``scan_in`` and        Length      Polarity
-                       ``scan_out`` bits
-=====================  =====================  ==========  ========
-Lane n, chains 0 to 2  [4n] to [4n+2]         1,522 each  true
-Lane n, chain 3        [4n+3]                 1,521       inverted
-Top, chains 16 to 18   [16] to [18]           1,475 each  inverted
-Top, chain 19          [19]                   1,474       true
-=====================  =====================  ==========  ========
+=====  =====================  =================  ==========  ========
+Grade  Chain                  ``scan_in`` and    Length      Polarity
+                              ``scan_out`` bits
+=====  =====================  =================  ==========  ========
+8K60   Lane n, chains 0 to 2  [4n] to [4n+2]     1,522 each  true
+       Lane n, chain 3        [4n+3]             1,521       inverted
+       Top, chains 16 to 18   [16] to [18]       1,475 each  inverted
+       Top, chain 19          [19]               1,474       true
+8K120  Lane n, chains 0, 1    [4n], [4n+1]       1,853 each  inverted
+       Lane n, chains 2, 3    [4n+2], [4n+3]     1,852 each  true
+       Top, chains 16 to 18   [16] to [18]       1,475 each  inverted
+       Top, chain 19          [19]               1,474       true
+=====  =====================  =================  ==========  ========
 
 ``scan_en`` is 0 in the functional mode and 1 in the shift mode, and is
 held constant in each. The shift mode runs ``clk`` at the shift period of
-section 1 with the budgets of section 5.1, and its timing of run 43 is
+section 1 with the budgets of section 5.1, and its timing of run 60 is
 given in the table below.
 
-==========================================  ===========
-Figure                                      Run 43
-==========================================  ===========
-Setup slack at SS, lane, sign-off           +6,109.2 ps
-Setup slack at SS, top, sign-off            +855.7 ps
-Hold slack at FF, flat                      +6.9 ps
-==========================================  ===========
+=================================  =============  ==============
+Figure                             8K60 (run 60)  8K120 (run 60)
+=================================  =============  ==============
+Setup slack at SS, lane, sign-off  +6,109.2 ps    +6,103.2 ps
+Setup slack at SS, top, sign-off   +855.2 ps      +808.1 ps
+Hold slack at FF, flat             +6.9 ps        +6.9 ps
+=================================  =============  ==============
 
 The block holds no memory test logic, and scan reaches no SRAM.
 
@@ -601,26 +669,27 @@ SRAMs through one V4 cut of 216 x 24 nm with 24 nm of M4 above and below
 it. Each landing is 216 x 72 nm and lies 12 nm inside either edge of the
 pin, because rule M4.W.3 forbids an M4 height that is an even multiple of
 24 nm (BREDA-RFC Implementation, section 4). The top's grid lands on its
-own SRAMs' pins in the same way. The routed DEFs of run 43 hold 924 such
-landings in the lane and 8,521 at the top.
+own SRAMs' pins in the same way. The routed DEFs of run 60 hold 924 such
+landings in the lane at either grade, 8,521 at the 8K60 top and 8,582 at
+the 8K120 top.
 
 In run 42 the landings were as tall as the pins. The top's deck reads the
 lane SRAMs as the empty cells of the lane's GDS, so those landings stood
-alone there and broke M4.W.3. In run 43 the top's DRC found no marker in
-any rule that it judges, and its 120 windows of 600 again covered the
-candidate SRAM of ``u_lane0``, where all the markers of run 42 lay. The
-pending list is empty. ``make check-sram-pin-vias`` still holds every M4
-shape inside a lane SRAM to that SRAM's pins. The figures are given in the
-table below.
+alone there and broke M4.W.3. In run 60 the top's DRC found no marker in
+any rule that it judges at either grade, and no M4.W.3 marker at all, on
+120 of 600 windows at 8K60 and 135 of 672 at 8K120. The pending list is
+empty. ``make check-sram-pin-vias`` holds every M4 shape inside a lane SRAM
+to that SRAM's pins. The figures are given in the table below.
 
-=============================================  ===========  ===========
-Figure                                         Run 42       Run 43
-=============================================  ===========  ===========
-M4 landing on an SRAM pin                      216 x 96 nm  216 x 72 nm
-M4.W.3 markers at the top, inside lane SRAMs   216          0
-M4 shapes on ``fakeram_256x64`` pins           799, all     799, all
-M4 shapes on ``fakeregfile_128x64`` pins       470, all     470, all
-=============================================  ===========  ===========
+=============================================  ===========  ===========  ===========
+Figure                                         Run 42       Run 60,      Run 60,
+                                                            8K60         8K120
+=============================================  ===========  ===========  ===========
+M4 landing on an SRAM pin                      216 x 96 nm  216 x 72 nm  216 x 72 nm
+M4.W.3 markers at the top, inside lane SRAMs   216          0            0
+M4 shapes on ``fakeram_256x64`` pins           799, all     799, all     799, all
+M4 shapes on ``fakeregfile_128x64`` pins       470, all     470, all     470, all
+=============================================  ===========  ===========  ===========
 
 Once the SRAM layouts are merged, the chip's DRC must cover the SRAMs'
 outlines at both levels, where these vias land.
@@ -641,15 +710,22 @@ SRAM timing                      Typical-only views at every corner, with
 Extraction                       One set of rules for every corner. The SPEF
                                  files are equal at every corner but for the
                                  last digit of a few values.
-DRC                              The deck ran on a sample of windows, 36 of 99
-                                 in the lane and 120 of 600 at the top (run
-                                 43). Markers in rules that stock blocks also
-                                 break were not judged, 25,114 in 10 rules in
-                                 the lane and 80,870 in 19 rules at the top.
+DRC                              The deck ran on a sample of windows (run
+                                 60). At 8K60 it covered 36 of 99 in the lane
+                                 and 120 of 600 at the top, and at 8K120 36 of
+                                 110 in the lane and 135 of 672 at the top.
+                                 Markers in rules that stock blocks also break
+                                 were not judged, 25,114 and 28,100 in 10
+                                 rules in the lanes of the two grades, and
+                                 86,163 in 17 rules and 96,793 in 16 rules at their tops.
 LVS                              The kit has no LVS deck. The GDS's metal and
                                  vias were traced to the cells' pins and no
                                  device was extracted. The SRAMs were taken
                                  as their LEF pins.
+Supply drop                      Static only, at the typical corner, with the
+                                 bump feed points as ideal supplies and the
+                                 assumed SRAM power (section 7). No dynamic
+                                 drop was run.
 Scan flush                       Zero delay, on renamed copies of the regular
                                  threshold cell models. The chain lengths
                                  are traced through the routed netlists, so
@@ -659,6 +735,11 @@ Scan capture                     Not timed, since ``scan_en`` is constant in
                                  each mode. Equivalence was proved with
                                  ``scan_en`` at 0 only.
 Power activity                   Zero delay, without glitches (section 7.3).
+Write response latency           Derived (section 11). The testbench's
+                                 throughput runs answer after 4 cycles, and
+                                 the larger latencies ran only on a patched
+                                 copy of the testbench outside sign-off
+                                 (``make axi-latency``, run 53, on the RTL).
 ===============================  =============================================
 
 11 Write response latency
@@ -728,3 +809,16 @@ OUTSTANDING = 15 within 298 cycles. A NoC that answers in 200 cycles needs
 OUTSTANDING = 11 or more at that grade. Near these limits the first beat of
 a block can wait for a place, so the latency bound of the specification
 holds only with some margin below them.
+
+The chip should set OUTSTANDING to the smallest value whose R in the
+table lies above its NoC's worst write response latency, with some margin.
+Where that latency is not known, the value of each grade is the one given
+in the table below. AXI_CTRL takes effect at the next picture start, so it
+is written before the first picture (BREDA-RFC Interface, section 4.3).
+
+=====  ==================  =====================================
+Grade  OUTSTANDING to set  Full rate held up to
+=====  ==================  =====================================
+8K60   8, the reset value  R = 320 cycles
+8K120  15                  R = 298 cycles (145 at the reset value)
+=====  ==================  =====================================
