@@ -86,7 +86,20 @@ passed at both grades as well.
 own folder (build/release), two or three at a time at three to five cores
 each, while the hand-off views were written::
 
-@RELEASE@
+    SIGNOFF PASS rfc_lane: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+    SIGNOFF PASS breda_rfc: 30 passed; not applicable: frozen, antenna,
+        rebuilt, faults
+    SIGNOFF PASS rfc_lane_8k120: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+    SIGNOFF PASS breda_rfc_8k120: 30 passed; not applicable: frozen,
+        antenna, rebuilt, faults
+
+Each release run compared its figures with the record that the sign-off
+run of the same level had written, and passed the record check. They took
+47 minutes (8K60 lane, three cores), 42 minutes (8K60 top, five cores), 36
+minutes (8K120 lane, four cores) and 69 minutes (8K120 top, three cores),
+with up to three running at once.
 
 3 Equivalence and hand-off
 --------------------------
@@ -104,20 +117,20 @@ folders. Each level's folder (build/handoff/NAME, build/8k120/handoff/NAME)
 holds the files in the table below, where CORNER is slow, typical and
 fast. The sizes are those of the 8K60 grade, 8K120 in parentheses.
 
-=============================  ======================  ======================
-File                           rfc_lane                breda_rfc
-=============================  ======================  ======================
-``NAME.gds``                   32.1 MB (38.8 MB)       86.7 MB (92.0 MB)
-``NAME.lef``                   52 kB                   90 kB
-``NAME_CORNER.lib``            0.85 MB each            1.2 MB each
-``NAME_CORNER.spef``           16.9 MB (20.8 MB) each  26.9 MB (26.1 MB) each
-``NAME.v``                     3.0 MB (3.6 MB)         4.0 MB (3.9 MB)
-``NAME.func.sdc``,             4 kB each               4 kB each
+==============================  ======================  ======================
+File                            rfc_lane                breda_rfc
+==============================  ======================  ======================
+``NAME.gds``                    32.1 MB (38.8 MB)       86.7 MB (92.0 MB)
+``NAME.lef``                    52 kB                   90 kB
+``NAME_CORNER.lib``             0.85 MB each            1.2 MB each
+``NAME_CORNER.spef``            16.9 MB (20.8 MB) each  26.9 MB (26.1 MB) each
+``NAME.v``                      3.0 MB (3.6 MB)         4.0 MB (3.9 MB)
+``NAME.func.sdc``,              4 kB each               4 kB each
 ``NAME.shift.sdc``
-``NAME_budgets_CORNER.txt``    1 kB each               2 kB each
-``rfc_lane_clock_latency.txt`` 276 bytes               none
-``SHA256SUMS``                 1 kB                    1 kB
-=============================  ======================  ======================
+``NAME_budgets_CORNER.txt``     1 kB each               2 kB each
+``rfc_lane_clock_latency.txt``  276 bytes               none
+``SHA256SUMS``                  1 kB                    1 kB
+==============================  ======================  ======================
 
 The flat folder of each grade (build/handoff/flat, build/8k120/handoff/flat)
 holds the summary, the setup and the hold report of each mode at SS and FF,
@@ -128,8 +141,9 @@ the four path lists by class and ``SHA256SUMS``. The GDS hashes begin
 4 Not run
 ---------
 
-``make check-targets-bad``, ``make cell-table``, ``make hold-classes`` and
-``make ci`` were not run on this build. The cell tables stay those of runs
+``make check-targets-bad``, ``make cell-table`` and ``make hold-classes``
+were not run on this build. ``make ci`` passed with an empty HOME on a
+fresh clone of commit ac409f9 in 11 minutes 47 seconds. The cell tables stay those of runs
 43 and 47. Releases 1.0 and 1.1 were built again only to GDS, by ``make flow
 THREADS=2`` on a clone of each tag (8 and 10 minutes), and not signed off
 again. The
