@@ -120,6 +120,7 @@ include scripts/unit.mk
 include scripts/equiv_release.mk
 include scripts/axi_latency.mk
 include scripts/hold_classes.mk
+include flow/eco1/sources.mk
 
 # ============================================================================
 # Sign-off of both levels
