@@ -233,11 +233,37 @@ Offset   Name             Type  Reset         Fields
 0x34     BLOCKS_LOSSLESS  RC    0x00000000    headers answered with lossy = 0
 0x38     BLOCKS_LOSSY     RC    0x00000000    headers answered with lossy = 1
 0x3C     ECC_INJECT       RW    0x00000000    5:0 first bit, 13:8 second bit, 31 arm
+0x40     AXI_ERRORS       RC    0x00000000    write responses of SLVERR or DECERR
 =======  ===============  ====  ============  ==========================================
 
 Counters (RC) count up and wrap at 2^32. A write of any value clears a
-counter, and an event in the cycle of that write is not counted. A header is
-counted when its response arrives, whatever the response.
+counter, and an event in the cycle of that write is not counted. ``rst_n``
+and ``por_n`` reset every counter to 0. BLOCKS_LOSSLESS, BLOCKS_LOSSY and
+AXI_ERRORS count write responses. Their events are registered, so each
+falls in the cycle after its response is taken (``axi_bvalid`` and
+``axi_bready`` high), and the clear rule applies to that cycle. A header is
+counted whatever its response.
+
+AXI_ERRORS counts the responses of SLVERR (2) or DECERR (3), to payload and
+header bursts alike. A burst has one response and is counted once, whatever
+its length, but a slot written as two bursts at a 4 KB boundary (3.1) has
+two responses. The counter counts exactly the events that set
+STATUS.AXI_ERROR (4.4).
+
+A request is accepted in the cycle before its ``reg_ack`` and takes effect
+on the edge that ends that cycle. As an example, a SLVERR response is taken
+in cycle t, and a write to AXI_ERRORS is accepted in the same cycle. The
+write clears the counter at the end of cycle t. The response's event falls
+in cycle t + 1, after the write's cycle, so it is counted, and AXI_ERRORS
+holds 1 after cycle t + 1. In the same way, a read accepted in cycle t + 1
+returns the count from before the response of cycle t, and a read accepted
+in cycle t + 2 or later includes it.
+
+AXI_ERRORS is present from release 2.1 (ECO 1) on, at both grades. In
+releases 1.0, 1.1 and 2.0, offset 0x40 names no register, so it reads 0 and
+a write to it is ignored, as at the offsets 0x44 to 0xFC in every release.
+ID and PARAMS read the same in every release, so software must know the
+release to tell a count of 0 from an absent register.
 
 ECC_INJECT tests the map protection. While bit 31 is set, the next
 read-modify-write of the current map inverts bits ``first`` and ``second``
@@ -350,6 +376,9 @@ two blocks of one map word (or one region)   updates are applied one at a time i
 picture start while blocks are in flight     the start block waits at the input until every
                                              earlier header is answered (4.3)
 counter or STATUS write with an event        counter: event lost; STATUS: bit stays set
+error response with a write to AXI_ERRORS    counted where the response is taken in the
+                                             write's cycle or later, lost where it is taken
+                                             in the cycle before (4.2)
 reset in mid-traffic                         5.2; blocks without a written header are lost
 first cycle after reset                      a register request can complete, smp_ready is low
                                              until the maps are cleared
