@@ -823,3 +823,46 @@ The 8K120 RTL, the sizing package ``rtl/grades/8k120/rfc_params_pkg.sv``
 with the shared RTL, is frozen as the 8K60 RTL is, from commit cd7b973 on.
 A change to it needs a reason from a report, a review or a failing test,
 written in this section.
+
+11 Release 2.1 (ECO 1)
+----------------------
+
+Release 2.1 changes the top by ECO 1 alone. The ECO adds one register, which
+counts the write responses of SLVERR or DECERR, so that software can tell
+how many bursts of a picture were lost. Release 2.0 reports such a response
+only through the sticky bit STATUS.AXI_ERROR. The register is listed in the
+table below. Its rules, the cycle of its event and the releases that have it
+are given in the interface document (BREDA-RFC Interface, section 4.2).
+Every other register and every port keeps its behaviour.
+
+=======  ==========  ====  ==========  ====================================
+Offset   Name        Type  Reset       Counts
+=======  ==========  ====  ==========  ====================================
+0x40     AXI_ERRORS  RC    0x00000000  responses that set STATUS.AXI_ERROR
+=======  ==========  ====  ==========  ====================================
+
+The register is added by a functional ECO on release 2.0's routed top of
+each grade, as make rebuilds it. The RTL, testbench, constraints and flow
+scripts of release 2.0 (commit 5e8e3a0, tag release-2.0) stay as released,
+so the freeze of section 10 holds at both grades. The RTL change and the
+testbench change are patches in ``eco/``, which make applies to a copy of
+``rtl/`` and ``tb/``. The RTL patch touches the register port alone. It adds
+a 32-bit counter beside the BLOCKS_* counters on the ungated core clock,
+counting ``event_axi_error`` and cleared by a write to 0x40, and one entry
+of the read multiplexer. The lanes are not changed, and each grade's ECO top
+places release 2.0's lane with its abstract and published clock latency.
+
+The ECO levels are ``breda_rfc_eco1`` (8K60) and ``breda_rfc_8k120_eco1``
+(8K120). Each has the limits of its base top and its own sign-off
+configuration, whose ``[frozen]`` table keeps the ports, pins and outline,
+the placement of every start cell but the replaced gates of the read
+multiplexer, and the clock tree but for one added leaf buffer and its sinks.
+The GDS writer stores its time, so the start of each ECO is proved by a
+digest of the rebuilt routed DEF, made from release 2.0's build and
+committed with the ECO. The new flops join the top's scan chains, which each
+grow by 8 flops, and no scan port changes.
+
+Release 2.1 is signed off when all six levels (the lane and the top of
+release 2.0 at each grade, and both ECO tops) give SIGNOFF PASS in one
+``make signoff`` from a clean checkout and the project's own checks pass.
+Its hand-off views give each grade's ECO top with release 2.0's lane.
