@@ -15,7 +15,12 @@ covers it. A bench run is named by its ``+test`` value in the top-level
 testbench (tb/breda_rfc_tb.sv). Rows R2-1 to R2-4 come from a second review
 of the plan, which also worked cases by reading alone. Rows DR-18 to DR-22
 come from the review of the 8K120 grade's plan against the requirements,
-the plan and the release 1.1 implementation.
+the plan and the release 1.1 implementation. Rows DR-23 to DR-27 come from
+the review of the plan for ECO 1, the AXI error count of release 2.1,
+against the requirements, the plan and the release 2.0 design. Their covers
+are run 61, the first build and sign-off of the ECO levels
+(``breda_rfc_eco1`` and ``breda_rfc_8k120_eco1``), and run 62, the sign-off
+of release 2.1.
 
 The findings and their covers are listed in the table below.
 
@@ -237,6 +242,63 @@ The findings and their covers are listed in the table below.
        at their Liberty area. Die-area goals follow from this outline.
      - run 47 (floorplan); insertion delay 435.3 ps and skew 69.4 ps on
        the flat database (run 48)
+   * - DR-23
+     - event_axi_error is registered, so a SLVERR taken in cycle t with a
+       clearing write to 0x40 accepted in cycle t leaves AXI_ERRORS at 1
+       after cycle t + 1, where a count in the response's cycle predicts 0.
+       A read accepted in cycle t + 1 returns the old count.
+     - serious
+     - The counter's event is the registered one, a cycle after the
+       response is taken, as for BLOCKS_LOSSLESS and BLOCKS_LOSSY, in the
+       interface (BREDA-RFC Interface, section 4.2) and the scoreboard.
+     - the patched testbench's clear-timing cases, with the event in, just
+       before and just after the clearing write's cycle, in the bench runs
+       of both ECO levels (runs 61 and 62)
+   * - DR-24
+     - The GDS merge stores its time stamps, so a rebuild of release 2.0's
+       top never hashes equal to the hand-off files of run 60, even with
+       identical shapes, and those files are not committed.
+     - serious
+     - The start is proved by content. A digest of release 2.0's routed
+       DEF for each grade, made from release 2.0's build, is committed with
+       the ECO, and the rebuilt DEF must give the same digest.
+     - the ECO's start check in ``make signoff``; the check seen to fail
+       once on a changed start (run 61)
+   * - DR-25
+     - Every reg_rdata bit changes function, so a copy of its cone brings
+       in the whole read multiplexer from reg_addr[7:2], several hundred
+       unsized gates beside pins 11 gcell edges over capacity, on the top's
+       worst path (+14.8 ps at 8K60). One added OR2 stage takes 22 to 31 ps
+       at SS.
+     - serious
+     - The released multiplexer stays. Each bit's new term is merged into
+       an existing gate of its tree by a wider or resized cell in place,
+       with no stage added on the reg_addr path. Cones are copied for the
+       32 new flops alone. Equivalence against the resynthesized patched
+       RTL proves the edit, and the ECO's targets are set from the edit's
+       real size.
+     - sign-off equiv and timing of both ECO levels; the path from reg_addr
+       into reg_rdata before and after, in the record of run 61
+   * - DR-26
+     - The floorplan and scan check allows the top's four chains to differ
+       by one flop, and 32 new flops on one chain make them differ by 32.
+     - minor
+     - The cut points between the four chains move by 8, 16 and 24 flops,
+       so every chain grows by 8. Only the links at the chain ends are
+       rewired, and no scan port changes.
+     - the floorplan and scan check and the scan flush on the ECO netlist;
+       hold in shift mode on the rewired links (runs 61 and 62)
+   * - DR-27
+     - A leaf of the tree drives at most 20 sinks. 32 more SDFHx1 clock
+       pins raise its load from about 15 fF to about 38 fF and delay its
+       sinks, the BLOCKS_* counters among them, by about 19 ps at SS, which
+       takes hold margin from the paths that they capture.
+     - minor
+     - The new flops get a leaf buffer of the same cell, driven from the
+       old leaf's parent net and placed at them, and listed among the
+       clock tree's exceptions.
+     - skew and insertion on the flat ECO database; hold at FF of both ECO
+       levels (runs 61 and 62)
 
 2 Mutants that no input reaches
 -------------------------------
