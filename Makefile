@@ -120,13 +120,13 @@ include scripts/unit.mk
 include scripts/equiv_release.mk
 include scripts/axi_latency.mk
 include scripts/hold_classes.mk
-include flow/eco1/sources.mk
+include flow/eco1/eco1.mk
 
 # ============================================================================
-# Sign-off of both levels
+# Sign-off of every level
 # ============================================================================
-# Every level from its sources to GDS, the sign-off command on the lane and
-# then on the top, and the project's own checks of the targets that the
+# Every level from its sources to GDS, the sign-off command on the lane, the
+# top and the ECO top, and the project's own checks of the targets that the
 # command does not measure. One whole sign-off at a time.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?= --record
@@ -147,21 +147,34 @@ signoff:
 	echo "8K60 grade ($(BUILD)/signoff.log):"; cat $(BUILD)/signoff.log; \
 	echo "8K120 grade ($(BUILD)/8k120/signoff.log):"; cat $(BUILD)/8k120/signoff.log; \
 	grep -h '^SIGNOFF ' $(BUILD)/signoff.log $(BUILD)/8k120/signoff.log; \
+	grep -h '^LEVEL ' $(BUILD)/signoff.log $(BUILD)/8k120/signoff.log; \
 	echo "sign-off of both grades: 8K60 exit $$status_8k60, 8K120 exit $$status_8k120 (0 passes),\
 	      $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$status_8k60 -eq 0 && test $$status_8k120 -eq 0
 else
-signoff: signoff-grade
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-grade; status=$$?; \
+	minutes=$$(( ($$(date +%s) - start) / 60 )); \
+	echo "sign-off of $(GRADE): exit $$status (0 passes), $$minutes minutes"; \
+	test $$status -eq 0
 endif
 
 # Every part runs even where an earlier one fails, and the target fails at
-# the end if any did.
+# the end if any did. The ECO top follows its base top and never runs beside
+# it: with the other grade's make, two sign-off runs of one grade would take
+# more cores than the machine's 15.
 signoff-grade: flow-lane abstract-lane flow-top
+	start=$$(date +%s); \
 	$(SIGNOFF) run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); lane=$$?; \
+	echo "LEVEL $(LANE_NAME): sign-off $$lane (0 passes), $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	start=$$(date +%s); \
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); top=$$?; \
 	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
-	echo "sign-off of $(GRADE): lane $$lane, top $$top, own checks $$checks (0 passes)"; \
-	test $$lane -eq 0 && test $$top -eq 0 && test $$checks -eq 0
+	echo "LEVEL $(TOP_NAME): sign-off $$top, own checks $$checks (0 passes), $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	$(MAKE) --no-print-directory signoff-eco; eco=$$?; \
+	echo "sign-off of $(GRADE): lane $$lane, top $$top, own checks $$checks, ECO top $$eco (0 passes)"; \
+	test $$lane -eq 0 && test $$top -eq 0 && test $$checks -eq 0 && test $$eco -eq 0
 
 signoff-lane: flow-lane abstract-lane
 	$(SIGNOFF) run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
