@@ -291,9 +291,12 @@ proc check_layers {} {
         set supply [$net isSpecial]
         set wire [$net getWire]
         if {!$supply && $wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {[$shape isVia]} continue
-                set layer [[$shape getTechLayer] getName]
+            set decoder [odb::dbWireDecoder]
+            $decoder begin $wire
+            while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$step ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                                  $odb::dbWireDecoder_SHORT]} continue
+                set layer [[$decoder getLayer] getName]
                 if {[layer_level $layer] > [layer_level $top_layer]} {
                     lappend bad "[$net getName] on $layer"
                     break
