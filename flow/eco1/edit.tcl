@@ -50,10 +50,27 @@ for {set bit 0} {$bit < 32} {incr bit} {
 # Input buffers
 # ----------------------------------------------------------------------------
 # Every port signal that the new cells read passes one buffer of its own,
-# on the least critical of the released copies and placed at its driver, so
-# that the released reg_addr paths gain one short load a net. These few
-# buffers stand by the port buffers, under the crowded pins, since a long
-# wire there would slow the top's worst paths.
+# placed at its driver, so that the released reg_addr paths gain one short
+# load a net. Of the released copies that no hold buffer delays, it takes
+# the one with the most setup slack, up to input_slack (ps), and of those
+# the earliest. These few buffers stand by the port buffers, under the
+# crowded pins, since a long wire there would slow the top's worst paths.
+set input_slack 40.0
+
+proc behind_hold {net} {
+    while {[set driver [driver_iterm $net]] ne ""} {
+        set inst [$driver getInst]
+        if {[string match hold* [$inst getName]]} {
+            return 1
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 proc eco_input {port} {
     global eco_prefix at_x at_y input_buffers added
     if {[info exists input_buffers($port)]} {
@@ -62,12 +79,13 @@ proc eco_input {port} {
     set best ""
     foreach copy [lrange [buffered_copies [port_net $port]] 1 end] {
         set driver [driver_iterm $copy]
-        set slack [setup_slack [$driver getInst] [[$driver getMTerm] getName]]
-        lassign [inst_center [$driver getInst]] x y
-        set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
-        if {$best eq "" || $slack > [lindex $best 1] + 1.0 ||
-            (abs($slack - [lindex $best 1]) <= 1.0 && $distance < [lindex $best 2])} {
-            set best [list $copy $slack $distance]
+        set inst [$driver getInst]
+        set pin [[$driver getMTerm] getName]
+        if {[behind_hold $copy]} continue
+        set key [list [expr {min([setup_slack $inst $pin], $::input_slack)}] [expr {-[arrival_time $inst $pin]}]]
+        if {$best eq "" || [lindex $key 0] > [lindex $best 1 0] ||
+            ([lindex $key 0] == [lindex $best 1 0] && [lindex $key 1] > [lindex $best 1 1])} {
+            set best [list $copy $key]
         }
     }
     set name ${eco_prefix}input_[regsub -all {[][]} $port _]

@@ -271,8 +271,8 @@ proc insert_at_pin {iterm operation bit} {
 # that leave at least merge_target of setup slack on the paths that they
 # slow, the one with the fewest new cells is taken, else the one that
 # leaves the most slack.
-array set merge_cost {wider 8.0 buffer 10.0 fractional 35.0 added 30.0}
-set merge_target 25.0
+array set merge_cost {wider 20.0 buffer 15.0 fractional 40.0 added 20.0}
+set merge_target 35.0
 
 # The term's own path counts too: the decode is ready merge_select_arrival
 # (ps, set by the edit from the request's arrival), its NAND2 or AND2 takes

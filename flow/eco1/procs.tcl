@@ -70,8 +70,11 @@ proc nearest_copy {net x y} {
     return $best
 }
 
+# Nets take a suffix, since the netlist cannot give a net and a cell one
+# name.
 proc new_net {name} {
     set block [block_of_design]
+    set name ${name}_net
     if {[$block findNet $name] ne "NULL"} {
         error "net $name exists"
     }
