@@ -118,15 +118,53 @@ reason = "the top's own chains are stitched after placement; the lanes' chains a
 [frozen]
 start  = "build/8k120/flow/breda_rfc/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The replaced gates of the read multiplexer, the new leaf clock buffer and
-# its sinks are listed here by the names that the ECO stages give them.
-except = []
+# The gates of the read data trees that the ECO's edit replaced by wider
+# cells in place (flow/eco1/edit.tcl writes them in its report), then the
+# new leaf clock buffer and the counter registers on it.
+except = [
+          "_27402_",
+          "_27409_",
+          "_27416_",
+          "_27423_",
+          "_27431_",
+          "remap6524",
+          "hold14080",
+          "_27453_",
+          "_27460_",
+          "remap6653",
+          "_27484_",
+          "_27490_",
+          "_27497_",
+          "_27503_",
+          "hold14453",
+          "hold13826",
+          "hold13825",
+          "_27522_",
+          "_27528_",
+          "hold7319",
+          "_27535_",
+          "hold14337",
+          "_27546_",
+          "hold14064",
+          "hold14608",
+          "_27563_",
+          "_27568_",
+          "hold7332",
+          "remap13714",
+          "remap13754",
+          "hold14097",
+          "_27591_",
+          "eco1_clock_leaf",
+          "u_register_port.axi_errors*",
+         ]
 reason = "the reg_rdata gates that take the AXI_ERRORS term are replaced in place by wider or resized cells, so that no stage is added on the reg_addr path, and the 32 counter flops get a leaf clock buffer of their own, since 32 more sinks on the leaf of the BLOCKS_* counters would slow its other sinks by about 19 ps at SS"
 
-# Size of the edit. These bounds are placeholders from the planned edit
-# (the counter's cones, 32 merged read terms with their decode, the leaf
-# buffer and the counter's hold buffers), to be set from the edit's real
-# size before the first ECO run.
+# Size of the edit, set from its build before the first sign-off of the
+# ECO: 289 cells added (the counter's 32 registers and their cone gates, the
+# decode and input buffers, the merged read data gates and their terms, the
+# leaf and the repair's buffers), 32 removed (the read data gates that
+# wider cells replaced in place), no start cell moved, and the nets that
+# the edit, the leaf, the chains and the repair touched.
 [[goal]]
 figure = "cells_added"
 max    = 300
@@ -141,4 +179,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 450
+max    = 500

@@ -118,22 +118,57 @@ reason = "the top's own chains are stitched after placement; the lanes' chains a
 [frozen]
 start  = "build/flow/breda_rfc/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The replaced gates of the read multiplexer, the new leaf clock buffer and
-# its sinks are listed here by the names that the ECO stages give them.
-except = []
+# The gates of the read data trees that the ECO's edit replaced by wider
+# cells in place (flow/eco1/edit.tcl writes them in its report), then the
+# new leaf clock buffer and the counter registers on it.
+except = [
+          "_27427_",
+          "_27435_",
+          "_27442_",
+          "_27449_",
+          "_27458_",
+          "remap8604",
+          "_27475_",
+          "_27482_",
+          "_27489_",
+          "_27532_",
+          "load_slew12660",
+          "_27550_",
+          "_27553_",
+          "_27559_",
+          "_27562_",
+          "_27570_",
+          "_27581_",
+          "_27588_",
+          "_27593_",
+          "_27599_",
+          "_27602_",
+          "_27611_",
+          "_27621_",
+          "_27630_",
+          "_27642_",
+          "_27649_",
+          "_27655_",
+          "_27661_",
+          "_27667_",
+          "eco1_clock_leaf",
+          "u_register_port.axi_errors*",
+         ]
 reason = "the reg_rdata gates that take the AXI_ERRORS term are replaced in place by wider or resized cells, so that no stage is added on the reg_addr path, and the 32 counter flops get a leaf clock buffer of their own, since 32 more sinks on the leaf of the BLOCKS_* counters would slow its other sinks by about 19 ps at SS"
 
-# Size of the edit. These bounds are placeholders from the planned edit
-# (the counter's cones, 32 merged read terms with their decode, the leaf
-# buffer and the counter's hold buffers), to be set from the edit's real
-# size before the first ECO run.
+# Size of the edit, set from its build before the first sign-off of the
+# ECO: 291 cells added (the counter's 32 registers and their cone gates, the
+# decode and input buffers, the merged read data gates and their terms, the
+# leaf and the repair's buffers), 29 removed (the read data gates that
+# wider cells replaced in place), no start cell moved, and the nets that
+# the edit, the leaf, the chains and the repair touched.
 [[goal]]
 figure = "cells_added"
 max    = 300
 
 [[goal]]
 figure = "cells_removed"
-max    = 32
+max    = 29
 
 [[goal]]
 figure = "cells_moved"
@@ -141,4 +176,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 450
+max    = 500

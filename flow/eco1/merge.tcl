@@ -376,12 +376,33 @@ proc wider_master {form operation vt fractional {least_drive 0}} {
     return [list $master $kind]
 }
 
+# Whether a register's output drives the pin, through buffers at most
+proc from_register {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set driver [driver_iterm $net]] ne ""} {
+        set master [[$driver getInst] getMaster]
+        if {[$master isSequential]} {
+            return 1
+        }
+        if {![string match BUF* [$master getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # Best plan for a pin to see old OP term
 proc plan_pin {iterm operation depth} {
     global merge_cost
     set inst [$iterm getInst]
     set pin_slack [setup_slack $inst [[$iterm getMTerm] getName]]
+    # A gate is added only on a register's own feedback, never on a path
+    # from the ports.
     set value [expr {min($pin_slack - $merge_cost(added), [term_slack $inst [[$iterm getMTerm] getName] T])}]
+    if {![from_register $iterm]} {
+        set value [expr {$value - 1e4}]
+    }
     set options [list [list $value 1 [list added]]]
     set net [$iterm getNet]
     if {$depth > 4 || [pin_score $iterm] == 0} {
