@@ -3,7 +3,8 @@
 # ============================================================================
 # Start cells and clock nets are kept as they are: repair sizes and buffers
 # only what the ECO added, and may buffer a net of the released top at its
-# new loads.
+# new loads. Start cells stay locked through the repair, whose own
+# legalization would otherwise shift a neighbour of a new cell.
 
 source flow/common/flow.tcl
 source flow/eco1/settings.tcl
@@ -43,6 +44,7 @@ foreach net [$block getNets] {
 }
 set ::eco_hold_flags {}
 run_eco_hook repair
+set_start_status $start_cells LOCKED
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -50,7 +52,6 @@ repair_timing -hold -hold_margin $hold_margin {*}$::eco_hold_flags
 foreach object $kept {
     $object setDoNotTouch 0
 }
-set_start_status $start_cells LOCKED
 detailed_placement
 set_start_status $start_cells PLACED
 check_placement
