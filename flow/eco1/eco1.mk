@@ -144,3 +144,20 @@ signoff-eco:
 	test $$flow -eq 0 && test $$level -eq 0 && test $$checks -eq 0
 
 include flow/eco1/handoff.mk
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The west strip under the register port's pins, with the ECO's cells
+# highlighted, from the ECO DEF of the grade (um: x1 y1 x2 y2)
+ECO_PICTURE      ?= doc/layout_$(subst breda_rfc_,,$(ECO_NAME)).png
+ECO_PICTURE_AREA ?= 78 178 100 232
+
+.PHONY: picture-eco
+picture-eco:
+	@test -f $(ECO)/final.def || (echo "no $(ECO)/final.def, run make flow-eco first"; false)
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(ECO)/final.def PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	PICTURE_WIDTH=800 PICTURE_FILE=$(ECO_PICTURE) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_splash flow/eco1/picture.tcl > $(ECO)/logs/picture.log 2>&1 \
+	    || (tail -5 $(ECO)/logs/picture.log; false)
+	@grep '^picture:' $(ECO)/logs/picture.log
