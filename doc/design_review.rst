@@ -102,7 +102,7 @@ The findings and their covers are listed in the table below.
      - Ratios and cases that the reference leaves open are filled
        differently by the RTL, the model and a decoder.
      - serious
-     - Every rule is stated bit-exactly in spec.rst section 3, with the
+     - Every rule is stated bit-exactly in BREDA-RFC Specification, section 3, with the
        reference section it follows or departs from.
      - model tests; every bench run decodes and compares each block
    * - DR-11
@@ -123,7 +123,7 @@ The findings and their covers are listed in the table below.
    * - DR-13
      - Source 2, prediction 3 and l = 3 give a reconstruction of -5.
      - minor
-     - One rounding rule and a clamp to 0 to 1023 (spec.rst 3.7).
+     - One rounding rule and a clamp to 0 to 1023 (BREDA-RFC Specification, section 3.7).
      - model tests; bench ``mixed``
    * - DR-14
      - The prediction mode is not in the stored data.

@@ -10,7 +10,7 @@ stream, codes each block to fit a fixed slot of 1,920 bits, and writes the
 slot and a 32-bit header to memory through an AXI4 write master. A register
 port sets the addresses and the step thresholds. Every port is synchronous
 to ``clk`` except ``rst_n`` and ``por_n``. The coding rules are given in the
-specification (spec.rst). This document gives what is seen at the ports.
+specification (BREDA-RFC Specification). This document gives what is seen at the ports.
 
 1 Ports
 -------

@@ -25,7 +25,7 @@ AXI bursts and writes a 32-bit header for each block.
 
 The design runs on one clock (``clk``, 943 ps) in ASAP7. The lane is
 hardened once and placed four times. The ports, registers and the behaviour
-at the pins are given in the interface document (interface.rst). This
+at the pins are given in the interface document (BREDA-RFC Interface). This
 document gives the coding rules bit-exactly, the formats, the maps, the
 pipeline and the physical plan.
 
@@ -333,7 +333,7 @@ take its place, so the mapping can be tuned in the system.
 ~~~~~~~~~~~~~~
 
 The lossless stream is selected where its length is at most SLOT_BITS, and
-the lossy stream otherwise. The header (interface.rst 3.2) records the
+the lossy stream otherwise. The header (BREDA-RFC Interface, section 3.2) records the
 length, the choice, the step (0 for a lossless block), the prediction mode
 and the limit bit, which is the previous map's bit for the block's region as
 read (section 5), whatever the stream selected and the step from the energy.
@@ -353,7 +353,7 @@ carries stream bytes ``8w`` to ``8w + 7``, byte ``8w + i`` in bits
 For the block at column ``col`` and row ``row`` (tag fields), ``index = row
 * ROW_BLOCKS + col``. The slot is at ``SLOT_BASE + 240 * index`` and the
 header at ``HEADER_BASE + 4 * index``. Bursts are split at 4 KB boundaries
-(interface.rst 3.1). A picture of 7680 x 4320 has 480 x 270 blocks, 31 MB of
+(BREDA-RFC Interface, section 3.1). A picture of 7680 x 4320 has 480 x 270 blocks, 31 MB of
 slots and 518 KB of headers.
 
 5 Map
@@ -741,12 +741,12 @@ samples a cycle the same path measured 205 cycles against a bound of 216
 ------------------------------------
 
 The behaviour of ``rst_n`` and ``por_n`` at the ports, the drain of the AXI
-master and the reset of the maps are given in interface.rst section 5. Every
+master and the reset of the maps are given in BREDA-RFC Interface, section 5. Every
 flop but those of the two reset synchronizers has a synchronous reset or
 none, and every unit of both levels leaves reset on the same edge.
 
 The floorplan, the pin plan, the power grid and the clock plan are derived
-in implementation.rst. The spine height budget is its section 2.1 (the maps,
+in BREDA-RFC Implementation. The spine height budget is its section 2.1 (the maps,
 the burst SRAM and the AXI band in 228.0 um of a 228.15 um core), the lane
 outline its section 2.2, and the insertion budget from the clock port to
 every flop and SRAM clock pin (at most 595 ps) its section 5, with the
