@@ -252,8 +252,8 @@ The findings and their covers are listed in the table below.
        response is taken, as for BLOCKS_LOSSLESS and BLOCKS_LOSSY, in the
        interface (BREDA-RFC Interface, section 4.2) and the scoreboard.
      - the patched testbench's clear-timing cases, with the event in, just
-       before and just after the clearing write's cycle, in the bench runs
-       of both ECO levels (runs 61 and 62)
+       before and just after the clearing write's cycle, in the bench run
+       ``axierr`` of both ECO levels (runs 61 and 62)
    * - DR-24
      - The GDS merge stores its time stamps, so a rebuild of release 2.0's
        top never hashes equal to the hand-off files of run 60, even with
@@ -272,13 +272,15 @@ The findings and their covers are listed in the table below.
        at SS.
      - serious
      - The released multiplexer stays. Each bit's new term is merged into
-       an existing gate of its tree by a wider or resized cell in place,
-       with no stage added on the reg_addr path. Cones are copied for the
-       32 new flops alone. Equivalence against the resynthesized patched
-       RTL proves the edit, and the ECO's targets are set from the edit's
-       real size.
+       an existing gate of its tree by a wider or resized cell in place, or
+       into a copy of a gate that has other loads, with no stage added on a
+       path from the ports. A gate is added only on a register's own
+       feedback (2 at 8K60, 1 at 8K120). Cones are copied for the 32 new
+       flops alone. Equivalence against the resynthesized patched RTL
+       proves the edit, and the ECO's targets are set from the edit's real
+       size.
      - sign-off equiv and timing of both ECO levels; the path from reg_addr
-       into reg_rdata before and after, in the record of run 61
+       into reg_rdata before and after, in the records of runs 61 and 62
    * - DR-26
      - The floorplan and scan check allows the top's four chains to differ
        by one flop, and 32 new flops on one chain make them differ by 32.
