@@ -131,12 +131,14 @@ check-eco-floorplan:
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO level
 # ----------------------------------------------------------------------------
-# For a build whose lane and base top are signed off. Every part runs even
-# where an earlier one fails, and the target fails at the end if any did.
+# For a build whose lane and base top are signed off. The patched copies of
+# the RTL and testbench, which the ECO level's design description names,
+# are made with its flow. Every part runs even where an earlier one fails,
+# and the target fails at the end if any did.
 .PHONY: signoff-eco
 signoff-eco:
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory flow-eco; flow=$$?; \
+	$(MAKE) --no-print-directory flow-eco eco-sources; flow=$$?; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); level=$$?; \
 	$(MAKE) --no-print-directory -k check-eco; checks=$$?; \
 	minutes=$$(( ($$(date +%s) - start) / 60 )); \
