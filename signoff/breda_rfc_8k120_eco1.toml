@@ -164,10 +164,11 @@ reason = "the reg_rdata gates that take the AXI_ERRORS term are replaced in plac
 # decode and input buffers, the merged read data gates and their terms, the
 # leaf and the repair's buffers), 32 removed (the read data gates that
 # wider cells replaced in place), no start cell moved, and the nets that
-# the edit, the leaf, the chains and the repair touched.
+# the edit, the leaf, the chains and the repair touched (467). Cells added
+# and nets may lie 2% over, for the repair's choices.
 [[goal]]
 figure = "cells_added"
-max    = 300
+max    = 295
 
 [[goal]]
 figure = "cells_removed"
@@ -179,4 +180,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 500
+max    = 476
