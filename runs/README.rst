@@ -18,70 +18,78 @@ where the stage says so. A ``slack only`` row comes from sign-off's
 parasitics and slack checks alone. Levels named with ``_8k120`` are the
 8K120 grade (two samples a lane cycle), the others the 8K60 grade.
 
-====  ===============  ===========  ======  =======  ======  ========  =====  =========  ==================
-Run   Level            Stage        WNS     TNS      Hold    Overflow  DRC    Cells      Cell area (um2)
-====  ===============  ===========  ======  =======  ======  ========  =====  =========  ==================
-01    rfc_lane         6_stitch     0.0     0.0      n/a     n/a       n/a    34,509     5,576
-02    breda_rfc        5_place      -48.6   -522.0   n/a     n/a       n/a    24,296     3,705
-02    breda_rfc        6_stitch     0.0     0.0      n/a     n/a       n/a    23,835     3,676
-10    rfc_lane         7_cts        0.0     0.0      +5.8    n/a       n/a    29,637     5,123
-10    rfc_lane         7_cts        0.0     0.0      +6.2    n/a       n/a    26,971     4,870
-10    rfc_lane         final        0.0     0.0      +6.9    0         0      22,774     3,985
-11    rfc_lane         7_cts        0.0     0.0      +5.5    n/a       n/a    28,045     5,036
-11    rfc_lane         final        0.0     0.0      +5.3    0         0      21,785     3,903
-12    rfc_lane         sign-off     0.0     0.0      +4.4    0         0      26,848     4,843
-12    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,948     3,915
-13    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
-14    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
-30    breda_rfc        final        0.0     0.0      +0.0    0         0      30,012     4,209
-31    breda_rfc        8_grt        0.0     0.0      +9.3    0         n/a    30,722     4,269
-32    breda_rfc        final        0.0     0.0      +2.3    0         0      31,852     4,358
-33    breda_rfc        final        0.0     0.0      +9.3    0         0      32,949     4,451
-33    breda_rfc        sign-off     0.0     0.0      +9.4    0         0      32,949     4,451
-34    breda_rfc        final        0.0     0.0      +9.8    0         0      32,725     4,412
-34    breda_rfc        sign-off     0.0     0.0      +9.6    0         0      32,725     4,412
-35    breda_rfc        sign-off     0.0     0.0      +9.1    0         0      32,532     4,404
-36    breda_rfc        final        0.0     0.0      +9.5    0         0      32,532     4,404
-37    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
-37    breda_rfc        sign-off     0.0     0.0      +9.1    0         0      32,532     4,404
-38    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
-38    breda_rfc        sign-off     0.0     0.0      +9.1    0         0      32,532     4,404
-40    breda_rfc        final        0.0     0.0      +10.6   0         0      33,003     4,451
-40    breda_rfc        sign-off     0.0     0.0      +10.2   0         0      33,003     4,451
-42    rfc_lane         sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
-42    breda_rfc        sign-off     0.0     0.0      +10.2   0         0      33,003     4,451
-43    rfc_lane         sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
-43    breda_rfc        sign-off     0.0     0.0      +9.5    0         0      33,834     4,668
-44    rfc_lane         sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
-44    breda_rfc        sign-off     0.0     0.0      +9.5    0         0      33,834     4,668
-46    rfc_lane         1_synth      n/a     n/a      n/a     n/a       n/a    20,132     3,262
-46    breda_rfc        1_synth      n/a     n/a      n/a     n/a       n/a    21,027     3,106
-47    rfc_lane_8k120   6_stitch     0.0     0.0      n/a     n/a       n/a    25,612     4,675
-47    rfc_lane_8k120   8_grt        0.0     0.0      +5.3    0         n/a    27,198     4,869
-47    rfc_lane_8k120   final        0.0     0.0      +8.0    0         0      27,320     4,878
-47    breda_rfc_8k120  5_place      -130.3  -130.3   n/a     n/a       n/a    25,811     3,977
-47    breda_rfc_8k120  6_stitch     0.0     0.0      n/a     n/a       n/a    24,845     3,931
-47    breda_rfc_8k120  8_grt        0.0     0.0      +3.2    0         n/a    31,571     4,490
-47    breda_rfc_8k120  final        0.0     0.0      +10.2   0         0      32,468     4,558
-48    rfc_lane_8k120   sign-off     0.0     0.0      +6.8    0         0      27,320     4,878
-48    breda_rfc_8k120  slack only   0.0     0.0      +10.1   0         n/a    32,468     4,558
-50    breda_rfc        final        0.0     0.0      +6.5    0         0      33,618     4,637
-50    breda_rfc        slack only   0.0     0.0      +4.7    0         n/a    33,618     4,637
-54    rfc_lane         sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
-54    breda_rfc        sign-off     0.0     0.0      +6.7    0         0      33,649     4,640
-54    breda_rfc_8k120  slack only   0.0     0.0      +9.6    0         0      32,496     4,561
-55    breda_rfc        5_place      -31.7   -380.9   n/a     n/a       n/a    27,535     4,142
-55    breda_rfc        final        0.0     0.0      +6.4    0         0      33,119     4,604
-55    breda_rfc_8k120  5_place      0.0     0.0      n/a     n/a       n/a    25,897     3,985
-55    breda_rfc_8k120  final        0.0     0.0      +9.9    0         0      32,817     4,585
-58    rfc_lane         final        0.0     0.0      +8.1    0         0      21,928     3,914
-58    rfc_lane         final        0.0     0.0      +8.1    0         0      22,766     3,983
-58    rfc_lane         final        0.0     0.0      +8.1    0         0      22,766     3,983
-60    rfc_lane         sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
-60    breda_rfc        sign-off     0.0     0.0      +9.9    0         0      33,412     4,617
-60    rfc_lane_8k120   sign-off     0.0     0.0      +6.8    0         0      27,320     4,878
-60    breda_rfc_8k120  sign-off     0.0     0.0      +8.3    0         0      32,627     4,572
-====  ===============  ===========  ======  =======  ======  ========  =====  =========  ==================
+====  ====================  ===========  ======  =======  ======  ========  =====  =========  ==================
+Run   Level                 Stage        WNS     TNS      Hold    Overflow  DRC    Cells      Cell area (um2)
+====  ====================  ===========  ======  =======  ======  ========  =====  =========  ==================
+01    rfc_lane              6_stitch     0.0     0.0      n/a     n/a       n/a    34,509     5,576
+02    breda_rfc             5_place      -48.6   -522.0   n/a     n/a       n/a    24,296     3,705
+02    breda_rfc             6_stitch     0.0     0.0      n/a     n/a       n/a    23,835     3,676
+10    rfc_lane              7_cts        0.0     0.0      +5.8    n/a       n/a    29,637     5,123
+10    rfc_lane              7_cts        0.0     0.0      +6.2    n/a       n/a    26,971     4,870
+10    rfc_lane              final        0.0     0.0      +6.9    0         0      22,774     3,985
+11    rfc_lane              7_cts        0.0     0.0      +5.5    n/a       n/a    28,045     5,036
+11    rfc_lane              final        0.0     0.0      +5.3    0         0      21,785     3,903
+12    rfc_lane              sign-off     0.0     0.0      +4.4    0         0      26,848     4,843
+12    rfc_lane              sign-off     0.0     0.0      +6.9    0         0      21,948     3,915
+13    rfc_lane              sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
+14    rfc_lane              sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
+30    breda_rfc             final        0.0     0.0      +0.0    0         0      30,012     4,209
+31    breda_rfc             8_grt        0.0     0.0      +9.3    0         n/a    30,722     4,269
+32    breda_rfc             final        0.0     0.0      +2.3    0         0      31,852     4,358
+33    breda_rfc             final        0.0     0.0      +9.3    0         0      32,949     4,451
+33    breda_rfc             sign-off     0.0     0.0      +9.4    0         0      32,949     4,451
+34    breda_rfc             final        0.0     0.0      +9.8    0         0      32,725     4,412
+34    breda_rfc             sign-off     0.0     0.0      +9.6    0         0      32,725     4,412
+35    breda_rfc             sign-off     0.0     0.0      +9.1    0         0      32,532     4,404
+36    breda_rfc             final        0.0     0.0      +9.5    0         0      32,532     4,404
+37    rfc_lane              sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
+37    breda_rfc             sign-off     0.0     0.0      +9.1    0         0      32,532     4,404
+38    rfc_lane              sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
+38    breda_rfc             sign-off     0.0     0.0      +9.1    0         0      32,532     4,404
+40    breda_rfc             final        0.0     0.0      +10.6   0         0      33,003     4,451
+40    breda_rfc             sign-off     0.0     0.0      +10.2   0         0      33,003     4,451
+42    rfc_lane              sign-off     0.0     0.0      +6.9    0         0      21,928     3,914
+42    breda_rfc             sign-off     0.0     0.0      +10.2   0         0      33,003     4,451
+43    rfc_lane              sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
+43    breda_rfc             sign-off     0.0     0.0      +9.5    0         0      33,834     4,668
+44    rfc_lane              sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
+44    breda_rfc             sign-off     0.0     0.0      +9.5    0         0      33,834     4,668
+46    rfc_lane              1_synth      n/a     n/a      n/a     n/a       n/a    20,132     3,262
+46    breda_rfc             1_synth      n/a     n/a      n/a     n/a       n/a    21,027     3,106
+47    rfc_lane_8k120        6_stitch     0.0     0.0      n/a     n/a       n/a    25,612     4,675
+47    rfc_lane_8k120        8_grt        0.0     0.0      +5.3    0         n/a    27,198     4,869
+47    rfc_lane_8k120        final        0.0     0.0      +8.0    0         0      27,320     4,878
+47    breda_rfc_8k120       5_place      -130.3  -130.3   n/a     n/a       n/a    25,811     3,977
+47    breda_rfc_8k120       6_stitch     0.0     0.0      n/a     n/a       n/a    24,845     3,931
+47    breda_rfc_8k120       8_grt        0.0     0.0      +3.2    0         n/a    31,571     4,490
+47    breda_rfc_8k120       final        0.0     0.0      +10.2   0         0      32,468     4,558
+48    rfc_lane_8k120        sign-off     0.0     0.0      +6.8    0         0      27,320     4,878
+48    breda_rfc_8k120       slack only   0.0     0.0      +10.1   0         n/a    32,468     4,558
+50    breda_rfc             final        0.0     0.0      +6.5    0         0      33,618     4,637
+50    breda_rfc             slack only   0.0     0.0      +4.7    0         n/a    33,618     4,637
+54    rfc_lane              sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
+54    breda_rfc             sign-off     0.0     0.0      +6.7    0         0      33,649     4,640
+54    breda_rfc_8k120       slack only   0.0     0.0      +9.6    0         0      32,496     4,561
+55    breda_rfc             5_place      -31.7   -380.9   n/a     n/a       n/a    27,535     4,142
+55    breda_rfc             final        0.0     0.0      +6.4    0         0      33,119     4,604
+55    breda_rfc_8k120       5_place      0.0     0.0      n/a     n/a       n/a    25,897     3,985
+55    breda_rfc_8k120       final        0.0     0.0      +9.9    0         0      32,817     4,585
+58    rfc_lane              final        0.0     0.0      +8.1    0         0      21,928     3,914
+58    rfc_lane              final        0.0     0.0      +8.1    0         0      22,766     3,983
+58    rfc_lane              final        0.0     0.0      +8.1    0         0      22,766     3,983
+60    rfc_lane              sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
+60    breda_rfc             sign-off     0.0     0.0      +9.9    0         0      33,412     4,617
+60    rfc_lane_8k120        sign-off     0.0     0.0      +6.8    0         0      27,320     4,878
+60    breda_rfc_8k120       sign-off     0.0     0.0      +8.3    0         0      32,627     4,572
+61    breda_rfc_eco1        final        0.0     0.0      +10.6   0         0      33,674     4,651
+61    breda_rfc_8k120_eco1  final        0.0     0.0      +9.7    0         0      32,884     4,606
+62    rfc_lane              sign-off     0.0     0.0      +6.6    0         0      22,766     3,983
+62    breda_rfc             sign-off     0.0     0.0      +9.9    0         0      33,412     4,617
+62    breda_rfc_eco1        sign-off     0.0     0.0      +10.2   0         0      33,674     4,651
+62    rfc_lane_8k120        sign-off     0.0     0.0      +6.8    0         0      27,320     4,878
+62    breda_rfc_8k120       sign-off     0.0     0.0      +8.3    0         0      32,627     4,572
+62    breda_rfc_8k120_eco1  sign-off     0.0     0.0      +8.3    0         0      32,884     4,606
+====  ====================  ===========  ======  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
 
@@ -233,3 +241,14 @@ The records below give what each run decided.
     Release 2.0: both grades rebuilt and signed off at all four levels in
     one run on a fresh clone, the release runs, the equivalence with
     release 1.1 and the hand-off views.
+
+``61_eco1_build.rst``
+    ECO 1 on the routed tops of both grades: the start digests and the start
+    check failing on a moved cell, nine rounds of the edit from -22.6 to
+    +15.5 ps at 8K60, and the sign-off rounds that named nets apart from
+    cells and locked the start cells through the repair.
+
+``62_release_2_1.rst``
+    Release 2.1: all six levels rebuilt and signed off in one run on a
+    fresh clone, the ECO tops' figures and own checks, the read path before
+    and after, the hand-off and CI.

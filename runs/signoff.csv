@@ -29,6 +29,36 @@ breda_rfc_8k120,setup_slack_ns,0.029772
 breda_rfc_8k120,synth_cells,20992
 breda_rfc_8k120,timed_endpoints,26652
 breda_rfc_8k120,wire_length_um,338307
+breda_rfc_8k120_eco1,bench_cycles_per_block,48
+breda_rfc_8k120_eco1,bench_latency_cycles,206
+breda_rfc_8k120_eco1,cell_area_um2,4605.56
+breda_rfc_8k120_eco1,core_area_um2,62684.7
+breda_rfc_8k120_eco1,die_area_um2,63871.6
+breda_rfc_8k120_eco1,excepted_endpoints,12
+breda_rfc_8k120_eco1,exceptions,6
+breda_rfc_8k120_eco1,hold_slack_ns,0.008273
+breda_rfc_8k120_eco1,max_delays_ns,0.943
+breda_rfc_8k120_eco1,period_ns,0.943
+breda_rfc_8k120_eco1,power_mw,119.915
+breda_rfc_8k120_eco1,setup_slack_ns,0.020472
+breda_rfc_8k120_eco1,synth_cells,21254
+breda_rfc_8k120_eco1,timed_endpoints,26780
+breda_rfc_8k120_eco1,wire_length_um,342250
+breda_rfc_eco1,bench_cycles_per_block,96
+breda_rfc_eco1,bench_latency_cycles,398
+breda_rfc_eco1,cell_area_um2,4650.82
+breda_rfc_eco1,core_area_um2,56253.6
+breda_rfc_eco1,die_area_um2,57318.7
+breda_rfc_eco1,excepted_endpoints,12
+breda_rfc_eco1,exceptions,6
+breda_rfc_eco1,hold_slack_ns,0.010181
+breda_rfc_eco1,max_delays_ns,0.943
+breda_rfc_eco1,period_ns,0.943
+breda_rfc_eco1,power_mw,111.979
+breda_rfc_eco1,setup_slack_ns,0.01302
+breda_rfc_eco1,synth_cells,21187
+breda_rfc_eco1,timed_endpoints,26780
+breda_rfc_eco1,wire_length_um,351154
 rfc_lane,bench_cycles_per_block,96
 rfc_lane,bench_latency_cycles,398
 rfc_lane,cell_area_um2,3983.11

@@ -151,9 +151,14 @@ include flow/eco1/handoff.mk
 # Picture
 # ----------------------------------------------------------------------------
 # The west strip under the register port's pins, with the ECO's cells
-# highlighted, from the ECO DEF of the grade (um: x1 y1 x2 y2)
+# highlighted, from the ECO DEF of the grade (um: x1 y1 x2 y2). The 8K120
+# lanes are wider, so its strip lies further east.
 ECO_PICTURE      ?= doc/layout_$(subst breda_rfc_,,$(ECO_NAME)).png
+ifeq ($(GRADE),8k120)
+ECO_PICTURE_AREA ?= 92 178 114 232
+else
 ECO_PICTURE_AREA ?= 78 178 100 232
+endif
 
 .PHONY: picture-eco
 picture-eco:
