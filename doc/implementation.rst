@@ -1219,3 +1219,154 @@ Both levels of the grade were signed off in run 60, with their record in
 um2 against 10,350, top 63,871.6 um2 against 63,950). CI runs only a
 reduced set at this grade. The SRAM views are typical only, so every slack
 through an SRAM, the power and the drop are estimates.
+
+
+14 ECO 1: the AXI error count
+-----------------------------
+
+Release 2.1 adds one register, AXI_ERRORS (BREDA-RFC Interface, section
+4.2), to the routed top of each grade as a functional ECO. The lanes, the
+release's RTL, testbench, constraints and flow scripts are unchanged, so
+``make`` rebuilds release 2.0's databases, and the ECO is a sequence of
+stage scripts on the routed top (``flow/eco1``). The RTL and testbench
+changes are patches in ``eco/``, applied to copies in the build folder.
+The ECO levels are ``breda_rfc_eco1`` (8K60) and ``breda_rfc_8k120_eco1``
+(8K120), with the base tops' limits and their own configurations.
+
+14.1 Start
+~~~~~~~~~~
+
+The start is release 2.0's routed top of the grade as ``make`` rebuilds
+it. The GDS writer stores its time, so the start is proved by the SHA-256
+of the routed DEF instead, committed in ``eco/start_GRADE.sha256`` and
+written by ``make eco-start-digest`` from release 2.0's build. ``make
+check-eco-start`` compares it before the first ECO stage runs, and ``make
+check-eco-start-bad`` runs it on a copy of the DEF with one cell moved,
+which it must fail. The start stage removes the fill, which comes back in
+the final stage, and lists the start's cells and, for every signal net,
+its pins with their cells' places.
+
+14.2 Edit
+~~~~~~~~~
+
+The patched RTL is synthesized as the top is, and that netlist is the ECO
+level's reference for equivalence. The fan-in cones of the 32 counter
+registers are copied from it, up to registers and ports, by
+``flow/eco1/cones.py``. The cones' inputs join the released nets that carry
+the same signals: register outputs at their buffered copy nearest to the
+new cells, and each port signal (``reg_addr[7:2]``, ``reg_req``,
+``reg_write``) through one input buffer of its own, placed at the driver
+of the copy that no hold buffer delays and that has the most setup slack.
+Each released ``reg_addr`` net thus gains one short load.
+
+The read multiplexer is not copied. Each read data register's D input
+gains the term ``S & c``, where ``c`` is the counter bit and ``S`` one
+shared, buffered decode of a read request to index 0x10 taken in this
+cycle, where the released multiplexer reads 0. ``S`` is decoded from the
+ports and the registers that make the register port's accept (``reg_req``,
+``reg_ack``, the reset control's ``unit_stage_n[2]``, ``warm_sync``,
+``por_stage_n`` and ``reset_hold``), not from accept itself, which comes
+late on the reg_addr paths. Each gate of a read data tree is read as an
+OR of AND groups or an AND of OR groups, perhaps inverted, and the term
+is merged into the nearest gate that a wider cell of the same form can
+replace: an extra group, or one more input in every group. A gate with
+other loads is cloned for the one pin. Where no such cell exists the term
+is pushed into the gate's inputs, and a gate may be added only on a
+register's own feedback input. The choice is made on the released timing
+at SS, before any cell is added: of the ways that leave an estimated
+35 ps of setup slack, the one with the fewest new cells is taken. The
+estimate charges 20 ps for a wider cell, 15 ps for a buffer made a gate,
+40 ps for a fractional-drive cell and 20 ps for an added gate, figures set
+from the first routed runs.
+
+14.3 Place, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every start cell is locked while the new cells are legalized, so that only
+new cells move. A gate that replaced a released one keeps its place. The
+counter and its cones go in a box of 15 x 23 um in the west strip south of
+the read data registers (x 81.5 to 96.5 um, y 186 to 209 um), beside the
+BLOCKS_* counters and away from the register port's pins, whose routing is
+the most crowded of the top. The read data terms stand beside the gates
+that they feed, and the input buffers beside the port buffers.
+
+The counter registers get a leaf clock buffer of their own, a copy of the
+leaf that drives the BLOCKS_LOSSY counter (BUFx6f), on that leaf's parent
+net and at the registers' centre. The counters' own leaves keep their
+loads, and the parent gains one sink.
+
+The registers join the chain that passes the counters (chain 19), after
+the counter register nearest to them, in a path by nearest neighbour. The
+first 8, 16 and 24 flops of chains 17, 18 and 19 then join the ends of
+chains 16, 17 and 18, so that every chain grows by 8 and only the links
+at the cuts change. The chains hold 1,483, 1,483, 1,483 and 1,482 flops at
+both grades, and no scan port changes.
+
+14.4 Route and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+Only the nets that are new, or whose pins or their cells changed against
+the start, lose their wires. They are routed again by an incremental
+global route and a detailed route, and every other net keeps the released
+routes. The repair then runs on the extracted routes with every start cell
+and every clock net kept as it is: it sizes and buffers only what the ECO
+added, aims setup at 25 ps, and mends only the hold ends that miss. The
+nets that it changed are routed again the same way. The final stage checks
+antennas, fills the rows again and writes the views.
+
+14.5 Results
+~~~~~~~~~~~~
+
+Both ECO levels were signed off in run 62, ``make signoff`` on a fresh
+clone, with every own check passing. The figures are given in the table
+below, against release 2.0's top of the same run. The edit's figures are
+sign-off's ``frozen`` figures.
+
+======================================  ===========  ===========  ===========  ===========
+Figure                                  8K60 top     8K60 ECO     8K120 top    8K120 ECO
+======================================  ===========  ===========  ===========  ===========
+Setup at SS, func                       +14.8 ps     +13.0 ps     +29.8 ps     +20.5 ps
+Hold at FF                              +9.9 ps      +10.2 ps     +8.3 ps      +8.3 ps
+Clock skew at the top's registers       37.5 ps      37.5 ps      36.7 ps      47.7 ps
+Cells at synthesis / placed             21,027 /     21,187 /     20,992 /     21,254 /
+                                        33,412       33,674       32,627       32,884
+Cells added / removed / moved           n/a          291, 29, 0   n/a          289, 32, 0
+Nets routed again                       n/a          449          n/a          467
+Power, workload, TT                     111.92 mW    111.98 mW    119.85 mW    119.91 mW
+Static drop, VDD                        1.640%       1.640%       1.773%       1.773%
+Mutants, all / control                  100% / 85%   100% / 90%   100% / 90%   100% / 85%
+======================================  ===========  ===========  ===========  ===========
+
+At 8K60 the worst path is still release 2.0's, ``reg_addr[7]`` into
+``reg_rdata[10]`` through the same cells. It lost 1.8 ps because the port
+buffer of ``reg_addr[7]`` now also drives the ECO's input buffer (1.92 fF
+against 1.40 fF). At 8K120 the worst path is ``reg_addr[3]`` into
+``reg_rdata[2]`` through the read select, where the AO32 of that bit became
+an AO322 and took 43.4 ps, and it lost 9.3 ps. The 8K120 ECO's skew rose
+because the new leaf's registers are timed among the top's own.
+
+The edit is given in the table below, by grade.
+
+===========================================  ======  ======
+Edit                                         8K60    8K120
+===========================================  ======  ======
+Read data gates replaced in place            29      32
+Gates copied for one pin                     14      7
+Gates added on register feedback             2       1
+Fractional-drive cells (OAI221xp5)           4       1
+Copied cone gates                            146     147
+===========================================  ======  ======
+
+14.6 Weaknesses and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The box for the new cells is given in the 8K60 grade's coordinates. At
+  8K120 it lies over lane 0's outline, so the legalizer moved 150 of the
+  cells by up to 13.4 um into the strip east of the lane, where they stand
+  against its edge (``doc/layout_8k120_eco1.png``).
+- Five read data gates took fractional-drive OAI221 cells, which the flow's
+  repair does not use, where the bit had slack enough.
+- The merge costs are estimates from the first routed rounds, and the
+  routed slack of a bit lay up to 24 ps from the estimate (run 61).
+- The testbench cannot reach the counter's wrap at 2^32, and the hand-made
+  mutants of the register port were run at the 8K60 grade only.

@@ -46,8 +46,9 @@ Hold slack at FF, top                +9.9 ps          +8.3 ps
 The 8K60 lane did not change since run 54, and every one of its rows in
 ``runs/signoff.csv`` is equal to the figure of run 60.
 
-Release 2.0 changes the following for the chip against release 1.1
-(run 43):
+Release 2.1 adds one register to the top of both grades as an ECO, and
+its ECO tops' figures come from run 62 (section 12). Release 2.0 changes
+the following for the chip against release 1.1 (run 43):
 
 - The 8K120 grade is new. Its lane and its top are wider (section 3.1), and
   its lane publishes its own clock latency (section 4.2).
@@ -822,3 +823,68 @@ Grade  OUTSTANDING to set  Full rate held up to
 8K60   8, the reset value  R = 320 cycles
 8K120  15                  R = 298 cycles (145 at the reset value)
 =====  ==================  =====================================
+
+12 Release 2.1
+--------------
+
+Release 2.1 changes the top of each grade by ECO 1 alone, one register
+made as a functional ECO on release 2.0's routed top (BREDA-RFC
+Implementation, section 14). The register map gains AXI_ERRORS at 0x40,
+given in the table below. Offsets 0x44 to 0xFC still read 0. In releases
+1.0 to 2.0, 0x40 reads 0 and ignores writes, and ID and PARAMS are the same
+in every release, so software tells the releases apart only by the
+hand-off's records.
+
+======  ==========  ====  ==========  ==========================================
+Offset  Name        Type  Reset       Counts
+======  ==========  ====  ==========  ==========================================
+0x40    AXI_ERRORS  RC    0x00000000  write responses of SLVERR or DECERR,
+                                      payload and header bursts alike
+======  ==========  ====  ==========  ==========================================
+
+The counter follows the counter rules of BREDA-RFC Interface, section 4.2:
+it counts the registered error event one cycle after the response is
+taken, a write of any value clears it, an event in the cycle of that write
+is not counted, and ``rst_n`` and ``por_n`` reset it. It counts exactly the
+events that set STATUS.AXI_ERROR.
+
+``make handoff`` now also writes the ECO top's views of the grade into
+``build/handoff_eco1`` (``build/8k120/handoff_eco1``), with release 2.0's
+lane folder copied whole and the flat timing of the ECO top with the
+release lanes. Release 2.0's folders are written as before. The views of
+release 2.1 against release 2.0 are given in the table below.
+
+=================================  ==========================================
+View                               Release 2.1 against release 2.0
+=================================  ==========================================
+Lane, every view                   unchanged (the same files)
+Top GDS, netlist, SPEF             changed: the ECO's cells and routes
+Top Liberty, budgets               changed figures (the ECO's paths), same
+                                   pins and arcs
+Top LEF                            same outline, pins and layers
+Top SDC of both modes              unchanged
+Pins, pin order, outline, bumps    unchanged ([frozen] and the bump check)
+Scan ports                         unchanged; each of the top's four chains
+                                   holds 8 more flops (1,483, 1,483, 1,483
+                                   and 1,482)
+Clock                              one more leaf buffer under the register
+                                   port, on the BLOCKS_* counters' parent
+=================================  ==========================================
+
+The ECO tops' figures of run 62 are given in the table below. The lanes'
+and base tops' figures of run 62 equal run 60's.
+
+===================================  ==================  ==================
+Figure                               8K60 ECO top        8K120 ECO top
+===================================  ==================  ==================
+Sign-off                             PASS, 30 checks     PASS, 30 checks
+Setup slack at SS                    +13.0 ps            +20.5 ps
+Hold slack at FF                     +10.2 ps            +8.3 ps
+Flat setup at SS, func               +13.0 ps            +20.5 ps
+Flat hold at FF                      +6.9 ps             +6.9 ps
+Flat insertion, skew                 419.1, 75.2 ps      463.0, 89.1 ps
+Lane budgets held, SS / FF           +17.9 / +21.4 ps    +13.0 / +17.4 ps
+Static drop, lane and top            1.835%              2.144%
+Power, workload, TT                  111.98 mW           119.91 mW
+GDS hash, first 16 digits            591e484abb7cb3ed    b299b8096dc68241
+===================================  ==================  ==================
