@@ -145,5 +145,9 @@ top). ``make picture-eco`` drew ``doc/layout_eco1.png`` and
 19m43s, at six and two cores beside the release runs, with the patched
 bench of the 8K60 ECO top among its jobs.
 
+``make flow THREADS=2`` on clones of the tags release-2.0 and release-1.1
+built both levels of the 8K60 grade to GDS in 8m42s and 8m15s. Release
+2.0's routed top DEF hashes to ``16169fac...``, its committed digest.
+
 Not run: the hand-made register port mutants at 8K120, and a release run
 of the four base levels, which run 60 made.
