@@ -133,7 +133,13 @@ the average of the top's registers.
 ---------------
 
 The release runs of both ECO levels ran on the same build, each in its own
-folder with four cores (section 4 of the README gives their lines).
+folder with four cores, side by side, in 50 and 51 minutes::
+
+    SIGNOFF PASS breda_rfc_eco1: 31 passed; not applicable: antenna,
+        rebuilt, faults
+    SIGNOFF PASS breda_rfc_8k120_eco1: 31 passed; not applicable: antenna,
+        rebuilt, faults
+
 ``make handoff`` and ``make GRADE=8k120 handoff`` took 1m51s and 1m34s, and
 ``sha256sum -c`` passed in all ten folders. The ECO tops' LEF equals release
 2.0's, and their Liberty views have the same pins. The GDS hashes begin
