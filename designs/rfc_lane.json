@@ -43,6 +43,7 @@
       "rtl/top/reset_control.sv",
       "rtl/top/input_distributor.sv",
       "rtl/top/drift_control.sv",
+      "rtl/top/revision_ties.sv",
       "rtl/top/register_port.sv",
       "rtl/top/strip_registers.sv",
       "rtl/top/burst_ram.sv",

@@ -77,9 +77,12 @@ module register_port #(
   localparam logic [5:0] BLOCKS_LOSSLESS_IDX = 6'h0D;
   localparam logic [5:0] BLOCKS_LOSSY_IDX    = 6'h0E;
   localparam logic [5:0] ECC_INJECT_IDX      = 6'h0F;
+  localparam logic [5:0] AXI_ERRORS_IDX      = 6'h10;
+  localparam logic [5:0] REVISION_IDX        = 6'h11;
 
   localparam logic [31:0] ID_VALUE         = 32'h4252_4643;
   localparam logic [31:0] PARAMS_VALUE     = {24'd0, 4'd4, 4'(SAMPLES_PER_CYCLE)};
+  localparam logic [7:0]  REVISION_VALUE   = 8'h30;
   localparam logic [9:0]  ROW_BLOCKS_RESET = 10'h1E0;
   localparam logic [31:0] THRESH1_RESET    = 32'h0010_0000;
   localparam logic [31:0] THRESH2_RESET    = 32'h0080_0000;
@@ -87,12 +90,37 @@ module register_port #(
   localparam logic [14:0] AXI_CTRL_RESET   = 15'h0380;
 
   // ==========================================================================
+  // Request registers
+  // ==========================================================================
+
+  // The pins are registered, so the port budget ends here and the decode and
+  // read multiplexer get a whole cycle. The copy taken in the acknowledge
+  // cycle is dropped, because the pins still hold the completed request.
+  logic        request_valid;
+  logic        request_write;
+  logic [5:0]  request_index;
+  logic [31:0] request_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_write <= 1'b0;
+      request_index <= '0;
+      request_data  <= '0;
+    end else begin
+      request_valid <= reg_req && !reg_ack;
+      request_write <= reg_write;
+      request_index <= reg_addr[7:2];
+      request_data  <= reg_wdata;
+    end
+  end
+
+  // ==========================================================================
   // Request and acknowledge
   // ==========================================================================
 
-  // Requests are taken from the pins and land on the edge that raises
-  // reg_ack, so that a request waiting at the end of a reset is acknowledged
-  // in the first cycle after it.
+  // A registered request is accepted one cycle after it was taken from the
+  // pins and lands on the edge that raises reg_ack.
   logic        accept;
   logic        config_write;
   logic        write_valid;
@@ -100,15 +128,15 @@ module register_port #(
   logic [31:0] write_data;
   logic [31:0] read_value;
 
-  assign write_idx    = reg_addr[7:2];
-  assign write_data   = reg_wdata;
-  assign config_write = reg_write && (write_idx >= SLOT_BASE_LO_IDX) && (write_idx <= AXI_CTRL_IDX);
+  assign write_idx    = request_index;
+  assign write_data   = request_data;
+  assign config_write = request_write && (write_idx >= SLOT_BASE_LO_IDX) && (write_idx <= AXI_CTRL_IDX);
 
   // A picture start beat can already sit in the input buffer. Configuration
   // writes wait until its active copy is loaded, so that a write landing
   // after the beat's transfer applies to the next picture.
-  assign accept      = rst_n && reg_req && !reg_ack && accept_en && !(config_write && config_hold);
-  assign write_valid = accept && reg_write;
+  assign accept      = rst_n && request_valid && !reg_ack && accept_en && !(config_write && config_hold);
+  assign write_valid = accept && request_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,7 +144,7 @@ module register_port #(
       reg_rdata <= '0;
     end else begin
       reg_ack <= accept;
-      if (accept && !reg_write) begin
+      if (accept && !request_write) begin
         reg_rdata <= read_value;
       end
     end
@@ -282,12 +310,14 @@ module register_port #(
   logic [31:0] blocks_in;
   logic [31:0] blocks_lossless;
   logic [31:0] blocks_lossy;
+  logic [31:0] axi_errors;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocks_in       <= '0;
       blocks_lossless <= '0;
       blocks_lossy    <= '0;
+      axi_errors      <= '0;
     end else begin
       if (write_valid && (write_idx == BLOCKS_IN_IDX)) begin
         blocks_in <= '0;
@@ -304,6 +334,11 @@ module register_port #(
       end else if (event_lossy) begin
         blocks_lossy <= blocks_lossy + 32'd1;
       end
+      if (write_valid && (write_idx == AXI_ERRORS_IDX)) begin
+        axi_errors <= '0;
+      end else if (event_axi_error) begin
+        axi_errors <= axi_errors + 32'd1;
+      end
     end
   end
 
@@ -311,12 +346,20 @@ module register_port #(
   // Read data
   // ==========================================================================
 
-  logic busy;
+  logic       busy;
+  logic [7:0] revision;
 
   assign busy = input_busy || !writer_idle;
 
+  // One kept tie cell a bit, so that a metal change can set the value
+  revision_ties #(
+    .VALUE (REVISION_VALUE)
+  ) u_revision (
+    .value (revision)
+  );
+
   always_comb begin
-    case (reg_addr[7:2])
+    case (request_index)
       ID_IDX:              read_value = ID_VALUE;
       PARAMS_IDX:          read_value = PARAMS_VALUE;
       SLOT_BASE_LO_IDX:    read_value = {slot_lo, 4'd0};
@@ -333,6 +376,8 @@ module register_port #(
       BLOCKS_LOSSLESS_IDX: read_value = blocks_lossless;
       BLOCKS_LOSSY_IDX:    read_value = blocks_lossy;
       ECC_INJECT_IDX:      read_value = {inject_arm, 17'd0, inject_second, 2'd0, inject_first};
+      AXI_ERRORS_IDX:      read_value = axi_errors;
+      REVISION_IDX:        read_value = {24'd0, revision};
       default:             read_value = '0;
     endcase
   end
@@ -362,7 +407,7 @@ module register_port #(
 
   property ack_needs_request;
     @(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_seen != 32'hA5A5A5A5)
-      ($past(rst_n_seen) == 32'hA5A5A5A5) && $rose(reg_ack) |-> $past(reg_req);
+      ($past(rst_n_seen) == 32'hA5A5A5A5) && $rose(reg_ack) |-> $past(request_valid) && $past(reg_req, 2);
   endproperty
   assert property (ack_needs_request);
 

@@ -14,6 +14,7 @@ rtl/top/map_ram.sv
 rtl/top/reset_control.sv
 rtl/top/input_distributor.sv
 rtl/top/drift_control.sv
+rtl/top/revision_ties.sv
 rtl/top/register_port.sv
 rtl/top/strip_registers.sv
 tests/unit/spine/block_writer.sv
