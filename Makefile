@@ -120,14 +120,13 @@ include scripts/unit.mk
 include scripts/equiv_release.mk
 include scripts/axi_latency.mk
 include scripts/hold_classes.mk
-include flow/eco1/eco1.mk
 
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
-# Every level from its sources to GDS, the sign-off command on the lane, the
-# top and the ECO top, and the project's own checks of the targets that the
-# command does not measure. One whole sign-off at a time.
+# Every level from its sources to GDS, the sign-off command on the lane and
+# the top, and the project's own checks of the targets that the command does
+# not measure. One whole sign-off at a time.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?= --record
 
@@ -161,26 +160,17 @@ signoff:
 endif
 
 # Every part runs even where an earlier one fails, and the target fails at
-# the end if any did. Once the lane has passed, the ECO top (flow, sign-off
-# and checks) runs beside the base top with ECO_SIGNOFF_JOBS cores of its
-# own, and its log is printed when both have ended. Give SIGNOFF_JOBS and
-# ECO_SIGNOFF_JOBS so that both grades together keep to the machine's 15.
-ECO_SIGNOFF_JOBS ?= 3
-
+# the end if any did.
 signoff-grade: flow-lane abstract-lane flow-top
 	start=$$(date +%s); \
 	$(SIGNOFF) run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); lane=$$?; \
 	echo "LEVEL $(LANE_NAME): sign-off $$lane (0 passes), $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=$(ECO_SIGNOFF_JOBS) > $(GRADE_BUILD)/signoff_eco.log 2>&1 & \
-	    eco_job=$$!; \
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); top=$$?; \
 	$(MAKE) -k $(SIGNOFF_CHECKS); checks=$$?; \
 	echo "LEVEL $(TOP_NAME): sign-off $$top, own checks $$checks (0 passes), $$(( ($$(date +%s) - start) / 60 )) minutes"; \
-	wait $$eco_job; eco=$$?; \
-	echo "ECO top ($(GRADE_BUILD)/signoff_eco.log):"; cat $(GRADE_BUILD)/signoff_eco.log; \
-	echo "sign-off of $(GRADE): lane $$lane, top $$top, own checks $$checks, ECO top $$eco (0 passes)"; \
-	test $$lane -eq 0 && test $$top -eq 0 && test $$checks -eq 0 && test $$eco -eq 0
+	echo "sign-off of $(GRADE): lane $$lane, top $$top, own checks $$checks (0 passes)"; \
+	test $$lane -eq 0 && test $$top -eq 0 && test $$checks -eq 0
 
 signoff-lane: flow-lane abstract-lane
 	$(SIGNOFF) run $(LANE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -5,7 +5,7 @@
 CELL_TABLE_FLOW   ?= $(FLOW)
 CELL_TABLE_OUT    ?= $(GRADE_BUILD)/cell_table
 CELL_TABLE_LEVELS := $(notdir $(LANE)) $(notdir $(TOP))
-CELL_TABLE_STAGES := 2_floorplan 3_pdn 4_scan 5_place 6_stitch 7_cts 8_grt 9_route 10_eco final
+CELL_TABLE_STAGES := 2_floorplan 3_pdn 4_scan 5_place 6_stitch 7_cts 7_spares 8_grt 9_route 10_eco final
 
 # The databases are read as they stand and never built from here, so that
 # the table can describe a finished build that make would otherwise rebuild.

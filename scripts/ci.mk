@@ -11,7 +11,7 @@ CI_BENCH       ?= lock,design,bench,coverage,mutants
 CI_CORES_8K60  ?= 13
 CI_CORES_8K120 ?= 2
 
-.PHONY: ci ci-8k60 ci-model ci-bench ci-bench-lane ci-bench-top ci-eco1-bench ci-placed ci-floorplan \
+.PHONY: ci ci-8k60 ci-model ci-bench ci-bench-lane ci-bench-top ci-placed ci-floorplan \
         ci-equiv ci-early ci-early-lane ci-early-top \
         ci-8k120 ci-8k120-design-lane ci-8k120-design-top ci-8k120-bench ci-8k120-early
 
@@ -32,7 +32,7 @@ ci:
 	echo "ci: 8K60 set exit $$status_8k60, 8K120 set exit $$status_8k120 (0 passes)"; \
 	test $$status_8k60 -eq 0 && test $$status_8k120 -eq 0
 
-ci-8k60: ci-model unit ci-bench ci-eco1-bench ci-placed ci-floorplan ci-equiv ci-early
+ci-8k60: ci-model unit ci-bench ci-placed ci-floorplan ci-equiv ci-early
 
 # ----------------------------------------------------------------------------
 # Model
@@ -48,11 +48,6 @@ ci-bench-lane:
 	$(SIGNOFF) run signoff/rfc_lane.toml --only $(CI_BENCH) -j $(CI_CORES_8K60) --out $(CI)/bench_lane
 ci-bench-top:
 	$(SIGNOFF) run signoff/breda_rfc.toml --only $(CI_BENCH) -j $(CI_CORES_8K60) --out $(CI)/bench_top
-
-# The patched bench on the patched RTL of the 8K60 ECO 1 top. Its coverage
-# and mutants are left to the ECO level's sign-off.
-ci-eco1-bench: eco-sources
-	$(SIGNOFF) run signoff/breda_rfc_eco1.toml --only lock,design,bench -j $(CI_CORES_8K60) --out $(CI)/eco1_bench
 
 # ----------------------------------------------------------------------------
 # Lane flow to scan stitching

@@ -38,10 +38,11 @@ CHECK_SRAM_LIBS       := $(foreach sram,$(LANE_SRAMS) $(TOP_SRAMS),$(PLATFORM_DI
 FLAT_INPUTS            = TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
                          MACRO_LIBS="$(CHECK_SRAM_LIBS)"
 
-# Kit model of the clock gate, read in place with the latch primitive that
-# its file shares with the buffer models
+# Kit models of the clock gate and the REVISION ties, read in place with the
+# latch primitive that the clock gate shares with the buffer models
 RESET_CELL_MODELS     := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-                         $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+                         $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                         $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # ----------------------------------------------------------------------------
 # Runner

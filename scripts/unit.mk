@@ -9,9 +9,10 @@ UNIT_TIME_LIMIT  ?= 300
 UNIT_BENCHES     := block_writer lane_coder lane_front spine
 UNIT_TARGETS     := $(addprefix unit-,$(UNIT_BENCHES))
 
-# Kit model of the clock gate, with the buffer file that holds its latch
+# Kit models of the clock gate and ties, with the buffer file of the latch
 UNIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-                    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+                    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # ----------------------------------------------------------------------------
 # Benches

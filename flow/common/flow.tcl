@@ -122,6 +122,11 @@ proc find_instances {master} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Spare cells and the REVISION partner ties share one prefix
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db] getDbuPerMicron]}]
 }

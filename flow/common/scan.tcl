@@ -112,7 +112,9 @@ proc swap_scan_flops {enable_port {excluded {}}} {
     foreach inst [[block_of_design] getInsts] {
         set master [$inst getMaster]
         set twin [scan_twin $master]
-        if {$twin ne "" && $inst ni $excluded} {
+        if {[is_spare $inst]} {
+            continue
+        } elseif {$twin ne "" && $inst ni $excluded} {
             set scan [replace_master $inst $twin]
             [$scan findITerm SE] connect $enable
             incr swapped
@@ -145,7 +147,7 @@ proc tie_gate_enables {enable_port} {
 proc scan_flops {} {
     set found {}
     foreach inst [[block_of_design] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
             lappend found $inst
         }
     }
@@ -240,7 +242,7 @@ proc remove_unloaded {} {
     set block [block_of_design]
     set names {}
     foreach inst [$block getInsts] {
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![is_spare $inst]} {
             lappend names [$inst getName]
         }
     }

@@ -6,7 +6,7 @@ source flow/common/flow.tcl
 source flow/lane/settings.tcl
 
 read_platform $lane_srams {slow fast typical}
-open_stage 7_cts
+open_stage 7_spares
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]

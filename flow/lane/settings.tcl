@@ -97,6 +97,18 @@ set hold_margin           5
 set hold_buffer_percent   10
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Clusters stand on a grid that keeps every logic cell within reach (um,
+# Manhattan) of a cluster's centre, with one more at the control registers
+# of the select-and-header unit. The queue and data registers are left out
+# of that centre.
+set spare_reach           18.0
+set spare_anchors {
+    select_header u_coder.u_select_header.* {*queue* *_data*} 1
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # Share of each signal layer's tracks that the global route leaves to the

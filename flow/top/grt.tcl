@@ -6,7 +6,7 @@ source flow/common/flow.tcl
 source flow/top/settings.tcl
 source flow/top/timing.tcl
 
-open_timed_stage 7_cts
+open_timed_stage 7_spares
 
 # ----------------------------------------------------------------------------
 # Global route

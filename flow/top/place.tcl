@@ -17,6 +17,21 @@ set_cell_choice
 set_wires $signal_layers
 run_hook place
 
+# REVISION ties
+# Each bit of REVISION has a tie of its own, which a metal fix rewires. The
+# placer's tie cleanup would let one tie serve the loads of a neighbour, so
+# the ties and their nets are dont_touch from here on.
+foreach inst [[block_of_design] getInsts] {
+    if {[string match {u_register_port.u_revision.*} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

@@ -158,6 +158,21 @@ set hold_margin       2.0
 set late_hold_margin  -0.1
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Grid of the free rows, as in the lane, and two clusters each at the
+# registers of the units that a fix is most likely to touch. The AXI_ERRORS
+# counter gets one more, which with the register port's pair beside it
+# holds the twelve AND4 and OR4 gates that its planned fix needs.
+set spare_reach       18.0
+set spare_anchors {
+    register_port     u_register_port.*                    {*axi_errors*} 2
+    axi_errors        u_register_port.axi_errors*          {}             1
+    axi_master        u_block_writer.u_axi_write_master.*  {}             2
+    input_distributor u_input_distributor.*                {}             2
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Clock nets keep to M4 and above, away from the crowded pin layers. The

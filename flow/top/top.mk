@@ -43,7 +43,8 @@ $(eval $(call layout_stage,top,$(TOP),4_scan,scan_swap,$(TOP)/3_pdn.odb $(TOP_LA
 $(eval $(call layout_stage,top,$(TOP),5_place,place,$(TOP)/4_scan.odb $(TOP_SDC) $(TOP_LANE)))
 $(eval $(call layout_stage,top,$(TOP),6_stitch,scan_stitch,$(TOP)/5_place.odb $(TOP_SDC) $(TOP_LANE)))
 $(eval $(call layout_stage,top,$(TOP),7_cts,cts,$(TOP)/6_stitch.odb flow/top/clock.tcl $(TOP_TIMED)))
-$(eval $(call layout_stage,top,$(TOP),8_grt,grt,$(TOP)/7_cts.odb $(TOP_TIMED)))
+$(eval $(call layout_stage,top,$(TOP),7_spares,spares,$(TOP)/7_cts.odb flow/common/spares.tcl $(TOP_LANE)))
+$(eval $(call layout_stage,top,$(TOP),8_grt,grt,$(TOP)/7_spares.odb $(TOP_TIMED)))
 $(eval $(call layout_stage,top,$(TOP),9_route,route,$(TOP)/8_grt.odb $(TOP_TIMED)))
 $(eval $(call layout_stage,top,$(TOP),10_eco,eco,$(TOP)/9_route.odb $(wildcard flow/top/eco_edits.tcl) \
     $(TOP_ECO_SPEF) $(TOP_TIMED),$(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS))))
