@@ -51,8 +51,3 @@ export FLOW_HOOKS
 
 # Equivalence of a flow netlist with the RTL, scan held off
 EQUIV_SCRIPT   := tools/equiv.sh
-
-# Router settings of the ECO stages, apart from the flow's hooks, whose
-# files every layout stage of the released design hashes
-ECO_HOOKS      := tools/eco_hooks
-export ECO_HOOKS
