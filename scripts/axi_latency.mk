@@ -17,7 +17,8 @@ AXI_LATENCY_MACROS    := $(addprefix macros/,$(addsuffix .sv,$(LANE_SRAMS) $(TOP
 AXI_LATENCY_TB_FILES   = $(shell python3 -c "import json; \
     print(' '.join(json.load(open('$(TOP_DESIGN)'))['bench']['files']))")
 AXI_LATENCY_CELLS     := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-                         $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+                         $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                         $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 .PHONY: axi-latency
 axi-latency:

@@ -10,7 +10,14 @@ build=${SPC_BUILD:-build/spc}
 tests=${SPC_TESTS:-"workload stalls"}
 
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
-cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells=(
+    "$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    "$platform/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+)
+cell_options=()
+for model in "${cells[@]}"; do
+    cell_options+=(-v "$model")
+done
 sizing=rtl/common/rfc_params_pkg.sv
 bench_files=(
     tb/rfc_bench_pkg.sv
@@ -51,7 +58,7 @@ for spc in 2 4; do
     # Build
     if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             -Wno-UNOPTFLAT -j 2 --Mdir "$folder/obj" -o bench --top-module breda_rfc_tb \
-            -f "$folder/files.f" macros/*.sv -v "$cells" "${bench_files[@]}" \
+            -f "$folder/files.f" macros/*.sv "${cell_options[@]}" "${bench_files[@]}" \
             > "$folder/build.log" 2>&1; then
         echo "SPC $spc: build failed, see $folder/build.log"
         failed=1

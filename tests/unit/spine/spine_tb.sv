@@ -425,8 +425,9 @@ module spine_tb;
   int release_cycle;
   int ready_cycle;
 
-  // Waits for the units to leave reset with a read of ID pending, which must
-  // be acknowledged in the first cycle after the release.
+  // Waits for the units to leave reset with a read of ID pending. The port
+  // registers it on the first edge after the release, so it must be
+  // acknowledged in the second cycle after the release.
   task automatic release_and_clear();
     int          idle_cycles;
     logic [31:0] data;
@@ -438,7 +439,9 @@ module spine_tb;
     end
     release_cycle = cycle;
     @(negedge clk);
-    check(reg_ack, "request waiting at the release not acknowledged in the first cycle");
+    check(!reg_ack, "request waiting at the release acknowledged in the first cycle");
+    @(negedge clk);
+    check(reg_ack, "request waiting at the release not acknowledged in the second cycle");
     check_equal(reg_rdata, 32'h4252_4643, "ID read at the release");
     reg_req = 1'b0;
     reg_rd(8'h2C, data);
@@ -479,7 +482,9 @@ module spine_tb;
     reg_expect(8'h34, 32'h0000_0000, "BLOCKS_LOSSLESS reset");
     reg_expect(8'h38, 32'h0000_0000, "BLOCKS_LOSSY reset");
     reg_expect(8'h3C, 32'h0000_0000, "ECC_INJECT reset");
-    reg_expect(8'h40, 32'h0000_0000, "unmapped 0x40");
+    reg_expect(8'h40, 32'h0000_0000, "AXI_ERRORS reset");
+    reg_expect(8'h44, 32'h0000_0030, "REVISION");
+    reg_expect(8'h48, 32'h0000_0000, "unmapped 0x48");
     reg_expect(8'hFC, 32'h0000_0000, "unmapped 0xFC");
   endtask
 
@@ -504,7 +509,8 @@ module spine_tb;
     reg_wr(8'h24, 32'h0FED_CBA9);
     reg_wr(8'h28, 32'hFFFF_FFFF);
     reg_wr(8'h3C, 32'h7FFF_FFFF);
-    reg_wr(8'h40, 32'hFFFF_FFFF);
+    reg_wr(8'h44, 32'hFFFF_FFFF);
+    reg_wr(8'h48, 32'hFFFF_FFFF);
     reg_wr(8'hFC, 32'hFFFF_FFFF);
     reg_expect(8'h00, 32'h4252_4643, "ID after write");
     reg_expect(8'h04, PARAMS, "PARAMS after write");
@@ -518,7 +524,8 @@ module spine_tb;
     reg_expect(8'h24, 32'h0FED_CBA9, "THRESH3");
     reg_expect(8'h28, 32'h0000_7FFF, "AXI_CTRL mask");
     reg_expect(8'h3C, 32'h0000_3F3F, "ECC_INJECT mask");
-    reg_expect(8'h40, 32'h0000_0000, "unmapped write ignored");
+    reg_expect(8'h44, 32'h0000_0030, "REVISION after write");
+    reg_expect(8'h48, 32'h0000_0000, "unmapped write ignored");
     reg_expect(8'h1B, 32'h0000_03FF, "address bits 1:0 ignored");
 
     // Back-to-back requests with reg_req held high
@@ -535,7 +542,9 @@ module spine_tb;
     @(negedge clk);
     check(!reg_ack, "acknowledge repeated while reg_req stays high");
     @(negedge clk);
-    check(reg_ack, "second back-to-back read not acknowledged two cycles later");
+    check(!reg_ack, "second back-to-back read acknowledged two cycles later");
+    @(negedge clk);
+    check(reg_ack, "second back-to-back read not acknowledged three cycles later");
     check_equal(reg_rdata, 32'h9ABC_DEF0, "second of two back-to-back reads");
     reg_req = 1'b0;
 
@@ -557,12 +566,15 @@ module spine_tb;
     logic [31:0] data;
     logic [31:0] unused;
 
+    // The port registers the request first, so the response comes a cycle
+    // after it is presented to meet the write on its landing edge
     @(negedge clk);
-    axi_bvalid = 1'b1;
-    axi_bresp  = 2'd2;
     fork
       reg_access(1'b1, 8'h2C, 32'h0000_0002, unused);
       begin
+        @(negedge clk);
+        axi_bvalid = 1'b1;
+        axi_bresp  = 2'd2;
         @(negedge clk);
         axi_bvalid = 1'b0;
       end
@@ -574,11 +586,11 @@ module spine_tb;
     check(!data[1], "AXI_ERROR not cleared by a write of one");
 
     @(negedge clk);
-    writer_lossless_pulse_cycle = cycle;
+    writer_lossless_pulse_cycle = cycle + 1;
     reg_access(1'b1, 8'h34, 32'h1234_5678, unused);
     reg_expect(8'h34, 32'd0, "BLOCKS_LOSSLESS counted an event on the edge of its clear");
     @(negedge clk);
-    writer_lossless_pulse_cycle = cycle + 1;
+    writer_lossless_pulse_cycle = cycle + 2;
     reg_access(1'b1, 8'h34, 32'h0, unused);
     reg_expect(8'h34, 32'd1, "BLOCKS_LOSSLESS missed an event after its clear");
     writer_lossless_pulse_cycle = -10;
