@@ -143,10 +143,33 @@ proc grid_nodes {rectangles reach {fine 0}} {
     return [lsort -unique $nodes]
 }
 
-# Centre of the registers whose names match a pattern and none of the
-# patterns excluded, taken to the register nearest to it, since a unit
-# split about a macro has its centre on the macro
-proc register_centre {pattern excluded} {
+# Candidate nodes on a lattice of the given pitch (um) over a region, kept
+# where they fall in a free rectangle, for a greedy cover to choose from
+proc lattice_nodes {rectangles pitch region} {
+    set pitch [dbu $pitch]
+    lassign $region rx1 ry1 rx2 ry2
+    set nodes {}
+    for {set x [expr {$rx1 + $pitch / 2}]} {$x < $rx2} {incr x $pitch} {
+        for {set y [expr {$ry1 + $pitch / 2}]} {$y < $ry2} {incr y $pitch} {
+            foreach rect $rectangles {
+                lassign $rect x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    lappend nodes [list $x $y]
+                    break
+                }
+            }
+        }
+    }
+    return $nodes
+}
+
+# Centre of a unit: of the registers whose names match a pattern and none
+# of the patterns excluded, the one with the most of the others within
+# reach (Manhattan), ties to the one nearest their mean. A unit spread over
+# the die, or split about a macro, has its mean where it has no registers;
+# its densest register is where a fix is most likely to land. The spare
+# check takes the same centre.
+proc register_centre {pattern excluded reach} {
     set centres {}
     foreach inst [[block_of_design] getInsts] {
         set name [$inst getName]
@@ -172,15 +195,23 @@ proc register_centre {pattern excluded} {
     }
     set mx [expr {$sx / [llength $centres]}]
     set my [expr {$sy / [llength $centres]}]
+    set reach [dbu $reach]
     set best {}
     foreach centre $centres {
         lassign $centre x y
+        set near 0
+        foreach other $centres {
+            if {abs($x - [lindex $other 0]) + abs($y - [lindex $other 1]) <= $reach} {
+                incr near
+            }
+        }
         set distance [expr {abs($x - $mx) + abs($y - $my)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $x $y]
+        if {$best eq "" || $near > [lindex $best 0]
+                || ($near == [lindex $best 0] && $distance < [lindex $best 1])} {
+            set best [list $near $distance $x $y]
         }
     }
-    return [list {*}[lrange $best 1 2] [llength $centres]]
+    return [list {*}[lrange $best 2 3] [llength $centres]]
 }
 
 # Logic cells, by the centre of each, in the given regions or anywhere
@@ -280,6 +311,75 @@ proc covering_nodes {anchors nodes fine reach regions} {
             }
         }
         lappend chosen [lindex [concat $anchors $nodes] $best]
+    }
+    return $chosen
+}
+
+# A cover that sweeps a narrow region from its south end: the lowest logic
+# cell not yet within reach takes, of the candidates that reach it, the one
+# after which the lowest open cell lies furthest north, as in the interval
+# cover that is optimal in one dimension. Along a strip this places each
+# node as far north as the open cells allow, where the plain greedy cover
+# leaves slivers that cost a node each. Anchors count as chosen first.
+proc sweep_nodes {anchors candidates reach regions} {
+    set reach [dbu $reach]
+    set points [lsort -integer -index 1 [logic_points $regions]]
+    set count [llength $points]
+    for {set index 0} {$index < $count} {incr index} {
+        set waiting($index) 1
+    }
+    foreach node $anchors {
+        lassign $node x y
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $points $index] px py
+            if {abs($x - $px) + abs($y - $py) <= $reach} {
+                unset -nocomplain waiting($index)
+            }
+        }
+    }
+    set covers {}
+    set k 0
+    foreach node $candidates {
+        lassign $node x y
+        set covered {}
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $points $index] px py
+            if {$py > $y + $reach} break
+            if {abs($x - $px) + abs($y - $py) <= $reach} {
+                lappend covered $index
+                lappend reached($index) $k
+                set holds($k,$index) 1
+            }
+        }
+        lappend covers $covered
+        incr k
+    }
+    set chosen {}
+    set lowest 0
+    while 1 {
+        while {$lowest < $count && ![info exists waiting($lowest)]} {
+            incr lowest
+        }
+        if {$lowest >= $count} break
+        if {![info exists reached($lowest)]} {
+            error "logic cell at [lindex $points $lowest] is out of reach of every candidate"
+        }
+        set best -1
+        set frontier -1
+        foreach k $reached($lowest) {
+            set next $lowest
+            while {$next < $count && (![info exists waiting($next)] || [info exists holds($k,$next)])} {
+                incr next
+            }
+            if {$next > $frontier} {
+                set frontier $next
+                set best $k
+            }
+        }
+        foreach index [lindex $covers $best] {
+            unset -nocomplain waiting($index)
+        }
+        lappend chosen [lindex $candidates $best]
     }
     return $chosen
 }
@@ -515,25 +615,42 @@ proc report_spares {file clusters} {
 }
 
 # Every cluster and its place, the anchored ones first. Anchors are given
-# as a name, a register pattern, the patterns excluded and a cluster count.
+# as a name, a register pattern, the patterns excluded and a cluster count,
+# each placed at the unit's centre (register_centre, within anchor_reach).
 # The grid serves the logic cells in the regions given, or all of them, and
-# its nodes are given or laid as a checkerboard over the core.
-proc insert_spares {anchors halo reach report {regions {}} {nodes {}}} {
+# its nodes are given or laid as a checkerboard over the core. Fixed places,
+# as {name x y}, get a cluster each and count as anchors in the cover. The
+# method is greedy (covering_nodes) or sweep (sweep_nodes).
+proc insert_spares {anchors anchor_reach halo reach report {regions {}} {nodes {}} {fixed {}} {method greedy}} {
     set rectangles [free_rectangles $halo 2.0]
     set anchored {}
     set places {}
     foreach {name pattern excluded count} $anchors {
-        lassign [register_centre $pattern $excluded] x y
+        lassign [register_centre $pattern $excluded $anchor_reach] x y
         lappend anchored [list $x $y]
         for {set i 0} {$i < $count} {incr i} {
             lappend places [list $name $x $y]
         }
     }
+    foreach place $fixed {
+        lassign $place name x y
+        lappend anchored [list $x $y]
+        lappend places $place
+    }
     if {$nodes eq ""} {
         set nodes [grid_nodes $rectangles $reach]
     }
     set fine  [grid_nodes $rectangles $reach 1]
-    foreach node [covering_nodes $anchored $nodes $fine $reach $regions] {
+    if {$method eq "sweep"} {
+        # One region at a time, since the sweep follows one strip's length
+        set chosen {}
+        foreach region $regions {
+            lappend chosen {*}[sweep_nodes $anchored $nodes $reach [list $region]]
+        }
+    } else {
+        set chosen [covering_nodes $anchored $nodes $fine $reach $regions]
+    }
+    foreach node $chosen {
         lappend places [list grid {*}$node]
     }
     build_occupancy $halo

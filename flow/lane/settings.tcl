@@ -104,6 +104,10 @@ set hold_buffer_percent   10
 # of the select-and-header unit. The queue and data registers are left out
 # of that centre.
 set spare_reach           18.0
+# A unit's centre is its register with the most of the unit's registers
+# within this reach (um), the distance that the spare check allows between
+# an anchored cluster and the unit
+set spare_anchor_reach    15.0
 set spare_anchors {
     select_header u_coder.u_select_header.* {*queue* *_data*} 1
 }

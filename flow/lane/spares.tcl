@@ -12,7 +12,7 @@ open_stage 7_cts
 # ----------------------------------------------------------------------------
 # Clusters
 # ----------------------------------------------------------------------------
-set clusters [insert_spares $spare_anchors $macro_halo $spare_reach $reports/7_spares.txt]
+set clusters [insert_spares $spare_anchors $spare_anchor_reach $macro_halo $spare_reach $reports/7_spares.txt]
 puts "spare clusters: $clusters"
 
 check_placement

@@ -164,7 +164,16 @@ set late_hold_margin  -0.1
 # registers of the units that a fix is most likely to touch. The AXI_ERRORS
 # counter gets one more, which with the register port's pair beside it
 # holds the twelve AND4 and OR4 gates that its planned fix needs.
-set spare_reach       18.0
+# Reach (um) of the strips' grid: the check allows 20 from a cluster's
+# centroid, and a cluster's cells stand within a micron of its node
+set spare_reach       19.0
+# A unit's centre is its register with the most of the unit's registers
+# within this reach (um), the distance that the spare check allows between
+# an anchored cluster and the unit
+set spare_anchor_reach 15.0
+# Reach (um) of the clusters in the spine's central channel and the
+# stagers' part of the south end, where no distance is planned
+set spare_centre_reach 30.0
 set spare_anchors {
     register_port     u_register_port.*                    {*axi_errors*} 2
     axi_errors        u_register_port.axi_errors*          {}             1

@@ -13,9 +13,14 @@ open_stage 7_cts
 # Clusters
 # ----------------------------------------------------------------------------
 # The grid serves the spine strips, the columns between the lanes and the
-# spine SRAMs, over the core's height. The other free rows (the channels
-# and the south band) are served by the anchored clusters and the strips'
-# grid in passing.
+# spine SRAMs over the core's height, which hold the lane interfaces. The
+# central channel between the SRAM columns, where the drift control sits,
+# and the stagers' part of the south end get clusters at a wider reach. The
+# channels between the lanes are served by the anchored clusters and the
+# strips' grid in passing. Candidate nodes stand on a lattice of a quarter
+# of the reach in the free rows, less the macro halos, and a cover that
+# sweeps each region from its south end keeps few enough to bring every
+# logic cell of the region within reach.
 set core [[block_of_design] getCoreArea]
 set lane_boxes {}
 set sram_boxes {}
@@ -29,6 +34,9 @@ foreach inst [[block_of_design] getInsts] {
         lappend sram_boxes [list [$box xMin] [$box xMax]]
     }
 }
+if {[llength $lane_boxes] != 4 || ![llength $sram_boxes]} {
+    error "[llength $lane_boxes] lanes and [llength $sram_boxes] SRAMs found, four lanes and some SRAMs expected"
+}
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set spine_west [tcl::mathfunc::max {*}[lmap box $lane_boxes {
     expr {[lindex $box 1] < $centre ? [lindex $box 1] : [$core xMin]}}]]
@@ -38,25 +46,22 @@ set sram_west [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 0}]]
 set sram_east [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 1}]]
 set strips [list [list $spine_west [$core yMin] $sram_west [$core yMax]] \
                  [list $sram_east [$core yMin] $spine_east [$core yMax]]]
+set middle [list $sram_west [$core yMin] $sram_east [$core yMax]]
 foreach strip $strips {
     puts [format "spine strip %.3f %.3f %.3f %.3f" {*}[lmap value $strip {microns $value}]]
 }
+puts [format "spine centre %.3f %.3f %.3f %.3f" {*}[lmap value $middle {microns $value}]]
 
-# Each strip, less the halos, is narrow, so its nodes stand on its centre
-# line, as far apart as the reach allows across the strip's width.
-set halo [dbu $macro_halo]
+set rectangles [free_rectangles $macro_halo 2.0]
 set nodes {}
 foreach strip $strips {
-    lassign $strip x1 y1 x2 y2
-    set width [expr {$x2 - $x1 - 2 * $halo}]
-    set step [expr {2 * ([dbu $spare_reach] - $width / 2)}]
-    set count [expr {int(ceil(double($y2 - $y1) / $step))}]
-    for {set i 0} {$i < $count} {incr i} {
-        lappend nodes [list [expr {($x1 + $x2) / 2}] [expr {round($y1 + ($i + 0.5) * ($y2 - $y1) / $count)}]]
-    }
+    lappend nodes {*}[lattice_nodes $rectangles [expr {$spare_reach / 4.0}] $strip]
 }
-
-set clusters [insert_spares $spare_anchors $macro_halo $spare_reach $reports/7_spares.txt $strips $nodes]
+set centre_nodes [sweep_nodes {} [lattice_nodes $rectangles [expr {$spare_centre_reach / 4.0}] $middle] \
+                      $spare_centre_reach [list $middle]]
+set fixed [lmap node $centre_nodes {list centre {*}$node}]
+set clusters [insert_spares $spare_anchors $spare_anchor_reach $macro_halo $spare_reach \
+                  $reports/7_spares.txt $strips $nodes $fixed sweep]
 puts "spare clusters: $clusters"
 
 # ----------------------------------------------------------------------------
