@@ -28,9 +28,14 @@ set physical_kinds {
     tap    "Tap cells"
     decap  "Decaps"
     filler "Fillers"
+    spare  "Spare cells and REVISION partners"
 }
+set uncounted_kinds {tap decap filler spare}
 
 proc cell_kind {name master} {
+    if {[string match spare_* $name]} {
+        return spare
+    }
     switch -regexp -- $master {
         {^TAPCELL} { return tap }
         {^DECAP}   { return decap }
@@ -174,7 +179,7 @@ proc write_stage_list {db_file list_file} {
         set unit ""
         if {[info exists named($name)]} {
             set unit $named($name)
-        } elseif {![$master isBlock] && [cell_kind $name [$master getName]] ni {tap decap filler}} {
+        } elseif {![$master isBlock] && [cell_kind $name [$master getName]] ni $::uncounted_kinds} {
             set unit [lindex [nearest_unit $inst loads] 0]
             if {$unit eq ""} {
                 set unit [lindex [nearest_unit $inst drivers] 0]
@@ -292,7 +297,7 @@ proc write_tables {lists levels stages table_file} {
         dict for {name entry} $data($level,[lindex $stages 0]) {
             lassign $entry master cell_area block unit
             set kind [cell_kind $name $master]
-            if {$kind in {tap decap filler}} continue
+            if {$kind in $::uncounted_kinds} continue
             if {$unit eq ""} {
                 set unit "(no unit)"
             }
@@ -503,8 +508,9 @@ proc write_tables {lists levels stages table_file} {
     foreach {level label} $levels {
         lappend header "[string totitle $label] cells" "[string totitle $label] area"
     }
-    puts $handle "The physical cells, which hold no logic, are given in the table below as"
-    puts $handle "built. They are left out of every cell count and cell area above."
+    puts $handle "The physical cells, which hold no logic, and the spare cells, which are"
+    puts $handle "unconnected until a metal change, are given in the table below as built."
+    puts $handle "They are left out of every cell count and cell area above."
     puts $handle ""
     write_table $handle $header $rows
     close $handle
@@ -520,7 +526,7 @@ proc stage_count {cells} {
     set count 0
     dict for {name entry} $cells {
         lassign $entry master area block
-        if {!$block && [cell_kind $name $master] ni {tap decap filler}} {
+        if {!$block && [cell_kind $name $master] ni $::uncounted_kinds} {
             incr count
         }
     }
@@ -531,7 +537,7 @@ proc stage_area {cells} {
     set total 0.0
     dict for {name entry} $cells {
         lassign $entry master area block
-        if {!$block && [cell_kind $name $master] ni {tap decap filler}} {
+        if {!$block && [cell_kind $name $master] ni $::uncounted_kinds} {
             set total [expr {$total + $area}]
         }
     }

@@ -2,7 +2,9 @@
 # check_floorplan.tcl : placed design against floorplan and scan plan
 # ============================================================================
 # Environment: CHECK_LEVEL (lane or top), CHECK_DB (a placed .odb), and
-# CHECK_SELF_TEST=1 to break a copy of the design and see each check fail.
+# CHECK_SELF_TEST=1 to break a copy of the design and see each check fail,
+# and CHECK_REPORT_DIR for the reports folder, which is otherwise the
+# database's own.
 
 set level   $::env(CHECK_LEVEL)
 set db_file $::env(CHECK_DB)
@@ -10,6 +12,9 @@ if {![info exists ::env(LANE_VIEW)]} {
     set ::env(LANE_VIEW) ""
 }
 set ::env(FLOW_BUILD) [file dirname $db_file]
+if {[info exists ::env(CHECK_REPORT_DIR)] && $::env(CHECK_REPORT_DIR) ne ""} {
+    set ::env(FLOW_BUILD) $::env(CHECK_REPORT_DIR)
+}
 source flow/common/flow.tcl
 source flow/common/scan.tcl
 source flow/$level/settings.tcl
@@ -65,25 +70,40 @@ proc verdict {check ok detail} {
     lappend ::results [list $check [expr {$ok ? "pass" : "FAIL"}] $detail]
 }
 
+# Spare cells and the REVISION partners, which the spare check measures
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
 # Cells, taps and macros over the core, as sign-off counts it. A lane must
-# start at the target and may grow by three points in repair.
+# start at the target and may grow by three points in repair. Spares, fill
+# and decap do not count.
 proc check_utilization {} {
     global level utilization
     set block [block_of_design]
     set used 0.0
     foreach inst [$block getInsts] {
+        if {[is_spare $inst] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         set used [expr {$used + [microns [$box getDX]] * [microns [$box getDY]]}]
     }
     set core [$block getCoreArea]
     set share [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
     if {$level eq "lane"} {
+        # A routed lane (CHECK_FINAL=1) also holds the hold buffers and the
+        # clock tree, and takes the window of the lane utilization target
+        # check, 55% to 60%.
         set target [expr {100.0 * $utilization}]
-        verdict utilization [expr {$share >= $target - 0.5 && $share <= $target + 3.0}] \
-            [format "%.1f%% (target %.0f%%, -0.5 to +3.0 points)" $share $target]
+        if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) eq "1"} {
+            lassign {-1.0 4.0} below above
+        } else {
+            lassign {-0.5 3.0} below above
+        }
+        verdict utilization [expr {$share >= $target + $below && $share <= $target + $above}] \
+            [format "%.2f%% (target %.0f%%, %+.1f to %+.1f points)" $share $target $below $above]
     } else {
         verdict utilization 1 [format "%.1f%% (no target at the top)" $share]
     }
@@ -106,7 +126,7 @@ proc check_keepouts {} {
     set inside 0
     set example ""
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || [is_spare $inst]} continue
         set box [box_um [$inst getBBox]]
         foreach zone $zones {
             if {[overlaps $box $zone]} {
@@ -392,6 +412,25 @@ proc trace_chain {port} {
     }
 }
 
+# The net that drives a net through buffers. Repair may string a dozen
+# buffers on a port path (ten on one 8K60 scan output), more than the
+# flow's own source_net follows, so the check follows up to 64.
+proc chain_source_net {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "more than 64 buffers behind [$net getName]"
+}
+
 proc check_chains {} {
     global level scan_chains top_chain_bits lane_master async_inputs
     set block [block_of_design]
@@ -413,7 +452,7 @@ proc check_chains {} {
                 if {[llength $stages] || $end ne "[$lane getName]/scan_in\[$chain\]"} {
                     lappend bad "scan_in\[$index\] reaches $end"
                 }
-                set out [source_net [port_net scan_out\[$index\]]]
+                set out [chain_source_net [port_net scan_out\[$index\]]]
                 if {$out ne [[$lane findITerm scan_out\[$chain\]] getNet]} {
                     lappend bad "scan_out\[$index\] is not [$lane getName] chain $chain"
                 }
@@ -447,12 +486,54 @@ proc check_chains {} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[regexp {^(DFF|DHL|DLL)} $master] && ![string match DFFASRHQN* $master] \
-                && [$inst getName] ni $allowed} {
+                && ![is_spare $inst] && [$inst getName] ni $allowed} {
             lappend bad "[$inst getName] ($master) is no scan flop"
         }
     }
     verdict chains [expr {![llength $bad]}] \
         [expr {[llength $bad] ? [join [lrange $bad 0 3] ", "] : "[llength $bits] chains of $lengths flops"}]
+}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Counted only. A spare in a macro halo is listed, since the checks above
+# skip the spares.
+proc check_spares {} {
+    global macro_halo
+    set block [block_of_design]
+    set zones {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend zones [grow [box_um [$inst getBBox]] [expr {$macro_halo - 0.01}]]
+        }
+    }
+    set cells 0
+    set flops 0
+    set area 0.0
+    set clusters {}
+    set inside {}
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst]} continue
+        incr cells
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[string match DFF* [$master getName]]} {
+            incr flops
+        }
+        if {[regexp {^spare_c([0-9]+)_} [$inst getName] -> number]} {
+            dict set clusters $number 1
+        }
+        set box [box_um [$inst getBBox]]
+        foreach zone $zones {
+            if {[overlaps $box $zone]} {
+                lappend inside [$inst getName]
+                break
+            }
+        }
+    }
+    verdict spares 1 [format "%d cells in %d clusters, %d flops, %.2f um2, %d in macro halos %s" \
+                          $cells [dict size $clusters] $flops $area [llength $inside] [lindex $inside 0]]
 }
 
 # ----------------------------------------------------------------------------
@@ -466,6 +547,7 @@ proc run_checks {} {
     check_pins
     check_layers
     check_chains
+    check_spares
     return $::results
 }
 

@@ -58,7 +58,8 @@ proc check_constraints {sdc} {
             set listing 1
             continue
         }
-        if {$listing && [string trim $line] ne ""} {
+        # Spare flops have their clock tied low, so their pins are unclocked.
+        if {$listing && [string trim $line] ne "" && ![regexp {(^|/)spare_} [string trim $line]]} {
             incr unconstrained
         }
     }

@@ -374,6 +374,9 @@ proc level_registers {} {
         dict set levels $level {flops {} srams {}}
     }
     foreach cell [all_registers -cells] {
+        if {[is_spare [get_full_name $cell]]} {
+            continue
+        }
         set level [level_of [get_full_name $cell]]
         set kind [expr {[is_sram $cell] ? "srams" : "flops"}]
         dict set levels $level $kind [concat [dict get $levels $level $kind] [list $cell]]

@@ -68,11 +68,12 @@ RESET_CHECKS       := check-reset-running check-reset-stopped
         check-skew check-hold-buffer-share check-slvt-share check-ir-sum \
         check-flat-timing $(FLAT_TIMING_CHECKS) flat-paths check-reset $(RESET_CHECKS) check-targets-bad \
         check-scan check-scan-lane check-scan-top check-sram-pin-vias \
-        check-lane-budgets $(LANE_BUDGET_CHECKS) check-mutant-proofs
+        check-lane-budgets $(LANE_BUDGET_CHECKS) check-mutant-proofs check-spares check-spares-lane \
+        check-spares-top check-floorplan-final check-floorplan-final-lane check-floorplan-final-top
 
 check-targets: check-lane-utilization check-channel-width check-insertion-delay check-skew \
                check-hold-buffer-share check-slvt-share check-ir-sum check-flat-timing check-reset \
-               check-sram-pin-vias check-lane-budgets
+               check-sram-pin-vias check-lane-budgets check-spares
 
 check-lane-utilization:
 	$(call run_check,lane_utilization,env MACRO_LEFS="$(CHECK_LANE_LEFS)" LANE_DEF=$(CHECK_LANE_DEF) \
@@ -162,6 +163,34 @@ drc-markers:
 	    $(CHECK_SIGNOFF)/$(TOP_NAME)/drc/violations.txt $(PLATFORM_DIR)/lef M4.W.3
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Read from the final databases, which keep dont_touch. The clock tree
+# stage's database has no spares yet and serves as a bad input.
+CHECK_LANE_LAYOUT     ?= $(LANE)/final.odb
+CHECK_TOP_LAYOUT      ?= $(TOP)/final.odb
+CHECK_LANE_BARE       ?= $(LANE)/7_cts.odb
+
+check-spares: check-spares-lane check-spares-top
+
+check-spares-lane check-spares-top: check-spares-%:
+	$(call run_check,spares_$*,env LEVEL=$* \
+	    LAYOUT=$(if $(filter lane,$*),$(CHECK_LANE_LAYOUT),$(CHECK_TOP_LAYOUT)) \
+	    REPORT_DIR=$(CHECKS)/spares $(PNR_RUN) scripts/targets/spares.tcl)
+
+# ----------------------------------------------------------------------------
+# Floorplan of the final layouts
+# ----------------------------------------------------------------------------
+# The placed check again, on the routed databases. Spares are counted apart
+# and reported, and fill and decap do not count.
+check-floorplan-final: check-floorplan-final-lane check-floorplan-final-top
+
+check-floorplan-final-lane check-floorplan-final-top: check-floorplan-final-%:
+	@mkdir -p $(CHECKS)/floorplan
+	CHECK_LEVEL=$* CHECK_FINAL=1 CHECK_DB=$(if $(filter lane,$*),$(CHECK_LANE_LAYOUT),$(CHECK_TOP_LAYOUT)) \
+	    CHECK_REPORT_DIR=$(CHECKS)/floorplan $(PNR_RUN) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
 check-reset: $(RESET_CHECKS)
@@ -247,6 +276,17 @@ check-mutant-proofs:
 	$(call run_check,mutant_proofs,$(MUTANT_PROOF) --lane-files $(LANE_FILES) --top-files $(TOP_FILES) \
 	    --out $(MUTANT_PROOFS))
 
+# The register port's hand-made mutants at both grades: the unmutated RTL
+# passes every bench run, and each mutant fails at least one run at each
+# grade. About 36 minutes at four threads, so it stands outside the
+# sign-off target and CI.
+.PHONY: check-register-port-mutants
+check-register-port-mutants:
+	@mkdir -p $(CHECKS)
+	THREADS=$(THREADS) MUTANT_BUILD=$(BUILD)/register_port_mutants tests/register_port/run_mutants.sh \
+	    > $(CHECKS)/register_port_mutants.log 2>&1 || (tail -30 $(CHECKS)/register_port_mutants.log; false)
+	tail -20 $(CHECKS)/register_port_mutants.log
+
 check-targets-bad: $(SCAN_MODELS)
 
 # ============================================================================
@@ -264,7 +304,9 @@ check-targets-bad: $(SCAN_MODELS)
 # whose top-side share is cut below the clock-to-output time of the strip
 # registers at SS (BAD_SHARE, in ps). The bit packer's mutant proof runs
 # without the condition that a lane reset lasts two edges, and must end in a
-# counterexample.
+# counterexample. The spare check reads a copy of the final lane in which
+# one spare inverter drives another, and the lane's clock tree stage, which
+# holds no spares.
 BAD          := $(CHECKS)/bad
 BAD_SHARE    := 40
 RESET_FAULT  := $(BAD)/reset
@@ -329,3 +371,10 @@ check-targets-bad:
 	$(call expect_fail,mutant_proofs,$(MUTANT_PROOF) --out $(BAD)/mutant_proofs --drop reset_length \
 	    mutant_bit_packer_53)
 	grep -q '^CHECK mutant_bit_packer_53 FAIL counterexample' $(BAD)/mutant_proofs.log
+	SPARE_BREAK=$(BAD)/lane_loaded_spare.odb LAYOUT=$(CHECK_LANE_LAYOUT) $(PNR_RUN) scripts/targets/spares.tcl
+	$(call expect_fail,spares_loaded,env LEVEL=lane LAYOUT=$(BAD)/lane_loaded_spare.odb \
+	    REPORT_DIR=$(BAD)/spares $(PNR_RUN) scripts/targets/spares.tcl)
+	grep -q '^CHECK spares_lane_outputs FAIL 1 ' $(BAD)/spares_loaded.log
+	$(call expect_fail,spares_bare,env LEVEL=lane LAYOUT=$(CHECK_LANE_BARE) \
+	    REPORT_DIR=$(BAD)/spares $(PNR_RUN) scripts/targets/spares.tcl)
+	grep -q '^CHECK spares_lane_clusters FAIL 0 ' $(BAD)/spares_bare.log

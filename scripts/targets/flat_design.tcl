@@ -122,14 +122,22 @@ proc use_top_reference {args} {
     }
 }
 
+# Spare cells and REVISION partners, named spare_ at either level. They
+# hold no function, have tied inputs and unloaded outputs, and stay out of
+# every measure.
+proc is_spare {path} {
+    return [string match spare_* [lindex [split $path /] end]]
+}
+
 # Leaf cells of the kit's standard-cell library (names *_ASAP7_75t_*) with
 # their Liberty area. The SRAM views carry no macro flag, so they are told
-# apart by name. Taps, fill and decap have no Liberty view and do not count.
+# apart by name. Taps, fill and decap have no Liberty view and do not count,
+# nor do spares.
 proc standard_cells {} {
     set areas {}
     set cells {}
     foreach cell [get_cells -hierarchical *] {
-        if {[get_property $cell is_hierarchical]} {
+        if {[get_property $cell is_hierarchical] || [is_spare [get_full_name $cell]]} {
             continue
         }
         set master [get_property $cell ref_name]
@@ -155,11 +163,15 @@ proc standard_cells {} {
 }
 
 # Clock pins of flops, latches and SRAMs. Clock gates pass the clock on, so
-# they belong to the tree and are no sinks.
+# they belong to the tree and are no sinks. Spare flops have their clock
+# tied low and are no sinks either.
 proc clock_sinks {} {
     set sinks {}
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
+        if {[is_spare [get_full_name $cell]]} {
+            continue
+        }
         set gate 0
         foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
             if {[sta::is_clock $output]} {

@@ -256,9 +256,13 @@ INVERTERS    = ("INV",)
 LOCKUPS      = ("DHL", "DLL")
 
 
-def kind_of(master, lane_master):
+# Spare cells and REVISION partners are named spare_. Their flops have no
+# scan pins and their inputs are tied, so they are on no chain.
+def kind_of(master, lane_master, name=""):
     if master == lane_master:
         return "lane"
+    if name.lstrip("\\").startswith("spare_"):
+        return "spare"
     for kind, prefixes in (("scan", SCAN_FLOPS), ("unsupported", OTHER_SCAN), ("plain", PLAIN_FLOPS),
                            ("buffer", BUFFERS), ("inverter", INVERTERS), ("lockup", LOCKUPS)):
         if master.startswith(prefixes):
@@ -293,7 +297,7 @@ class Tracer:
     # Pin bits of every instance, and the readers of every net
     def index_pins(self):
         for name, instance in self.module.instances.items():
-            kind = kind_of(instance.master, self.lane_master)
+            kind = kind_of(instance.master, self.lane_master, name)
             self.kinds[name] = kind
             pins = {}
             for pin, bits in instance.pins.items():
@@ -470,6 +474,9 @@ class Tracer:
     def plain_flops(self):
         return sorted(name for name, kind in self.kinds.items() if kind == "plain")
 
+    def spares(self):
+        return sorted(name for name, kind in self.kinds.items() if kind == "spare")
+
 
 def describe(item):
     return " ".join(item) if isinstance(item, tuple) else item
@@ -579,6 +586,9 @@ def main():
     plain = tracer.plain_flops()
     if plain:
         print(f"{module.name}: {len(plain)} flops without scan stay off the chains: {', '.join(plain[:8])}")
+    spares = tracer.spares()
+    if spares:
+        print(f"{module.name}: {len(spares)} spare cells left out of the trace")
 
     if faults:
         print(f"{module.name}: {faults} chain faults, no lengths for the flush")
