@@ -131,7 +131,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff signoff-grade signoff-lane signoff-top
-SIGNOFF_CHECKS := check-targets check-reset check-scan check-bumps check-mutant-proofs flat-paths
+SIGNOFF_CHECKS := check-targets check-reset check-scan check-bumps check-mutant-proofs flat-paths \
+                  check-floorplan-final
 
 # Both grades side by side, each in a make of its own with its own build
 # folder, threads and sign-off cores. Each grade's log is printed when both
