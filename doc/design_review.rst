@@ -20,7 +20,11 @@ the review of the plan for ECO 1, the AXI error count of release 2.1,
 against the requirements, the plan and the release 2.0 design. Their covers
 are run 61, the first build and sign-off of the ECO levels
 (``breda_rfc_eco1`` and ``breda_rfc_8k120_eco1``), and run 62, the sign-off
-of release 2.1.
+of release 2.1. Rows DR-28 to DR-34 come from the review of the plan for
+release 3.0 and the metal-only ECO 2 that follows it, against the
+requirements, the plan and the release 2.1 design. Their covers are the
+project's own checks, the bench and the sign-off runs of release 3.0, from
+run 63 on.
 
 The findings and their covers are listed in the table below.
 
@@ -301,6 +305,94 @@ The findings and their covers are listed in the table below.
        clock tree's exceptions.
      - skew and insertion on the flat ECO database; hold at FF of both ECO
        levels (runs 61 and 62)
+   * - DR-28
+     - Spares placed after global placement with the design's own flop
+       (SDFHx1 after the scan swap) are taken by the stitch step, which
+       stops with ODB-0370 on a dont_touch cell. Without dont_touch they
+       are stitched with tied clocks and the chains stop shifting. The
+       clock stage's removal of unloaded buffers and inverters deletes
+       every spare gate or stops with ODB-0362.
+     - serious
+     - Every spare is named with the prefix ``spare_``, which the scan,
+       cleanup and repair steps and the chain and floorplan checks skip.
+       The layout stage ``7_spares`` inserts them after the clock tree and
+       the restitch, before global route. Spare flops are DFFHQNx1, placed
+       FIRM but not dont_touch.
+     - the flow of both levels at both grades with ``7_spares``; the scan
+       flush of every chain; ``make check-spares``
+       (scripts/targets/spares.tcl, no spare in a chain) and ``make
+       check-floorplan-final``; sign-off runs of release 3.0 (run 63 on)
+   * - DR-29
+     - The kit has NAND4 and NOR4 only in fractional drives, which
+       synthesis and layout bar, and no 2-input multiplexer. A 32-input
+       AND from NAND2 and NOR2 takes 31 gates, and two clusters with one
+       wide gate each leave about four near the counter, where ECO 2 needs
+       ten.
+     - serious
+     - Clusters hold two AND4x1 and two OR4x1 for wide decodes and an
+       XOR2 in place of a multiplexer. One cluster stands at the
+       AXI_ERRORS flops, beside the register port's two, and release 3.0
+       must hold at least ten AND4 or OR4, two 2-input gates and an
+       inverter within 25 um of them.
+     - ``make check-spares``, its count of spare gates within 25 um of
+       the AXI_ERRORS flops at both tops (run 63 on); ECO 2 itself
+   * - DR-30
+     - Run 55 read the 8K60 top's reg_addr to reg_rdata path at +61.8 ps
+       placed, with ideal clocks, where sign-off read +14.8 ps (run 60).
+       Two more read entries at 20 to 30 ps would still read about +37 ps
+       placed and about -10 ps at sign-off, found only after a whole
+       build, and the port budget may not be loosened.
+     - serious
+     - The register port registers every request at its pins and
+       acknowledges one cycle later, with ``reg_ack`` in the second cycle
+       after ``reg_req`` is first high, so the 500 ps budget ends at flops
+       and the decode and read multiplexer get a whole cycle. The counter
+       and clear rules count from the accept cycle. The request register
+       is cleared by both resets, and a request registered on or after the
+       edge that closes the port is never accepted.
+     - sign-off setup of both tops, with the path in the run record (run
+       63 on); the monitor's acknowledge timing check in every bench run;
+       bench ``registers``, and ``reset`` and ``por`` with writes
+       registered on the edges around each fall;
+       tests/register_port/run_mutants.sh at both grades
+   * - DR-31
+     - Synthesis removes a cell that nothing reads unless it is kept, so
+       the tie of the other value is swept, and the placer does not pull an
+       unloaded cell beside its partner. ECO 2 then has no tie-high at bit
+       0, and adding one breaks its base_layers check.
+     - serious
+     - Each REVISION bit comes from a tie cell of its own in
+       ``revision_ties``, kept with its net. The layout adds a kept tie of
+       the other value (``spare_revision_<i>``) and places each pair side
+       by side at the bit's read data gate, FIRM.
+     - ``make check-spares``, two ties a bit side by side at their read
+       data gate (run 63 on); bench ``registers`` and REVISION read after
+       every reset; ECO 2's base_layers check
+   * - DR-32
+     - The spare area was given as 1% of cell area in one place and about
+       1% of row area in another, which for the 8K60 lane is 39.8 against
+       72.8 um2, the second over the 1.5% cap.
+     - minor
+     - One rule, as a share of standard-cell area, 0.75% to 1.5%, about
+       0.6% of row area.
+     - ``make check-spares``, area share of every level (run 63 on)
+   * - DR-33
+     - Release 2.1 has AXI_ERRORS and reads 0 at 0x44, as the earlier
+       releases do, so a REVISION of 0 does not tell it apart.
+     - minor
+     - The interface says that REVISION tells the releases apart from 3.0
+       on only.
+     - BREDA-RFC Interface, section 4.2, read in review; bench
+       ``registers`` reads 0x30
+   * - DR-34
+     - The four-state reset run simulates the RTL, so a claim that it
+       confirms the spare flops on the netlist names a run that does not
+       exist.
+     - minor
+     - The claim is dropped. The documents say that the run does not see
+       the spares, whose flops hold unknown values and drive nothing.
+     - BREDA-RFC Integration, section 13.3; ``make check-spares``, every
+       spare output unloaded
 
 2 Mutants that no input reaches
 -------------------------------

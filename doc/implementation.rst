@@ -1224,6 +1224,11 @@ through an SRAM, the power and the drop are estimates.
 14 ECO 1: the AXI error count
 -----------------------------
 
+This section describes release 2.1 as built from its tag,
+``release-2.1``. From release 3.0 on, AXI_ERRORS is in the RTL, and the
+ECO stages, patches, start digests and ECO levels named below are no longer
+in main.
+
 Release 2.1 adds one register, AXI_ERRORS (BREDA-RFC Interface, section
 4.2), to the routed top of each grade as a functional ECO. The lanes, the
 release's RTL, testbench, constraints and flow scripts are unchanged, so

@@ -47,7 +47,9 @@ The 8K60 lane did not change since run 54, and every one of its rows in
 ``runs/signoff.csv`` is equal to the figure of run 60.
 
 Release 2.1 adds one register to the top of both grades as an ECO, and
-its ECO tops' figures come from run 62 (section 12). Release 2.0 changes
+its ECO tops' figures come from run 62 (section 12). Release 3.0 is a new
+layout of both grades with a changed register port and spare cells at
+every level (section 13). Release 2.0 changes
 the following for the chip against release 1.1 (run 43):
 
 - The 8K120 grade is new. Its lane and its top are wider (section 3.1), and
@@ -610,7 +612,8 @@ an estimate, and so is the drop of section 7.2.
 
 The block has 20 scan chains, four in each lane and four of the top's own.
 Every flop is on a chain but the four flops of the ``rst_n`` and ``por_n``
-synchronizers, and every clock gate's test enable is tied to ``scan_en``.
+synchronizers and, from release 3.0, the spare flops (section 13.3), and
+every clock gate's test enable is tied to ``scan_en``.
 Each stage inverts, so a chain's polarity follows its length. The chains
 of run 60 are given in the table below for each grade, where n is the lane
 (0 to 3), with the lengths and polarities that its scan flush traced
@@ -888,3 +891,206 @@ Static drop, lane and top            1.835%              2.144%
 Power, workload, TT                  111.98 mW           119.91 mW
 GDS hash, first 16 digits            591e484abb7cb3ed    b299b8096dc68241
 ===================================  ==================  ==================
+
+13 Release 3.0
+--------------
+
+Release 3.0 lays out both levels of both grades again from their RTL. For
+the chip it changes three things: the register port acknowledges every
+access one cycle later, the new register REVISION tells this release from
+the earlier ones, and every level holds spare cells, so that a later fix
+can be made in metal alone. AXI_ERRORS is now part of the design at both
+grades, with the rules of release 2.1 (BREDA-RFC Interface, section 4.2).
+The ports, pins, outlines, port budgets, clock plan and lane RTL are those
+of release 2.0, and so are the level names. ``make handoff`` writes the
+folders of section 2 at each grade. The ECO tops' folders of section 12
+come only from a build of release 2.1 from its tag.
+
+The figures of sections 1 to 11 are those of release 2.0. The figures of
+release 3.0 at each level, from its sign-off runs (run 63 on), are given in
+the README and in the run record of the release, and are not repeated here.
+
+13.1 Register port latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port now registers ``reg_req``, ``reg_write``, ``reg_addr`` and
+``reg_wdata`` on every edge and decodes the registered request in the next
+cycle, so the 500 ps port budget ends at flops. The acknowledge timing of
+an access that does not wait is given in the table below, with cycle c the
+first cycle in which ``reg_req`` is high (BREDA-RFC Interface, section 4.1).
+
+==========  ================  ================================
+Release     ``reg_ack`` high  Next ``reg_ack``, ``reg_req`` held
+==========  ================  ================================
+1.0 to 2.1  cycle c + 1       two cycles later or more
+3.0         cycle c + 2       three cycles later or more
+==========  ================  ================================
+
+The change affects drivers and chip tests as follows:
+
+- A driver that bounds its wait for ``reg_ack`` in cycles must allow one
+  more cycle for every access. A configuration write that waits for a
+  picture start still waits as before (BREDA-RFC Interface, section 4.3).
+- A chip test that counts cycles of register accesses must add one cycle
+  to each. Back-to-back accesses on a held ``reg_req`` run at one every
+  three cycles instead of one every two.
+- The rules that place a write or a read against an event (the clear of a
+  counter or a STATUS bit, a read in the cycle of an event) still count
+  from the accept cycle, which now falls one cycle after the request is
+  registered. A test that presents its request in a given cycle to meet an
+  event must present it one cycle earlier.
+- At a reset the port closes on the same edge as before, and ``reg_ack``
+  falls as section 6 gives. A request must now be registered one edge
+  earlier to complete before a reset: on the edge before ``por_n`` falls,
+  or on the first edge after ``rst_n`` falls. A later request is never
+  accepted before the release. Where it is still held, it is acknowledged
+  in the third cycle after the release (BREDA-RFC Interface, sections 5.2
+  and 5.3).
+
+The port budgets of section 5.1 stay, in both modes. The input paths now
+end at the request registers, and their hold at FF is repaired at the
+top's side.
+
+13.2 Telling releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software reads REVISION at 0x44 to tell the release. The values at 0x44
+are given in the table below.
+
+=================  ======================================================
+Value at 0x44      Release
+=================  ======================================================
+0x00000000         1.0, 1.1, 2.0 or 2.1
+0x00000030         3.0
+other              a later release, major digit in bits 7:4 and minor
+                   digit in bits 3:0
+=================  ======================================================
+
+Release 2.1 has AXI_ERRORS but no REVISION, so it reads 0 at 0x44 as the
+earlier releases do. Software that must tell it from them uses the
+hand-off's records (section 12). A later release made in metal alone sets
+its own value in REVISION in the same fix (section 13.4).
+
+13.3 Spare cells
+~~~~~~~~~~~~~~~~
+
+Every level of both grades holds spare cells, placed in clusters by the
+layout stage ``7_spares`` after the clock tree and the chain restitch and
+before global route. Each cluster holds the cells given in the table
+below. Every cell is a cell that synthesis and layout may use at x1 or x2
+drive. The kit's NAND4 and NOR4 come only in fractional drives, and it has
+no 2-input multiplexer, so wide decodes are built from AND4 and OR4.
+
+=====================  ========================  =====
+Roles (16 cells)       Master                    Cells
+=====================  ========================  =====
+``inv0``, ``inv1``     ``INVx1_ASAP7_75t_R``     2
+``buf0``               ``BUFx2_ASAP7_75t_R``     1
+``nand0``               ``NAND2x1_ASAP7_75t_R``   1
+``nor0``               ``NOR2x1_ASAP7_75t_R``    1
+``and0``, ``and1``     ``AND4x1_ASAP7_75t_R``    2
+``or0``, ``or1``       ``OR4x1_ASAP7_75t_R``     2
+``aoi0``               ``AOI22x1_ASAP7_75t_R``   1
+``oai0``               ``OAI22x1_ASAP7_75t_R``   1
+``xor0``               ``XOR2x1_ASAP7_75t_R``    1
+``dff0``, ``dff1``     ``DFFHQNx1_ASAP7_75t_L``  2
+``tielo``              ``TIELOx1_ASAP7_75t_R``   1
+``tiehi``              ``TIEHIx1_ASAP7_75t_R``   1
+=====================  ========================  =====
+
+A cell of cluster N is named ``spare_c<N>_<role>``, and every spare
+instance starts with ``spare_``. The tie-low drives the net
+``spare_c<N>_low``, which holds every input of every cell of the cluster,
+the flops' clock and data pins included, so that no spare switches and no
+spare flop is a sink of the clock tree. The tie-high drives
+``spare_c<N>_high``, which has no load. The outputs have no net. The gates
+and ties are placed FIRM and are dont_touch. The flops are placed FIRM but
+are not dont_touch, because a dont_touch flop stops the tree builder. The
+scan, cleanup and repair steps skip the prefix, so no spare joins a chain
+and none is removed as unloaded.
+
+The clusters stand on a regular grid that the stage derives by query from
+the core, the rows and the macro boxes with their halos. In a lane the
+grid is uniform, with one more cluster at the registers of the
+select-and-header control (its registers less the queue and data
+registers). At the top the grid covers the spine, from the west lanes'
+east edge to the east lanes' west edge: the two strips beside the SRAMs
+and the central channel between the SRAM columns. The grid is a
+checkerboard of pitch equal to the reach (18 um) over the core, each node
+moved into the nearest free row, and a greedy cover keeps the fewest nodes
+that bring every logic cell of the region within reach. Further clusters
+stand where fixes are likely:
+
+- two each at the centre of the registers of the register port
+  (``u_register_port``, AXI_ERRORS aside), the AXI master
+  (``u_block_writer.u_axi_write_master``) and the input distributor
+  (``u_input_distributor``);
+- one at the AXI_ERRORS flops, which with the register port's two gives a
+  fix of the counter in metal its gates there.
+
+A unit's centre is its register with the most of the unit's registers
+within 15 um (Manhattan), ties to the one nearest their mean. The AXI
+master and the input distributor are spread over the die, and their mean
+lies where they have no registers. The spare check takes the same
+centre.
+
+``make check-spares`` (``scripts/targets/spares.tcl``) measures the spares
+of each level on its routed database, and ``make check-floorplan-final``
+and ``make signoff`` run it. Its limits are given in the table below.
+
+===================================================  ======================  =====
+Figure                                               Limit                   Level
+===================================================  ======================  =====
+Spare area, share of the level's standard-cell area  0.75% to 1.5%           both
+Largest distance from a logic cell's centre to the   20 um, Manhattan        both
+nearest cluster, lanes and spine strips, macro
+halos aside
+Clusters near the register port, the AXI master      2 each, within 15 um    top
+and the input distributor                            of the unit's centre
+Clusters near the select-and-header control          1, within 15 um of      lane
+                                                     the unit's centre
+Spare gates within 25 um of the AXI_ERRORS flops     10 AND4 or OR4, 2       top
+                                                     two-input gates, 1
+                                                     inverter
+Spare inputs on a tie net, spare outputs unloaded    every one               both
+Spares in a scan chain                               none                    both
+REVISION tie pairs, side by side, within 5 um of     8 bits                  top
+their read data gate
+===================================================  ======================  =====
+
+The spare flops hold unknown values, because their clocks are tied. They
+drive nothing, so no control output can go unknown. The four-state reset
+run (``tests/reset``) simulates the RTL and does not see the spares at
+all, and no run of the project simulates them on a netlist.
+
+13.4 Fixes in metal
+~~~~~~~~~~~~~~~~~~~
+
+A fix in metal keeps every cell, its place and the base layers, and
+changes only metal and vias. A spare gate is taken into the logic as
+follows:
+
+1. Each input that the fix needs is cut from the cluster's
+   ``spare_c<N>_low`` net in metal and joined to its logic net, or to
+   ``spare_c<N>_high`` where it needs a 1. Inputs that the fix does not
+   need stay on the tie-low.
+2. The output, which has no net, is routed to the loads that the fix
+   drives. Where a net is long for an x1 output, the cluster's ``buf0``
+   drives it.
+3. A spare flop used by a fix has its clock pin moved from the tie-low to
+   a nearby leaf net of the clock tree, which gains one sink, and it is on
+   no scan chain and has no reset.
+
+Each bit of REVISION comes from a kept tie cell of its own,
+``u_register_port.u_revision.g_bit[i].g_low.u_tie`` or ``...g_high.u_tie``,
+whose net ``...g_bit[i].tie_net`` feeds the read multiplexer. DEF and the
+database escape the brackets, as in
+``u_register_port.u_revision.g_bit\[3\].g_high.u_tie``. In release
+3.0 bits 4 and 5 are tie-high and the other six tie-low. Beside each of
+them the layout places ``spare_revision_<i>``, a tie of the other value
+whose net ``spare_revision_<i>_net`` has no load, abutting the bit's tie at
+the read data gate that ``tie_net`` drives. Both ties are placed FIRM and
+are dont_touch. A fix changes bit i by moving the read data gate's input
+from ``tie_net`` to the partner's net, which takes one via and one short
+wire. The first such fix planned, ECO 2, sets REVISION to 0x31 by moving
+bit 0 to the tie-high beside it.

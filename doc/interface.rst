@@ -194,14 +194,34 @@ Bits      Field      Meaning
 ~~~~~~~~~~~~
 
 A request is presented by raising ``reg_req`` with ``reg_write``,
-``reg_addr`` and ``reg_wdata``, which must hold until ``reg_ack``.
-``reg_ack`` is high for exactly one cycle, one or more cycles after the
-request was first seen, and the request completes on that edge. A read
-returns ``reg_rdata`` in the cycle of ``reg_ack``. ``reg_req`` may stay high
-after the acknowledge cycle to present the next request, which is then
-acknowledged no earlier than two cycles later. A request whose address
-names no register reads zero, and a write to it is ignored, but it is
-acknowledged.
+``reg_addr`` and ``reg_wdata``, which must hold until ``reg_ack``. The port
+registers all four pins on every rising edge of ``clk`` and decodes the
+registered request in the next cycle. The request is accepted in that
+cycle unless it has to wait (4.3 and 5), and it takes effect on the edge
+that ends the accept cycle, which is also the edge that raises ``reg_ack``.
+``reg_ack`` is high for exactly one cycle, and a read returns ``reg_rdata``
+in that cycle. The cycles of a request that does not wait are given in the
+table below, where cycle c is the first cycle in which ``reg_req`` is high.
+
+=======  ==================================================================
+Cycle    At the port
+=======  ==================================================================
+c        request on the pins, registered on the edge that ends the cycle
+c + 1    request accepted. A write lands and read data is taken on the
+         edge that ends the cycle.
+c + 2    ``reg_ack`` high, ``reg_rdata`` valid for a read
+=======  ==================================================================
+
+``reg_ack`` is therefore high two cycles after the request is presented,
+and never earlier. Releases before 3.0 took the request from the pins
+without a register and raised ``reg_ack`` in cycle c + 1.
+
+The pins still hold the completed request in the acknowledge cycle, so the
+copy registered at the end of that cycle is dropped. ``reg_req`` may stay
+high after the acknowledge cycle to present the next request, which is
+then acknowledged no earlier than three cycles after the first. A request
+whose address names no register reads zero, and a write to it is ignored,
+but it is acknowledged.
 
 4.2 Registers
 ~~~~~~~~~~~~~
@@ -234,7 +254,12 @@ Offset   Name             Type  Reset         Fields
 0x38     BLOCKS_LOSSY     RC    0x00000000    headers answered with lossy = 1
 0x3C     ECC_INJECT       RW    0x00000000    5:0 first bit, 13:8 second bit, 31 arm
 0x40     AXI_ERRORS       RC    0x00000000    write responses of SLVERR or DECERR
+0x44     REVISION         RO    0x00000030    7:0 release, major and minor digit in hex
+                                              (0x30), 31:8 read 0
 =======  ===============  ====  ============  ==========================================
+
+Offsets 0x48 to 0xFC name no register. They read 0, and writes to them are
+ignored.
 
 Counters (RC) count up and wrap at 2^32. A write of any value clears a
 counter, and an event in the cycle of that write is not counted. ``rst_n``
@@ -250,20 +275,32 @@ its length, but a slot written as two bursts at a 4 KB boundary (3.1) has
 two responses. The counter counts exactly the events that set
 STATUS.AXI_ERROR (4.4).
 
-A request is accepted in the cycle before its ``reg_ack`` and takes effect
-on the edge that ends that cycle. As an example, a SLVERR response is taken
-in cycle t, and a write to AXI_ERRORS is accepted in the same cycle. The
-write clears the counter at the end of cycle t. The response's event falls
-in cycle t + 1, after the write's cycle, so it is counted, and AXI_ERRORS
-holds 1 after cycle t + 1. In the same way, a read accepted in cycle t + 1
+The clear rule and every rule of a write or a read against an event count
+from the accept cycle of 4.1, the cycle after the request is registered and
+the cycle before its ``reg_ack``. The request takes effect on the edge that
+ends the accept cycle. As an example, a SLVERR response is taken in cycle
+t, and a write to AXI_ERRORS is accepted in the same cycle, so its request
+was registered on the edge that began cycle t and its ``reg_ack`` is high
+in cycle t + 1. The write clears the counter at the end of cycle t. The
+response's event falls in cycle t + 1, after the write's cycle, so it is
+counted, and AXI_ERRORS holds 1 after cycle t + 1. In the same way, a read accepted in cycle t + 1
 returns the count from before the response of cycle t, and a read accepted
 in cycle t + 2 or later includes it.
 
-AXI_ERRORS is present from release 2.1 (ECO 1) on, at both grades. In
-releases 1.0, 1.1 and 2.0, offset 0x40 names no register, so it reads 0 and
-a write to it is ignored, as at the offsets 0x44 to 0xFC in every release.
-ID and PARAMS read the same in every release, so software must know the
-release to tell a count of 0 from an absent register.
+AXI_ERRORS is a register of the design from release 3.0 on, at both
+grades. Release 2.1 added it to release 2.0's layout as ECO 1, with the same
+rules and the acknowledge timing of the releases before 3.0. In releases
+1.0, 1.1 and 2.0, offset 0x40 names no register, so it reads 0 and a write
+to it is ignored.
+
+REVISION holds the release as two hex digits, the major number in bits 7:4
+and the minor number in bits 3:0, and reads 0x00000030 in release 3.0. A
+write to it is ignored. Every release before 3.0, release 2.1 included, has
+no register at 0x44 and reads 0 there. REVISION therefore tells the releases
+apart from 3.0 on only. A value of 0 means a release before 3.0, and ID and
+PARAMS read the same in every release, so software that must tell release
+2.1 from the earlier ones, or a count of 0 from an absent AXI_ERRORS, needs
+the release from the hand-off's records.
 
 ECC_INJECT tests the map protection. While bit 31 is set, the next
 read-modify-write of the current map inverts bits ``first`` and ``second``
@@ -326,6 +363,12 @@ fall on the second rising edge after the fall, and the units enter reset
 on the third. A transfer can complete on the first two edges, and it is
 lost with the blocks in flight.
 
+The register port closes on the first rising edge after ``por_n`` falls.
+The last register request that can be accepted was registered on the edge
+before the fall, and its ``reg_ack`` rises on the first edge after it. A
+request registered on the first edge after the fall, or later, is never
+accepted (5.3).
+
 5.2 Warm reset
 ~~~~~~~~~~~~~~
 
@@ -342,6 +385,13 @@ every unit of the top and of the lanes through registers of equal depth, so
 all of them enter reset on the same edge, four edges after the ready
 outputs fell, and leave it on the same edge.
 
+The register port closes on the second rising edge after ``rst_n`` falls,
+or on the third where the fall meets the setup window of the first
+synchronizer flop. A register request registered on the first edge after
+the fall can still be accepted in the next cycle, with ``reg_ack`` rising
+on the second edge. A request registered on the edge that closes the port,
+or later, is never accepted (5.3).
+
 The AXI master drains before it is reset, from the fourth rising edge
 after ``rst_n`` falls. An asserted ``axi_awvalid`` or ``axi_wvalid`` holds
 with its payload until its handshake. Every burst whose
@@ -354,14 +404,26 @@ and STATUS.LOST is set if there were any.
 
 When the drain has ended and ``rst_n`` is high again, the reset is released
 to every unit in the same cycle. Both maps are then cleared in 2,048 cycles,
-and ``smp_ready`` rises after that. A register request presented in the
-first cycle after the release is acknowledged. With the drain ended, the
+and ``smp_ready`` rises after that. A register request that waits at the
+pins through the reset, or is presented in the first cycle after the
+release, is registered on the edge that ends that cycle and acknowledged
+with the timing of 4.1, so its ``reg_ack`` is high in the third cycle after
+the release. With the drain ended, the
 release follows the rise of ``rst_n`` by at most 12 cycles, and the rise of
 ``por_n`` by at most 12 cycles. Where the drain ends after the rise, the
 release follows the end of the drain by at most 12 cycles.
 
 5.3 Requests that meet
 ~~~~~~~~~~~~~~~~~~~~~~
+
+The register port's request register is cleared by ``rst_n`` and by
+``por_n``, on the edge on which the units enter reset (5.1, 5.2). Between
+the edge that closes the port and that edge the register still takes the
+pins, but nothing that it holds is accepted. A request registered on or
+after the closing edge is therefore never accepted before the release.
+Where it is still held at the pins, it is registered again after the
+release and acknowledged then (5.2). It may also be withdrawn before the
+release, and it then has no effect.
 
 The outcome where two requests meet on one address or resource is given in
 the table below.
@@ -380,6 +442,11 @@ error response with a write to AXI_ERRORS    counted where the response is taken
                                              write's cycle or later, lost where it is taken
                                              in the cycle before (4.2)
 reset in mid-traffic                         5.2; blocks without a written header are lost
-first cycle after reset                      a register request can complete, smp_ready is low
-                                             until the maps are cleared
+register request at the fall of a reset      accepted where registered before the edge that
+                                             closes the port, otherwise never accepted
+                                             before the release (5.1, 5.2)
+first cycle after reset                      a register request can be presented and is
+                                             acknowledged in the third cycle after the
+                                             release, smp_ready is low until the maps are
+                                             cleared
 ===========================================  ===================================================

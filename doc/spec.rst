@@ -866,3 +866,81 @@ Release 2.1 is signed off when all six levels (the lane and the top of
 release 2.0 at each grade, and both ECO tops) give SIGNOFF PASS in one
 ``make signoff`` from a clean checkout and the project's own checks pass.
 Its hand-off views give each grade's ECO top with release 2.0's lane.
+
+12 Release 3.0
+--------------
+
+Release 3.0 is a new layout of both levels at both grades, made so that
+later fixes can be made in metal alone. It changes the register port and
+adds spare cells at every level. The lane RTL, the constraints, the
+outlines, the floorplans and the limits are those of release 2.0, and the
+tops keep the level names ``breda_rfc`` and ``breda_rfc_8k120``. The ECO 1
+levels, their patches and their scripts are not part of this release.
+Release 2.1 is built from its tag, ``release-2.1``.
+
+12.1 Register port
+~~~~~~~~~~~~~~~~~~
+
+The register port is the only RTL that changes, for the reasons of design
+review findings DR-30 and DR-31 (BREDA-RFC Design Review, section 1). The
+registers that it gains or keeps from release 2.1 are listed in the table
+below. Their rules are given in BREDA-RFC Interface, section 4.2, and every
+other register keeps its behaviour.
+
+=======  ==========  ====  ==========  ==========================================
+Offset   Name        Type  Reset       Content
+=======  ==========  ====  ==========  ==========================================
+0x40     AXI_ERRORS  RC    0x00000000  responses that set STATUS.AXI_ERROR
+0x44     REVISION    RO    0x00000030  release as two hex digits in bits 7:0
+=======  ==========  ====  ==========  ==========================================
+
+AXI_ERRORS is the counter of release 2.1, now written in the RTL. It is a
+32-bit counter beside the BLOCKS_* counters on the ungated core clock,
+counts ``event_axi_error`` and is cleared by an accepted write to 0x40.
+
+The port registers each request at its pins (``request_valid``,
+``request_write``, ``request_index`` and ``request_data``, 40 bits), and
+the decode, the writes and the read multiplexer work from these registers
+in the next cycle. Every access is acknowledged one cycle later than in
+release 2.1 (BREDA-RFC Interface, section 4.1). In release 2.0 the top's
+worst setup path ran from ``reg_addr`` through the read multiplexer into
+``reg_rdata``, with +14.8 ps at 8K60 and +29.8 ps at 8K120 (run 60), and
+two more read entries would have cost more than that margin. With the
+request registered, the 500 ps port budget ends at the request registers,
+and the decode and the read multiplexer get a whole cycle. The port
+budgets stay as they are.
+
+The request registers take the units' reset, which both ``rst_n`` and
+``por_n`` drive, and the accept term holds both the port enable of the
+reset pipeline and that reset. A request registered on or after the edge
+that closes the port is therefore never accepted (BREDA-RFC Interface,
+section 5.3).
+
+Each bit of REVISION comes from a tie cell of its own in the wrapper
+``revision_ties``, as the clock gates come from theirs. The cell and its
+output net (``u_register_port.u_revision.g_bit[i].tie_net``) are kept, so
+that synthesis keeps one net a bit and does not fold the constant into the
+read multiplexer. The value 0x30 gives TIEHIx1 cells at bits 4 and 5 and
+TIELOx1 cells at the other six bits. The layout places a tie of the other
+value beside each of them, so that a bit can be changed in metal
+(BREDA-RFC Integration, section 13.4).
+
+12.2 Spare cells
+~~~~~~~~~~~~~~~~
+
+Every level of both grades holds spare cells, inserted after the clock
+tree and before global route. They serve no function in this release and
+are tied off. The RTL and the bench do not see them. Their kinds, places
+and use are given in BREDA-RFC Integration, section 13.3.
+
+12.3 Verification
+~~~~~~~~~~~~~~~~~
+
+The bench checks the acknowledge timing of every register request in
+every run, reads REVISION after every reset against a value that one
+define of the bench sets, and tries requests registered on the edges
+around a fall of each reset (runs ``reset`` and ``por``). The AXI_ERRORS
+cases of release 2.1 stay. Mutants and coverage are judged on the new RTL
+at both grades. Release 3.0 is signed off when all four levels give
+SIGNOFF PASS in one ``make signoff`` from a clean checkout and the
+project's own checks pass, the spare check among them.
