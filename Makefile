@@ -99,7 +99,8 @@ check-floorplan-top: $(TOP)/6_stitch.odb
 # ============================================================================
 # Drawn from the top's merged GDS, so each lane shows its own cells and
 # routes. The target reads a finished build and never starts the flow, so a
-# picture can be drawn from any build folder (BUILD=...).
+# picture can be drawn from any build folder (BUILD=...). The spare cells of
+# both levels are drawn in yellow over the routing.
 PICTURE       ?= doc/layout.png
 PICTURE_WIDTH ?= 1200
 
@@ -108,7 +109,7 @@ picture:
 	@test -f $(TOP)/final.gds || (echo "no $(TOP)/final.gds, run make flow first"; false)
 	$(KLAYOUT) -zz -r flow/common/picture.py -rd gds_file=$(TOP)/final.gds -rd out_file=$(PICTURE) \
 	    -rd lef_files="$(foreach sram,$(TOP_SRAMS) $(LANE_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)" \
-	    -rd pixels=$(PICTURE_WIDTH)
+	    -rd pixels=$(PICTURE_WIDTH) -rd spare_defs="$(TOP)/final.def $(LANE)/final.def"
 
 # ============================================================================
 # Own checks and continuous integration

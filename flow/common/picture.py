@@ -6,6 +6,9 @@
 #   out_file    the PNG to write
 #   lef_files   LEFs of the SRAMs, whose GDS cells are empty
 #   pixels      picture width in pixels
+#   spare_defs  routed DEFs whose spare cells (prefix spare_) are drawn on
+#               top, each in its design's cell, so that a lane's spares
+#               show in every instance of the lane (optional)
 
 import os
 import struct
@@ -64,6 +67,47 @@ for index in blocks:
     block.shapes(layout.layer(*LANE)).insert(block.bbox())
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each spare cell's box, from its placed origin and its master's size in the
+# GDS, on a layer of the picture's own, drawn last.
+SPARE = (235, 3)
+spare_count = 0
+try:
+    spare_list = str(spare_defs).split()
+except NameError:
+    spare_list = []
+for path in spare_list:
+    cell = None
+    units = 1000.0
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["DESIGN"]:
+                cell = layout.cell(words[1])
+                if cell is None:
+                    fail(f"{path} names design {words[1]}, which the GDS does not hold")
+            elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["COMPONENTS"]:
+                in_components = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif in_components and words[:1] == ["-"] and words[1].lstrip("\\").startswith("spare_"):
+                master = layout.cell(words[2])
+                if master is None or "(" not in words:
+                    fail(f"spare {words[1]} in {path}: no master {words[2]} in the GDS, or not placed")
+                at = words.index("(")
+                x = float(words[at + 1]) / units
+                y = float(words[at + 2]) / units
+                size = master.dbbox()
+                cell.shapes(layout.layer(*SPARE)).insert(db.DBox(x, y, x + size.width(), y + size.height()))
+                spare_count += 1
+if spare_list and not spare_count:
+    fail("no spare cell found in " + " ".join(spare_list))
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 # Metals only, drawn from M1 up, between the SRAMs' dark fill and the
@@ -81,6 +125,7 @@ styles = [
     ((70, 0),  0xe04848, 0xe04848, 0,       1),
     (SRAM,     0x98a4b0, 0xf0f0f0, 5,       3),
     (LANE,     0xf0f0f0, 0xf0f0f0, 1,       3),
+    (SPARE,    0xffe000, 0xffe000, 0,       1),
 ]
 
 view = lay.LayoutView()
@@ -120,5 +165,5 @@ header_end = 8 + 4 + 4 + 13 + 4
 with open(out_file, "wb") as handle:
     handle.write(image[:header_end] + chunk + image[header_end:])
 
-print(f"picture: {out_file}, {columns} x {rows} pixels, outlines of "
+print(f"picture: {out_file}, {columns} x {rows} pixels, {spare_count} spare cells, outlines of "
       + " ".join(sorted(layout.cell(index).name for index in blocks) + sorted(sizes)))
