@@ -17,7 +17,8 @@ FORMAL = pathlib.Path(__file__).resolve().parent
 ROOT = FORMAL.parent.parent
 
 # The sizing package comes from the grade's lane list, ahead of these
-PACKAGES = ["rtl/lane/coder_pkg.sv", "tests/formal/icg_model.sv", "rtl/common/clock_gate.sv"]
+PACKAGES = ["rtl/lane/coder_pkg.sv", "tests/formal/icg_model.sv", "tests/formal/tie_models.sv",
+            "rtl/common/clock_gate.sv"]
 MACROS = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "macros").glob("*.sv"))
 LANE_CODER_SOURCES = ["rtl/lane/lossless_path.sv", "rtl/lane/lossy_path.sv", "rtl/lane/bit_packer.sv",
                       "rtl/lane/packer_fifo.sv", "rtl/lane/candidate_ram.sv", "rtl/lane/select_header.sv",
