@@ -568,6 +568,27 @@ if {[catch {
     puts $report ""
     puts $report "Hold"
     write_table $report [table_rows $hold_rows]
+
+    # The register port's inputs, whose request is registered at the pins
+    # from release 3.0: the five worst setup and hold paths from them
+    set register_inputs [get_ports -quiet {reg_req reg_write reg_addr* reg_wdata*}]
+    if {[llength $register_inputs]} {
+        foreach {side title} {max Setup min Hold} {
+            set rows {}
+            set rank 0
+            foreach end [worst_ends $side 5 -from $register_inputs] {
+                set facts [path_facts $end $side]
+                dict set facts rank [incr rank]
+                lappend rows $facts
+            }
+            if {!$rank} {
+                error "no constrained $side path from the register port's inputs"
+            }
+            puts $report ""
+            puts $report "$title from the register port's inputs"
+            write_table $report [table_rows $rows]
+        }
+    }
     close $report
     puts "wrote $reports/${mode}_$corner.txt: [llength $setup_rows] setup and [llength $hold_rows] hold paths"
 } message]} {
