@@ -1368,7 +1368,7 @@ Copied cone gates                            146     147
 - The box for the new cells is given in the 8K60 grade's coordinates. At
   8K120 it lies over lane 0's outline, so the legalizer moved 150 of the
   cells by up to 13.4 um into the strip east of the lane, where they stand
-  against its edge (``doc/layout_8k120_eco1.png``).
+  against its edge (``doc/layout_8k120_eco1.png`` of release 2.1).
 - Five read data gates took fractional-drive OAI221 cells, which the flow's
   repair does not use, where the bit had slack enough.
 - The merge costs are estimates from the first routed rounds, and the
