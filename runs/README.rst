@@ -89,6 +89,14 @@ Run   Level                 Stage        WNS     TNS      Hold    Overflow  DRC 
 62    rfc_lane_8k120        sign-off     0.0     0.0      +6.8    0         0      27,320     4,878
 62    breda_rfc_8k120       sign-off     0.0     0.0      +8.3    0         0      32,627     4,572
 62    breda_rfc_8k120_eco1  sign-off     0.0     0.0      +8.3    0         0      32,884     4,606
+63    rfc_lane              final        0.0     0.0      +8.1    0         0      23,118     4,024
+63    breda_rfc             final        0.0     0.0      +6.9    0         0      35,361     4,818
+63    rfc_lane_8k120        final        0.0     0.0      +8.1    0         0      27,704     4,910
+63    breda_rfc_8k120       final        0.0     0.0      +8.9    0         0      33,853     4,712
+64    rfc_lane              sign-off     0.0     0.0      +6.6    0         0      23,118     4,024
+64    breda_rfc             sign-off     0.0     0.0      +6.5    0         0      35,361     4,818
+64    rfc_lane_8k120        sign-off     0.0     0.0      +7.0    0         0      27,704     4,910
+64    breda_rfc_8k120       sign-off     0.0     0.0      +7.1    0         0      33,853     4,712
 ====  ====================  ===========  ======  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -252,3 +260,14 @@ The records below give what each run decided.
     Release 2.1: all six levels rebuilt and signed off in one run on a
     fresh clone, the ECO tops' figures and own checks, the read path before
     and after, the hand-off and CI.
+
+``63_spare_placement.rst``
+    The spare grid and anchors: the first top failures (distance in the
+    central channel, units measured from their mean), the unit centre, the
+    grids tried over the top and the sweep cover, the floorplan check of
+    the routed layouts, and the lanes' setup against release 2.0.
+
+``64_release_3_0.rst``
+    Release 3.0: all four levels from one make signoff on a fresh clone,
+    the own checks, the register port paths, the release runs and the
+    register-port mutants.
