@@ -97,6 +97,10 @@ Run   Level                 Stage        WNS     TNS      Hold    Overflow  DRC 
 64    breda_rfc             sign-off     0.0     0.0      +6.5    0         0      35,361     4,818
 64    rfc_lane_8k120        sign-off     0.0     0.0      +7.0    0         0      27,704     4,910
 64    breda_rfc_8k120       sign-off     0.0     0.0      +7.1    0         0      33,853     4,712
+65    rfc_lane              sign-off     0.0     0.0      +6.6    0         0      23,118     4,024
+65    breda_rfc             sign-off     0.0     0.0      +6.5    0         0      35,361     4,818
+65    rfc_lane_8k120        sign-off     0.0     0.0      +7.0    0         0      27,704     4,910
+65    breda_rfc_8k120       sign-off     0.0     0.0      +7.1    0         0      33,853     4,712
 ====  ====================  ===========  ======  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -271,3 +275,8 @@ The records below give what each run decided.
     Release 3.0: all four levels from one make signoff on a fresh clone,
     the own checks, the register port paths, the release runs and the
     register-port mutants.
+
+``65_release_rebuild.rst``
+    Release 3.0 signed off again on a fresh clone with the reset-condition
+    proofs mended: all four levels and every own check pass, and the routed
+    DEFs and recorded figures equal run 64's.
