@@ -405,8 +405,24 @@ module axi_write_master (
     axi_wvalid && !axi_wready |=> axi_wvalid && $stable(axi_wdata) && $stable(axi_wstrb)
                                  && $stable(axi_wlast));
 
+  // A burst is started only below the limit in force, so the count never
+  // passes the greatest limit under which one of its bursts was started. The
+  // limit itself can fall below the count: rst_n returns OUTSTANDING to its
+  // reset value during a drain, and a picture start can lower it.
+  logic [3:0] issued_limit;
+
+  always_ff @(posedge clk) begin
+    if (!por_rst_n) begin
+      issued_limit <= 4'd0;
+    end else if (aw_load && (outstanding == 4'd0 || outstanding_limit > issued_limit)) begin
+      issued_limit <= outstanding_limit;
+    end else if (outstanding == 4'd0) begin
+      issued_limit <= 4'd0;
+    end
+  end
+
   outstanding_bound : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1 || por_rst_n_seen != 32'hA5A5A5A5)
-    outstanding <= outstanding_limit |=> outstanding <= outstanding_limit);
+    (!aw_load || outstanding < outstanding_limit) && outstanding <= issued_limit);
 
   response_owed : assert property (@(posedge clk) disable iff (por_rst_n !== 1'b1 || por_rst_n_seen != 32'hA5A5A5A5)
     axi_bvalid |-> (outstanding != 4'd0));

@@ -56,7 +56,10 @@ module reset_control (
   // ==========================================================================
 
   // The writer is asked to drain from the first edge after the synchronized
-  // assertion. Release waits for the drain and for rst_n.
+  // assertion. Release waits for rst_n, for the drain and for the reset to
+  // have reached every unit (unit_rst_n low), so that a synchronized low of
+  // one or two cycles keeps the ports closed until the units are in reset,
+  // as a longer one does.
   always_ff @(posedge clk) begin
     if (!por_stage_n) begin
       reset_hold  <= 1'b1;
@@ -65,7 +68,7 @@ module reset_control (
       reset_start <= !warm_sync_n && !reset_hold;
       if (!warm_sync_n) begin
         reset_hold <= 1'b1;
-      end else if (drain_done) begin
+      end else if (drain_done && !unit_rst_n) begin
         reset_hold <= 1'b0;
       end
     end
