@@ -460,7 +460,8 @@ Event               At the ports                                         Section
 Power-up            ``por_n`` low for at least 8 cycles with ``clk``     5.1
                     running, together with the NoC's reset
 ``por_n`` falls     ``smp_ready`` and ``reg_ack`` fall on the second     5.1
-                    rising edge, and the units enter reset on the third
+                    rising edge. The top's units enter reset on the
+                    third and the lanes on the sixth.
 ``rst_n`` falls     ``smp_ready`` and ``reg_ack`` fall on the third      5.2
                     rising edge, or the fourth where the fall meets the
                     first synchronizer flop's setup window. The AXI
@@ -468,8 +469,9 @@ Power-up            ``por_n`` low for at least 8 cycles with ``clk``     5.1
 Release             at most 12 cycles after the later rise of ``rst_n``  5.2
                     and ``por_n``, or after the end of the drain
 After the release   both maps are cleared in 2,048 cycles before         5.2
-                    ``smp_ready`` rises. A register request is
-                    acknowledged from the first cycle.
+                    ``smp_ready`` rises. A register request can be
+                    presented from the first cycle and is acknowledged
+                    in the third.
 ==================  ===================================================  =======
 
 A beat or register request can still complete on the edges before the
@@ -481,8 +483,10 @@ During the drain the memory NoC sees the write channel finish what it
 started. A valid address or write beat holds until its handshake, every
 burst whose address was asserted is completed with its missing beats sent
 under zero strobes, every outstanding response is taken, and no new burst
-starts. The headers of blocks not yet written are dropped and STATUS.LOST
-is set (BREDA-RFC Interface, section 5.2). Two rules follow for the chip:
+starts. The headers of blocks not yet written are dropped. STATUS.LOST is
+set where an accepted block's header response was not taken by the edge
+before the ready outputs fall (BREDA-RFC Interface, section 5.2). Two rules
+follow for the chip:
 
 - The release waits for the drain, so the NoC must keep accepting writes
   and returning responses while ``rst_n`` is low.
@@ -767,11 +771,11 @@ The constant is larger than the plan's 16 to 31 cycles because the
 payload's address is issued when the writer takes the block's header,
 before its words leave the lane. Its beats then follow at two cycles a beat
 from the lane (one 64-bit word a cycle) or at two beats in five cycles from
-the burst SRAM, so a full payload takes 30 to 38 cycles to its last beat,
-and the header's beat can wait behind payload beats. The factor holds 2R
-for the payload and header, up to 0.06R for the second burst of a split
-slot (one block in 17 at most), and the cycles in which a freed place waits
-for the next block's header to be taken.
+the burst SRAM, so a full payload takes 30 to 38 cycles from its first beat
+to its last, and the header's beat can wait behind payload beats. The
+factor holds 2R for the payload and header, up to 0.06R for the second
+burst of a split slot (one block in 17 at most), and the cycles in which a
+freed place waits for the next block's header to be taken.
 
 The largest R at which the input keeps its full rate is given in the table
 below for each OUTSTANDING value. These figures are derived, not simulated

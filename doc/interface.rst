@@ -133,8 +133,11 @@ Bits        Field   Meaning
 
 Framing is kept by a beat count. A beat 0 without ``smp_first``, or a
 ``smp_first`` on another beat, sets STATUS.FRAMING, and the beat is taken
-as the count says, so a block always has 48 beats. The first block after a
-reset starts a picture whatever its start bit.
+as the count says, so a block always has 48 beats. The count is checked as
+a beat goes on from the two-beat input buffer to its lane, and the event
+falls in the cycle after. While a reset holds ``smp_ready`` low,
+``smp_valid`` may fall. The first beat taken after the reset is beat 0 of a
+block, and that block starts a picture whatever its start bit.
 
 Blocks are written to memory in the order that they were received. The
 maximum rate is one block every 384 / SPC / 4 cycles at SPC samples a lane
@@ -149,11 +152,13 @@ block every 48 cycles, the rate of the sample stream.
 
 For the block at column ``col`` and row ``row``, with ``index = row *
 ROW_BLOCKS + col``, the slot address is ``SLOT_BASE + index * 240`` and the
-header address is ``HEADER_BASE + index * 4``. Only the beats that hold the
-payload are written: ``ceil(length / 128)`` beats of 16 bytes, from the slot
-address up. Bytes of the last beat that lie beyond the payload are written
-as zero. A burst never crosses a 4 KB boundary, so a slot that crosses one
-is written as two bursts, the first ending at the boundary.
+header address is ``HEADER_BASE + index * 4``. SLOT_BASE, HEADER_BASE and
+ROW_BLOCKS must keep every slot and header of a picture below 2^40. Only
+the beats that hold the payload are written: ``ceil(length / 128)`` beats
+of 16 bytes, from the slot address up. Bytes of the last beat that lie
+beyond the payload are written as zero. A burst never crosses a 4 KB
+boundary, so a slot that crosses one is written as two bursts, the first
+ending at the boundary.
 
 The payload is a bit string. Bit ``n`` of the string is stored in byte
 ``n / 8`` of the slot at bit position ``7 - n mod 8`` (first bit in the most
@@ -173,7 +178,8 @@ AXI_CTRL.OUTSTANDING bursts (payload and header) wait for a response.
 3.2 Header format
 ~~~~~~~~~~~~~~~~~
 
-The header is given in the table below.
+The header is stored little-endian, with bits 7:0 at the header's address.
+Its fields are given in the table below.
 
 ========  =========  ======================================================
 Bits      Field      Meaning
@@ -238,9 +244,9 @@ Offset   Name             Type  Reset         Fields
 =======  ===============  ====  ============  ==========================================
 0x00     ID               RO    0x42524643    constant
 0x04     PARAMS           RO    see fields    3:0 samples a lane cycle, 7:4 lanes (4)
-0x08     SLOT_BASE_LO     RW    0x00000000    31:4 slot base bits 31:4, 3:0 read 0
+0x08     SLOT_BASE_LO     RW    0x00000000    31:4 slot base bits 31:4
 0x0C     SLOT_BASE_HI     RW    0x00000000    7:0 slot base bits 39:32
-0x10     HEADER_BASE_LO   RW    0x00000000    31:4 header base bits 31:4, 3:0 read 0
+0x10     HEADER_BASE_LO   RW    0x00000000    31:4 header base bits 31:4
 0x14     HEADER_BASE_HI   RW    0x00000000    7:0 header base bits 39:32
 0x18     ROW_BLOCKS       RW    0x000001E0    9:0 blocks a row (1 to 512)
 0x1C     THRESH1          RW    0x00100000    step threshold T1
@@ -255,19 +261,22 @@ Offset   Name             Type  Reset         Fields
 0x3C     ECC_INJECT       RW    0x00000000    5:0 first bit, 13:8 second bit, 31 arm
 0x40     AXI_ERRORS       RC    0x00000000    write responses of SLVERR or DECERR
 0x44     REVISION         RO    0x00000030    7:0 release, major and minor digit in hex
-                                              (0x30), 31:8 read 0
+                                              (0x30)
 =======  ===============  ====  ============  ==========================================
 
+Bits that the table does not list read 0, and writes to them are ignored.
 Offsets 0x48 to 0xFC name no register. They read 0, and writes to them are
 ignored.
 
 Counters (RC) count up and wrap at 2^32. A write of any value clears a
 counter, and an event in the cycle of that write is not counted. ``rst_n``
-and ``por_n`` reset every counter to 0. BLOCKS_LOSSLESS, BLOCKS_LOSSY and
-AXI_ERRORS count write responses. Their events are registered, so each
-falls in the cycle after its response is taken (``axi_bvalid`` and
-``axi_bready`` high), and the clear rule applies to that cycle. A header is
-counted whatever its response.
+and ``por_n`` reset every counter to 0. BLOCKS_IN counts a block when its
+first beat goes on from the input buffer to its lane, which for a
+picture's start block is after the wait of 4.3. BLOCKS_LOSSLESS,
+BLOCKS_LOSSY and AXI_ERRORS count write responses. Every counter's event is
+registered, so it falls in the cycle after the beat goes on or the
+response is taken (``axi_bvalid`` and ``axi_bready`` high), and the clear
+rule applies to that cycle. A header is counted whatever its response.
 
 AXI_ERRORS counts the responses of SLVERR (2) or DECERR (3), to payload and
 header bursts alike. A burst has one response and is counted once, whatever
@@ -322,11 +331,12 @@ picture after a reset needs no swap and no clear, since both maps were just
 cleared.
 
 A configuration write that arrives while a picture start waits is
-acknowledged only after the active copy is loaded, so it applies to the next
-picture, and its ``reg_ack`` can come about 2,400 cycles after the request.
-A configuration write acknowledged before the start beat was accepted
-applies to the new picture. Registers for the next picture may therefore be
-written at any time after the current picture's first beat was accepted.
+acknowledged only after the active copy is loaded, so it applies to the
+next picture, and its ``reg_ack`` can come about 2,400 cycles after the
+request. A configuration write that takes effect on or before the edge that
+takes the start beat applies to the new picture. Registers for the next
+picture may therefore be written at any time after the current picture's
+first beat was accepted.
 
 4.4 STATUS
 ~~~~~~~~~~
@@ -340,13 +350,16 @@ Bit    Name         Type  Set when
 =====  ===========  ====  ==================================================
 0      FRAMING      W1C   a beat's smp_first disagreed with the beat count
 1      AXI_ERROR    W1C   a response was SLVERR or DECERR
-2      LOST         W1C   rst_n fell with a block accepted and its header
-                          not yet written
+2      LOST         W1C   rst_n fell with a block accepted whose header
+                          response was not taken by the edge that closes
+                          the register port (5.2)
 3      ECC_FIXED    W1C   a map read corrected a single-bit error
 4      ECC_FATAL    W1C   a map read found a double-bit error
 8      CLEARING     RO    a map clear is running
 9      BUSY         RO    a block is accepted and its header not yet answered
 =====  ===========  ====  ==================================================
+
+A block is accepted on the edge that takes its first beat.
 
 5 Resets
 --------
@@ -359,8 +372,9 @@ power-up, at the same time as the NoC's reset. It resets every flop,
 including the AXI master's drain state and STATUS.LOST. Its assertion takes
 effect at once in its synchronizer, and its release is synchronized to
 ``clk``. When ``por_n`` falls during traffic, ``smp_ready`` and ``reg_ack``
-fall on the second rising edge after the fall, and the units enter reset
-on the third. A transfer can complete on the first two edges, and it is
+fall on the second rising edge after the fall. The top's units enter
+reset on the third and the lanes on the sixth, and all of them leave it on
+the same edge. A transfer can complete on the first two edges, and it is
 lost with the blocks in flight.
 
 The register port closes on the first rising edge after ``por_n`` falls.
@@ -374,16 +388,18 @@ accepted (5.3).
 
 ``rst_n`` resets the block while the NoC keeps running. Its assertion and
 its release are both synchronized to ``clk`` by two flops, so that the
-ready outputs never change between edges. ``smp_ready`` and ``reg_ack`` are
+ready outputs never change between edges. ``rst_n`` has no minimum width.
+Every low level that the first synchronizer flop samples is a full reset
+with the timing of this section. ``smp_ready`` and ``reg_ack`` are
 registered and fall on the third rising edge after ``rst_n`` falls, or on
 the fourth where the fall meets the setup window of the first synchronizer
 flop. A beat or a register request can therefore still complete on the
 first three (or four) edges after the fall, and none completes after that
-until the reset has ended. Such a transfer is taken by logic that is not yet
-in reset, and it is lost with the blocks in flight. The reset then reaches
-every unit of the top and of the lanes through registers of equal depth, so
-all of them enter reset on the same edge, four edges after the ready
-outputs fell, and leave it on the same edge.
+until the reset has ended. Such a transfer is taken by logic that is not
+yet in reset, and it is lost with the blocks in flight. The reset then
+reaches every unit of the top and of the lanes through registers of equal
+depth, so all of them enter reset on the same edge, four edges after the
+ready outputs fell, and leave it on the same edge.
 
 The register port closes on the second rising edge after ``rst_n`` falls,
 or on the third where the fall meets the setup window of the first
@@ -392,23 +408,24 @@ the fall can still be accepted in the next cycle, with ``reg_ack`` rising
 on the second edge. A request registered on the edge that closes the port,
 or later, is never accepted (5.3).
 
-The AXI master drains before it is reset, from the fourth rising edge
-after ``rst_n`` falls. An asserted ``axi_awvalid`` or ``axi_wvalid`` holds
-with its payload until its handshake. Every burst whose
-``axi_awvalid`` has been asserted is completed: beats that were not yet
-presented are sent with ``axi_wstrb`` zero and their data unchanged. Every
-outstanding response is taken with ``axi_bready`` high. No new burst is
-started. A beat first presented on the first four edges after the fall can
-still carry its strobes. The headers of blocks not yet written are dropped,
-and STATUS.LOST is set if there were any.
+The AXI master drains before it is reset, from the fourth rising edge after
+``rst_n`` falls. An asserted ``axi_awvalid`` or ``axi_wvalid`` holds with
+its payload until its handshake. Every burst whose ``axi_awvalid`` has been
+asserted is completed: beats that were not yet presented are sent with
+``axi_wstrb`` zero and their data unchanged. Every outstanding response is
+taken with ``axi_bready`` high. No new burst is started. A beat first
+presented on the first four edges after the fall can still carry its
+strobes. The headers of blocks not yet written are dropped. STATUS.LOST is
+set where an accepted block's header response was not taken by the edge
+that closes the register port.
 
-When the drain has ended and ``rst_n`` is high again, the reset is released
-to every unit in the same cycle. Both maps are then cleared in 2,048 cycles,
-and ``smp_ready`` rises after that. A register request that waits at the
-pins through the reset, or is presented in the first cycle after the
-release, is registered on the edge that ends that cycle and acknowledged
-with the timing of 4.1, so its ``reg_ack`` is high in the third cycle after
-the release. With the drain ended, the
+When the drain has ended, ``rst_n`` is high again and the units are in
+reset, the reset is released to all of them in the same cycle. Both maps
+are then cleared in 2,048 cycles, and ``smp_ready`` rises after that. A
+register request that waits at the pins through the reset, or is presented
+in the first cycle after the release, is registered on the edge that ends
+that cycle and acknowledged with the timing of 4.1, so its ``reg_ack`` is
+high in the third cycle after the release. With the drain ended, the
 release follows the rise of ``rst_n`` by at most 12 cycles, and the rise of
 ``por_n`` by at most 12 cycles. Where the drain ends after the rise, the
 release follows the end of the drain by at most 12 cycles.
@@ -417,13 +434,13 @@ release follows the end of the drain by at most 12 cycles.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The register port's request register is cleared by ``rst_n`` and by
-``por_n``, on the edge on which the units enter reset (5.1, 5.2). Between
-the edge that closes the port and that edge the register still takes the
-pins, but nothing that it holds is accepted. A request registered on or
-after the closing edge is therefore never accepted before the release.
-Where it is still held at the pins, it is registered again after the
-release and acknowledged then (5.2). It may also be withdrawn before the
-release, and it then has no effect.
+``por_n``, on the edge on which the top's units enter reset (5.1, 5.2).
+Between the edge that closes the port and that edge the register still
+takes the pins, but nothing that it holds is accepted. A request registered
+on or after the closing edge is therefore never accepted before the
+release. Where it is still held at the pins, it is registered again after
+the release and acknowledged then (5.2). It may also be withdrawn before
+the release, and it then has no effect.
 
 The outcome where two requests meet on one address or resource is given in
 the table below.
