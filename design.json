@@ -81,8 +81,8 @@
       "+test=mixed",
       "+test=pictures",
       "+test=registers",
-      "+test=reset",
-      "+test=por",
+      "+test=reset,reset_pulse",
+      "+test=por,reset_outstanding",
       "+test=axierr",
       "+test=slots4k",
       "+test=ecc"

@@ -75,8 +75,8 @@
       "+test=mixed +cases=tests/cases/spc2",
       "+test=pictures +cases=tests/cases/spc2",
       "+test=registers +cases=tests/cases/spc2",
-      "+test=reset +cases=tests/cases/spc2",
-      "+test=por +cases=tests/cases/spc2",
+      "+test=reset,reset_pulse +cases=tests/cases/spc2",
+      "+test=por,reset_outstanding +cases=tests/cases/spc2",
       "+test=axierr +cases=tests/cases/spc2",
       "+test=slots4k +cases=tests/cases/spc2",
       "+test=ecc +cases=tests/cases/spc2"
