@@ -1029,8 +1029,9 @@ stand where fixes are likely:
   (``u_register_port``, AXI_ERRORS aside), the AXI master
   (``u_block_writer.u_axi_write_master``) and the input distributor
   (``u_input_distributor``);
-- one at the AXI_ERRORS flops, which with the register port's two gives a
-  fix of the counter in metal its gates there.
+- three at the AXI_ERRORS flops, which give a fix of the counter in metal
+  twelve AND4 and OR4 gates there. The register port's centre, taken
+  without the counter, can lie 50 um from it.
 
 A unit's centre is its register with the most of the unit's registers
 within 15 um (Manhattan), ties to the one nearest their mean. The AXI

@@ -162,8 +162,9 @@ set late_hold_margin  -0.1
 # ----------------------------------------------------------------------------
 # Grid of the free rows, as in the lane, and two clusters each at the
 # registers of the units that a fix is most likely to touch. The AXI_ERRORS
-# counter gets one more, which with the register port's pair beside it
-# holds the twelve AND4 and OR4 gates that its planned fix needs.
+# counter gets three of its own, twelve AND4 and OR4 gates for the ten that
+# its planned fix needs, because the register port's centre, taken without
+# the counter, can lie 50 um from it.
 # Reach (um) of the strips' grid: the check allows 20 from a cluster's
 # centroid, and a cluster's cells stand within a micron of its node
 set spare_reach       19.0
@@ -176,7 +177,7 @@ set spare_anchor_reach 15.0
 set spare_centre_reach 30.0
 set spare_anchors {
     register_port     u_register_port.*                    {*axi_errors*} 2
-    axi_errors        u_register_port.axi_errors*          {}             1
+    axi_errors        u_register_port.axi_errors*          {}             3
     axi_master        u_block_writer.u_axi_write_master.*  {}             2
     input_distributor u_input_distributor.*                {}             2
 }

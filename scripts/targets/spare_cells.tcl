@@ -26,11 +26,12 @@ namespace eval spare {
     variable halo            2.0
     variable register_file   [file normalize [file dirname [info script]]/../../rtl/top/register_port.sv]
 
-    # Units at the top that need two clusters near their registers
+    # Units at the top that need two clusters near their registers, with
+    # the registers that their centre leaves out, as the spare stage does
     variable top_units {
-        register_port     u_register_port.
-        axi_master        u_block_writer.u_axi_write_master.
-        input_distributor u_input_distributor.
+        register_port     u_register_port.                    {*axi_errors*}
+        axi_master        u_block_writer.u_axi_write_master.  {}
+        input_distributor u_input_distributor.                {}
     }
 
     variable report {}
@@ -785,7 +786,7 @@ proc spare::figures {level} {
     if {$level eq "lane"} {
         lappend rows select_header $unit_reach
     } else {
-        foreach {label prefix} $top_units {
+        foreach {label prefix excluded} $top_units {
             lappend rows $label $unit_reach
         }
         lappend rows revision 8 eco2_wide $eco_wide eco2_two_input $eco_two_input eco2_inverter $eco_inverter
@@ -811,8 +812,8 @@ proc spare::measure {block level dont_touch_kept} {
         lappend steps select_header [list measure_unit "select and header control" u_select_header. 1 \
                                           {*queue* *_data*}]
     } else {
-        foreach {label prefix} $top_units {
-            lappend steps $label [list measure_unit $label $prefix 2]
+        foreach {label prefix excluded} $top_units {
+            lappend steps $label [list measure_unit $label $prefix 2 $excluded]
         }
         lappend steps revision [list measure_revision $block]
     }
