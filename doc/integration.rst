@@ -1099,3 +1099,34 @@ are dont_touch. A fix changes bit i by moving the read data gate's input
 from ``tie_net`` to the partner's net, which takes one via and one short
 wire. The first such fix planned, ECO 2, sets REVISION to 0x31 by moving
 bit 0 to the tie-high beside it.
+
+14 Warm-reset repair
+--------------------
+
+The present design is release 3.0 with one change in the top's reset
+control: the release of a warm reset also waits until the reset has reached
+every unit. In release 3.0 a synchronized ``rst_n`` low of one or two
+cycles, with no burst in flight, reopened the sample and register ports in
+the cycles before the units entered reset. A register request registered
+on or after the closing edge was then acknowledged with the values from
+before the reset, a write acknowledged there was undone one edge later,
+and beats taken there were lost with the reset, so the sender's next beat
+was taken as beat 0 and every later block was framed wrongly. Every low
+level that the first synchronizer flop samples is now a full reset with
+the timing of BREDA-RFC Interface, section 5.2, which states no minimum
+width for ``rst_n``.
+
+For the chip this changes the following:
+
+- A glitch on ``rst_n`` that the synchronizer samples is a whole warm
+  reset: the ports close, the drain runs, both maps are cleared, and
+  STATUS.LOST reports blocks in flight. A chip whose ``rst_n`` can glitch
+  must filter it before the pin, as for any reset.
+- The ports, pins, outlines, port budgets, clock plan, level names and
+  register map are those of release 3.0. The lanes' routed DEFs equal
+  release 3.0's, and their views are written from them by the same
+  scripts. The tops are laid out again from the repaired RTL, so their
+  netlists, GDS, parasitics and timing views change, and their spares
+  stand on the same grid.
+- REVISION still reads 0x30, so software cannot tell this layout from
+  release 3.0 by its registers. The hand-off's records tell them apart.
