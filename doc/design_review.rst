@@ -69,8 +69,8 @@ The findings and their covers are listed in the table below.
      - serious
      - Superseded by R2-4: the assertion of rst_n is synchronized, and the
        ready outputs fall on a clock edge before any unit enters reset.
-     - bench ``reset`` and ``por``; four-state reset simulation
-       (tests/reset)
+     - bench ``reset``, ``reset_pulse`` and ``por``; four-state reset
+       simulation (tests/reset)
    * - DR-05
      - Reset after 5 of 15 W beats leaves the NoC expecting 10 more beats.
      - serious
@@ -180,8 +180,9 @@ The findings and their covers are listed in the table below.
        of the encoder's flops.
      - serious
      - The assertion of rst_n is synchronized. The ready outputs fall on a
-       clock edge, and the units enter reset one edge later.
-     - bench ``reset``; four-state reset simulation
+       clock edge, and the units enter reset four edges later.
+     - bench ``reset``, and ``reset_pulse`` for synchronized lows of one
+       and two cycles; four-state reset simulation
    * - DR-18
      - Release 1.1 reads 1.640% at the top with 19.0 mW lanes, and the
        router's estimate does not see lane current. With lanes of 25 to

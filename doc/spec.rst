@@ -875,8 +875,9 @@ later fixes can be made in metal alone. It changes the register port and
 adds spare cells at every level. The lane RTL, the constraints, the
 outlines, the floorplans and the limits are those of release 2.0, and the
 tops keep the level names ``breda_rfc`` and ``breda_rfc_8k120``. The ECO 1
-levels, their patches and their scripts are not part of this release.
-Release 2.1 is built from its tag, ``release-2.1``.
+levels, their patches and their scripts are not part of the build. They are
+kept in ``eco/eco1`` as they ran, and release 2.1 is built from its tag,
+``release-2.1``.
 
 12.1 Register port
 ~~~~~~~~~~~~~~~~~~
@@ -944,3 +945,28 @@ cases of release 2.1 stay. Mutants and coverage are judged on the new RTL
 at both grades. Release 3.0 is signed off when all four levels give
 SIGNOFF PASS in one ``make signoff`` from a clean checkout and the
 project's own checks pass, the spare check among them.
+
+13 Warm-reset repair
+--------------------
+
+The present design is release 3.0 with one change to the top's reset
+control. The release of a warm reset waits for ``rst_n``, for the drain and
+for the reset to have reached every unit (``unit_rst_n`` low). In release
+3.0 a synchronized ``rst_n`` low of one or two cycles with no burst in
+flight reopened the sample and register ports before the units entered
+reset, so requests registered on or after the closing edge were accepted
+by units that were reset one edge later. Every low level that the first
+synchronizer flop samples is now a full reset (BREDA-RFC Interface, section
+5.2). The assertion ``outstanding_bound`` of the AXI master compares the
+count of owed responses with the greatest limit under which one of their
+bursts was started, since ``rst_n`` returns the active OUTSTANDING to its
+reset value during a drain.
+
+The lane RTL and layouts are release 3.0's. Both tops are laid out again
+from the repaired RTL with the same constraints, floorplan and limits, and
+the AXI_ERRORS counter has three spare clusters of its own (BREDA-RFC
+Integration, section 13.3). REVISION still reads 0x30. The bench tests
+``reset_pulse`` (``rst_n`` low for one and two cycles, idle and in traffic,
+with a register request in each cycle from the fall to six cycles after
+it) and ``reset_outstanding`` (OUTSTANDING 15 with ten bursts owed at the
+fall) fail on release 3.0's RTL and pass on this one at both grades.
