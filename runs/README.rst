@@ -101,6 +101,14 @@ Run   Level                 Stage        WNS     TNS      Hold    Overflow  DRC 
 65    breda_rfc             sign-off     0.0     0.0      +6.5    0         0      35,361     4,818
 65    rfc_lane_8k120        sign-off     0.0     0.0      +7.0    0         0      27,704     4,910
 65    breda_rfc_8k120       sign-off     0.0     0.0      +7.1    0         0      33,853     4,712
+66    rfc_lane              sign-off     0.0     0.0      +6.6    0         0      23,118     4,024
+66    breda_rfc             sign-off     0.0     0.0      +9.9    0         0      34,610     4,764
+66    rfc_lane_8k120        sign-off     0.0     0.0      +7.0    0         0      27,704     4,910
+66    breda_rfc_8k120       sign-off     0.0     0.0      +8.3    0         0      34,104     4,724
+67    rfc_lane              sign-off     0.0     0.0      +6.6    0         0      23,118     4,024
+67    breda_rfc             sign-off     0.0     0.0      +9.8    0         0      34,389     4,751
+67    rfc_lane_8k120        sign-off     0.0     0.0      +7.0    0         0      27,704     4,910
+67    breda_rfc_8k120       sign-off     0.0     0.0      +8.9    0         0      34,123     4,724
 ====  ====================  ===========  ======  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -280,3 +288,13 @@ The records below give what each run decided.
     Release 3.0 signed off again on a fresh clone with the reset-condition
     proofs mended: all four levels and every own check pass, and the routed
     DEFs and recorded figures equal run 64's.
+
+``66_warm_reset_layout.rst``
+    The warm-reset repair: the bench's new tests on the RTL before and
+    after it, the first sign-off of the relaid tops, and the 8K120 top's
+    spare failure at the AXI_ERRORS counter with its fix.
+
+``67_warm_reset_signoff.rst``
+    The warm-reset repair signed off at all four levels from one make
+    signoff on a fresh clone, the own checks, the register port paths and
+    mutants, the bad inputs, the hand-off and CI.
