@@ -98,7 +98,36 @@ run 64's. ``make flat-paths`` gave, from the register port's inputs::
                     (7 cells with 6 buffers, 227.5 ps)
           hold FF   reg_wdata[27] -> u_register_port.request_data[27]  +27.0 ps
 
-3 Register-port mutants, bad inputs and hand-off
+3 Release runs
+--------------
+
+``signoff run --release`` then ran on this build at each level, each into
+a folder of its own, the lanes at three cores and the tops at four, all
+four side by side::
+
+    SIGNOFF PASS rfc_lane: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+    SIGNOFF PASS breda_rfc: 30 passed; not applicable: frozen, antenna,
+        rebuilt, faults
+    SIGNOFF PASS rfc_lane_8k120: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+    SIGNOFF PASS breda_rfc_8k120: 30 passed; not applicable: frozen,
+        antenna, rebuilt, faults
+
+=================  ========  =========
+Level              Cores     Time
+=================  ========  =========
+rfc_lane           3         1,281 s
+rfc_lane_8k120     3         1,455 s
+breda_rfc          4         1,590 s
+breda_rfc_8k120    4         1,745 s
+=================  ========  =========
+
+``lock`` passed in each, and ``record`` compared each level's figures with
+the rows that this run had written (16 items at each lane, 17 at each
+top).
+
+4 Register-port mutants, bad inputs and hand-off
 ------------------------------------------------
 
 ``make check-register-port-mutants THREADS=2`` ran on the working build of
