@@ -82,7 +82,7 @@
       "+test=pictures",
       "+test=registers",
       "+test=reset,reset_pulse",
-      "+test=por,reset_outstanding",
+      "+test=por,reset_outstanding,reset_repeat +cycle_limit=1200000",
       "+test=axierr",
       "+test=slots4k",
       "+test=ecc"

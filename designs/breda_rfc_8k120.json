@@ -82,7 +82,7 @@
       "+test=pictures +cases=tests/cases/spc2",
       "+test=registers +cases=tests/cases/spc2",
       "+test=reset,reset_pulse +cases=tests/cases/spc2",
-      "+test=por,reset_outstanding +cases=tests/cases/spc2",
+      "+test=por,reset_outstanding,reset_repeat +cycle_limit=1200000 +cases=tests/cases/spc2",
       "+test=axierr +cases=tests/cases/spc2",
       "+test=slots4k +cases=tests/cases/spc2",
       "+test=ecc +cases=tests/cases/spc2"
