@@ -25,6 +25,7 @@ module reset_control (
   logic por_stage_n;
   logic warm_sync_n;
   logic reset_hold;
+  logic [2:0] unit_stage_n;
 
   // ==========================================================================
   // Synchronizers
@@ -56,10 +57,10 @@ module reset_control (
   // ==========================================================================
 
   // The writer is asked to drain from the first edge after the synchronized
-  // assertion. Release waits for rst_n, for the drain and for the reset to
-  // have reached every unit (unit_rst_n low), so that a synchronized low of
-  // one or two cycles keeps the ports closed until the units are in reset,
-  // as a longer one does.
+  // assertion. Release waits for rst_n, for the drain and for this reset's
+  // low to have reached every unit, which is when every stage of the reset
+  // pipeline is low. An earlier reset can still hold unit_rst_n low while a
+  // new low is on its way, so its level alone is not enough.
   always_ff @(posedge clk) begin
     if (!por_stage_n) begin
       reset_hold  <= 1'b1;
@@ -68,7 +69,7 @@ module reset_control (
       reset_start <= !warm_sync_n && !reset_hold;
       if (!warm_sync_n) begin
         reset_hold <= 1'b1;
-      end else if (drain_done && !unit_rst_n) begin
+      end else if (drain_done && unit_stage_n == '0) begin
         reset_hold <= 1'b0;
       end
     end
@@ -86,8 +87,6 @@ module reset_control (
   // Four stages to every unit: reset_stage_n here, then one register in each
   // lane's strip and two inside the lane, against three more here for the top
   // units, so that all of them leave reset on the same edge.
-  logic [2:0] unit_stage_n;
-
   always_ff @(posedge clk) begin
     if (!por_stage_n) begin
       reset_stage_n <= 1'b0;
