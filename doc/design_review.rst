@@ -69,8 +69,8 @@ The findings and their covers are listed in the table below.
      - serious
      - Superseded by R2-4: the assertion of rst_n is synchronized, and the
        ready outputs fall on a clock edge before any unit enters reset.
-     - bench ``reset``, ``reset_pulse`` and ``por``; four-state reset
-       simulation (tests/reset)
+     - bench ``reset``, ``reset_pulse``, ``reset_repeat`` and ``por``;
+       four-state reset simulation (tests/reset)
    * - DR-05
      - Reset after 5 of 15 W beats leaves the NoC expecting 10 more beats.
      - serious
@@ -181,8 +181,9 @@ The findings and their covers are listed in the table below.
      - serious
      - The assertion of rst_n is synchronized. The ready outputs fall on a
        clock edge, and the units enter reset four edges later.
-     - bench ``reset``, and ``reset_pulse`` for synchronized lows of one
-       and two cycles; four-state reset simulation
+     - bench ``reset``, ``reset_pulse`` for synchronized lows of one and
+       two cycles, and ``reset_repeat`` for such lows soon after an
+       earlier reset; four-state reset simulation
    * - DR-18
      - Release 1.1 reads 1.640% at the top with 19.0 mW lanes, and the
        router's estimate does not see lane current. With lanes of 25 to
@@ -424,12 +425,13 @@ given in 2.1.
      - At SPC = 2
    * - rtl/top/strip_registers.sv:76
      - ``in_valid`` held high as the enable of ``lane_in_data <= in_data``
-     - run 43
+     - runs 43 and 68
      - lane_in_data then also changes in cycles in which lane_in_valid is
        low. The lane registers it beside beat_valid, and the sample buffer
        and the edge estimator read beat_data only while beat_valid is set.
        The enable saves power alone.
-     - set aside by the mutants check itself in run 45, argued as at 8K60
+     - set aside by the mutants check itself in runs 45 and 67, a
+       survivor in run 68, argued as at 8K60
    * - rtl/top/block_writer.sv:66
      - ``por_rst_n`` held high in ``rst_n && por_rst_n``
      - runs 43 and 45

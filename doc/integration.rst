@@ -1104,22 +1104,17 @@ bit 0 to the tie-high beside it.
 --------------------
 
 The present design is release 3.0 with one change in the top's reset
-control: the release of a warm reset also waits until the reset has reached
-every unit. In release 3.0 a synchronized ``rst_n`` low of one or two
-cycles, with no burst in flight, reopened the sample and register ports in
-the cycles before the units entered reset. A register request registered
-on or after the closing edge was then acknowledged with the values from
-before the reset, a write acknowledged there was undone one edge later,
-and beats taken there were lost with the reset, so the sender's next beat
-was taken as beat 0 and every later block was framed wrongly. Every low
-level that the first synchronizer flop samples is now a full reset with
+control: the release of a warm reset also waits until that reset's own low
+has reached every unit, however soon it follows an earlier reset. Every
+low level that the first synchronizer flop samples is a full reset with
 the timing of BREDA-RFC Interface, section 5.2, which states no minimum
-width for ``rst_n``.
+width for ``rst_n``. Two resets need no time between them.
 
 For the chip this changes the following:
 
 - A glitch on ``rst_n`` that the synchronizer samples is a whole warm
-  reset: the ports close, the drain runs, both maps are cleared, and
+  reset, also where it comes a few cycles after an earlier reset: the
+  ports close, the drain runs, both maps are cleared, and
   STATUS.LOST reports blocks in flight. A chip whose ``rst_n`` can glitch
   must filter it before the pin, as for any reset.
 - The ports, pins, outlines, port budgets, clock plan, level names and

@@ -951,22 +951,32 @@ project's own checks pass, the spare check among them.
 
 The present design is release 3.0 with one change to the top's reset
 control. The release of a warm reset waits for ``rst_n``, for the drain and
-for the reset to have reached every unit (``unit_rst_n`` low). In release
-3.0 a synchronized ``rst_n`` low of one or two cycles with no burst in
-flight reopened the sample and register ports before the units entered
-reset, so requests registered on or after the closing edge were accepted
-by units that were reset one edge later. Every low level that the first
-synchronizer flop samples is now a full reset (BREDA-RFC Interface, section
-5.2). The assertion ``outstanding_bound`` of the AXI master compares the
-count of owed responses with the greatest limit under which one of their
-bursts was started, since ``rst_n`` returns the active OUTSTANDING to its
-reset value during a drain.
+for that reset's own low to have reached every unit, which is when all
+three unit stages of the reset pipeline are low. A low that the first
+synchronizer flop samples while an earlier reset still holds the units, or
+soon after its release, therefore keeps the sample and register ports
+closed until it has reset the units too. Every such low is a full reset
+(BREDA-RFC Interface, section 5.2). The assertion ``outstanding_bound`` of
+the AXI master compares the count of owed responses with the greatest
+limit under which one of their bursts was started, since ``rst_n`` returns
+the active OUTSTANDING to its reset value during a drain.
 
 The lane RTL and layouts are release 3.0's. Both tops are laid out again
 from the repaired RTL with the same constraints, floorplan and limits, and
 the AXI_ERRORS counter has three spare clusters of its own (BREDA-RFC
-Integration, section 13.3). REVISION still reads 0x30. The bench tests
-``reset_pulse`` (``rst_n`` low for one and two cycles, idle and in traffic,
-with a register request in each cycle from the fall to six cycles after
-it) and ``reset_outstanding`` (OUTSTANDING 15 with ten bursts owed at the
-fall) fail on release 3.0's RTL and pass on this one at both grades.
+Integration, section 13.3). REVISION still reads 0x30. Three bench tests
+cover the change at both grades, as given in the table below.
+
+=====================  ====================================================
+Test                   Stimulus
+=====================  ====================================================
+``reset_pulse``        ``rst_n`` low for one and two cycles, idle and in
+                       traffic, with a register request in each cycle from
+                       the fall to six cycles after it
+``reset_repeat``       ``rst_n`` low for one and two cycles, falling 1 to 14
+                       cycles after the rise of an earlier warm or power-on
+                       reset, with a write to SLOT_BASE_LO in each cycle
+                       from the fall to six cycles after it, read back after
+                       the maps' clear
+``reset_outstanding``  OUTSTANDING 15 with ten bursts owed at the fall
+=====================  ====================================================

@@ -109,6 +109,10 @@ Run   Level                 Stage        WNS     TNS      Hold    Overflow  DRC 
 67    breda_rfc             sign-off     0.0     0.0      +9.8    0         0      34,389     4,751
 67    rfc_lane_8k120        sign-off     0.0     0.0      +7.0    0         0      27,704     4,910
 67    breda_rfc_8k120       sign-off     0.0     0.0      +8.9    0         0      34,123     4,724
+68    rfc_lane              sign-off     0.0     0.0      +6.6    0         0      23,118     4,024
+68    breda_rfc             sign-off     0.0     0.0      +4.3    0         0      33,956     4,740
+68    rfc_lane_8k120        sign-off     0.0     0.0      +7.0    0         0      27,704     4,910
+68    breda_rfc_8k120       sign-off     0.0     0.0      +8.6    0         0      33,339     4,665
 ====  ====================  ===========  ======  =======  ======  ========  =====  =========  ==================
 
 The records below give what each run decided.
@@ -298,3 +302,9 @@ The records below give what each run decided.
     The warm-reset repair signed off at all four levels from one make
     signoff on a fresh clone, the own checks, the register port paths and
     mutants, the bad inputs, the hand-off and CI.
+
+``68_warm_reset_repeat.rst``
+    The repair of a short warm reset that follows an earlier reset: the
+    bench's reset_repeat test before and after it, all four levels signed
+    off from one make signoff on a fresh clone, the release runs, the
+    register-port mutants, the bad inputs, the hand-off and CI.
