@@ -210,3 +210,8 @@ this build exited 0, and ``sha256sum -c SHA256SUMS`` passed for every file
 in each folder: 15 files of rfc_lane, 14 of breda_rfc and 16 of the flat
 timing folder at each grade. ``make picture`` drew both tops from this
 build (``doc/layout.png``, ``doc/layout_8k120.png``).
+
+``.ci/run`` on a fresh clone of commit 49ab281 with an empty HOME exited 0
+in 551 s, with nothing else running::
+
+    ci: 8K60 set exit 0, 8K120 set exit 0 (0 passes)
