@@ -770,12 +770,18 @@ every 96 cycles at the 8K60 grade and every 48 cycles at the 8K120 grade.
 The constant is larger than the plan's 16 to 31 cycles because the
 payload's address is issued when the writer takes the block's header,
 before its words leave the lane. Its beats then follow at two cycles a beat
-from the lane (one 64-bit word a cycle) or at two beats in five cycles from
-the burst SRAM, so a full payload takes 30 to 38 cycles from its first beat
-to its last, and the header's beat can wait behind payload beats. The
-factor holds 2R for the payload and header, up to 0.06R for the second
+from the lane (one 64-bit word a cycle) or at two beats in six cycles from
+the burst SRAM, seven where a row write from the lanes takes the SRAM
+first, since a row is read three cycles after its request and the next
+row is requested once both beats of the last have left. From its first
+beat to its last, a full payload of 15 beats takes 28 cycles from the
+lane, 42 from the burst SRAM, and up to 49 where a row write delays each
+of its seven later reads. The header's beat can wait behind payload beats.
+The factor holds 2R for the payload and header, up to 0.06R for the second
 burst of a split slot (one block in 17 at most), and the cycles in which a
-freed place waits for the next block's header to be taken.
+freed place waits for the next block's header to be taken. The constant
+was set against the simulated figures of the patched testbench (run 45),
+not derived from this pace, so the table below does not rest on it.
 
 The largest R at which the input keeps its full rate is given in the table
 below for each OUTSTANDING value. These figures are derived, not simulated

@@ -207,8 +207,10 @@ module burst_stager (
   // One read is in flight at a time, and the next is requested once the
   // output row is empty, so a returning row never overwrites one in use.
   // The request waits for the empty row rather than for the pop of its
-  // second beat to keep axi_wready out of the SRAM control, so the FIFO
-  // drains at two beats in five cycles. Writes take the port first.
+  // second beat to keep axi_wready out of the SRAM control. A read returns
+  // three cycles after its request, so the FIFO drains at two beats in six
+  // cycles. Writes take the port first, and a row write in the request's
+  // cycle makes it seven.
   assign read_request = (rows != 7'd0) && !row_write && !read_busy && !out_valid;
 
   always_ff @(posedge clk) begin
